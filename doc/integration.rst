@@ -1,0 +1,207 @@
+.. ===========================================================================
+.. integration.rst : chip integration notes for Oskaloosa-SDU
+.. ===========================================================================
+
+##################################
+Oskaloosa-SDU integration notes
+##################################
+
+Oskaloosa-SDU is delivered as the hardened top ``sdu_top``, 332 x 330 um, with
+eight copies of the partition ``sdu_part`` inside. Around it the chip
+provides three mutually asynchronous clocks, three resets, the fast-control
+strobes, a register master and, for each of the four regions, a receiver that
+returns credits. The ports and registers are defined in the Oskaloosa-SDU
+interface datasheet and the design in the Oskaloosa-SDU specification.
+
+1 Clocks and port timing reference
+==================================
+
+The port budgets of the block are referred to the mean clock arrival at its
+port registers (Oskaloosa-SDU specification, section 4.3). Each outside
+register that exchanges data with a port must therefore be clocked in step
+with that arrival. Chip integration balances the clock of the receiver of
+``route_`` and of the senders of ``credit_``, ``fc_``, ``link_`` and ``reg_``
+to the block's insertion delay from the clock pin to its port registers. The
+insertion delays are listed below for each corner. They remain to be measured
+until the clock tree exists.
+
+========== ==================== ============ ================ ================ ================
+Clock      Ports                Budget       SS               TT               FF
+========== ==================== ============ ================ ================ ================
+clk_core   route\_, credit\_,   595 ps       to be measured   to be measured   to be measured
+           fc\_
+clk_link   link\_               none set     to be measured   to be measured   to be measured
+clk_reg    reg\_                none set     to be measured   to be measured   to be measured
+========== ==================== ============ ================ ================ ================
+
+All 32 links share the one ``clk_link`` pin, so every link's words must
+arrive synchronous to that clock. The three clocks need no phase relation.
+In the shift mode all three are driven at 100 MHz from one source.
+
+2 Reset sequencing
+==================
+
+Each reset is synchronized inside the block and may be asserted and released
+at any time. Its clock must run while it is asserted, because every register
+is reset synchronously. The minimum lengths are given below.
+
+=========== ============================ ============================================
+Reset       Minimum length               Clocks that must run
+=========== ============================ ============================================
+rst_core_n  128 clk_core cycles (116 ns) clk_core, with clk_link and clk_reg for the
+                                         crossings that observe it
+rst_link_n  32 clk_link cycles (100 ns)  clk_link and clk_core
+rst_reg_n   16 clk_reg cycles (160 ns)   clk_reg and clk_core
+=========== ============================ ============================================
+
+The block is started in the following order:
+
+1. Start the three clocks and the fast control.
+2. Assert the three resets for at least their minimum lengths. They may be
+   released in any order.
+3. Program the registers as given in section 4.
+4. Make each receiver discard the beats of any earlier run and wait until it
+   has no credit return in flight.
+5. Set run.
+
+Run is set once after each core reset. A later write to CONTROL is ignored
+and counted in RUN_IGNORED, so a new run needs ``rst_core_n`` and the whole
+sequence again. Credits are loaded when run rises, and returns that arrive
+before run are ignored. A receiver that still holds beats of the earlier run
+at that point could therefore be overrun.
+
+A reset of one domain alone has the effects given in the Oskaloosa-SDU
+interface datasheet, section 9. After ``rst_link_n`` alone the registers and
+run are kept, and crossings are released by timeout until the links lock
+again. After ``rst_reg_n`` alone the master must repeat any write that was in
+flight.
+
+The local crossing counters count from the first ``fc_orbit_reset`` after
+reset. The strobes must be timed so that the data of crossing *c* arrives
+while the counter lies between *c* and *c* + TIMEOUT. When run rises, the
+block starts at the counter's crossing, so the stubs of the crossings just
+before it, which are still on their way, are counted as late.
+
+3 Credits and age limits
+========================
+
+One credit stands for one beat. CREDIT_LIMIT[*r*] (at most 255) must not
+exceed the receiver's buffer in beats, and the receiver returns one credit
+for each beat that it has taken, never more. Full rate needs CREDIT_LIMIT to
+cover the credit loop, which is 5 cycles in the block (Oskaloosa-SDU
+specification, section 3.1) plus the receiver's cycles from a beat at its
+input to the credit return. The default of 16 allows 11 cycles in the
+receiver.
+
+A region enters discard when its current crossing is more than AGE_LIMIT
+crossings behind the local counter. AGE_LIMIT is a 10-bit field, at most
+1,023. A crossing is therefore discarded before its age reaches half an
+orbit (1,782 crossings), beyond which its number would read as a future
+crossing. AGE_LIMIT should exceed each partition's TIMEOUT by at least 16
+crossings, so that releases by timeout alone, while a link is down, do not
+put a region into discard. The defaults (1,000 and 100) meet this.
+
+4 Register programming order
+============================
+
+The registers are programmed in the order below. Addresses and fields are
+given in the Oskaloosa-SDU interface datasheet, section 8.
+
+===== ==================================== ==============================================
+Step  Registers                            Note
+===== ==================================== ==============================================
+1     PHI_LO, PHI_HI, link constants and   the first stubs are then converted with their
+      TIMEOUT of each partition            final values
+2     AGE_LIMIT and CREDIT_LIMIT of the    CREDIT_LIMIT takes effect when run rises
+      top
+3     LINK_ENABLE of each partition        enabled links start hunting for the block
+                                           boundary
+4     STATUS of each partition             poll until every enabled link shows lock,
+                                           which can take up to about 13 us
+                                           (Oskaloosa-SDU specification, section 2.1)
+5     CONTROL bit 0 of the top             after the receivers are ready (section 2).
+                                           STATUS bit 8 of each partition then shows run
+===== ==================================== ==============================================
+
+Windows and link constants may be changed while data flows. A stub in flight
+is then converted with either the old or the new value.
+
+5 Scan
+======
+
+The top has 8 scan chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chain
+*k* threads the top's own segment *k* and then chain *k* of each of the eight
+partitions (Oskaloosa-SDU specification, section 4.5). ``scan_en`` is held at
+1 while shifting and at 0 in the functional mode. Shifting runs at 100 MHz,
+with all three clocks driven together. The resets may take any value while
+shifting, because they act on the functional data path only. The order and
+length of every chain, with its lockup latches, are given in the scan
+definition of the hand-off. The lengths remain to be measured.
+
+6 Power
+=======
+
+The block has one VDD and one VSS rail. Its grid assumes bumps on a 50 um
+grid for each rail over the whole die, with the VDD and VSS grids offset by
+half a pitch, feeding M9 and M8. The chip's bump grid must be at least as
+dense over the block. The static drop of 2% a rail is shared as 0.4% in the
+partition and 1.6% at the top (Oskaloosa-SDU specification, section 5.7). The
+chip may route over the block only in the ten reserved M7 stripes of the
+Oskaloosa-SDU specification, section 5.6.
+
+The power figures are listed below.
+
+========================== ================================== ==============================
+Item                       Figure                             Source
+========================== ================================== ==============================
+128x64 SRAM                1.6 mW each, 32 in all, 51.2 mW    requirements, full load
+64x64 SRAM                 1.0 mW each, 32 in all, 32.0 mW    requirements, full load
+all SRAMs                  83.2 mW                            sum
+standard cells, sustained  to be measured                     workload run of the testbench
+standard cells, idle       to be measured, at most 15% of the idle run of the testbench
+                           sustained figure
+========================== ================================== ==============================
+
+7 Hand-off views
+================
+
+The views below are handed to chip integration. The Makefile builds all of
+them from a clean checkout.
+
+================== ======================== ==============================================
+View               Levels                   Content
+================== ======================== ==============================================
+GDS                sdu_top, sdu_part        final layout, the top with the partitions
+                                            placed
+LEF                sdu_top, sdu_part        abstracts, the partition's being the one used
+                                            at the top
+Liberty            sdu_top, sdu_part        timing models at SS, TT and FF, each written
+                                            in a session of its own corner
+netlist            sdu_top, sdu_part        final netlists with scan
+SPEF               sdu_top, sdu_part        extracted parasitics at each corner
+SDC                sdu_top, sdu_part        constraints of the functional and shift modes,
+                                            with the port budgets and their reference
+scan definition    sdu_top, sdu_part        chains with their order, length and lockup
+                                            latches
+Tcl files          sdu_top, sdu_part        setup, floorplan, clock and ECO files of each
+                                            block
+================== ======================== ==============================================
+
+8 Estimates
+===========
+
+The following figures rest on estimates or on models that are not full
+views:
+
+* Every SRAM path at the SS and FF corners is timed with the kit's typical
+  SRAM views and a 10% derate, because the kit has no other.
+* SRAM power is the full-load figure of the requirements, not a simulated
+  one.
+* The SRAMs are the kit's abstract macros, and their behaviour in simulation
+  comes from the project's own models.
+* The top is timed with the partition's timing model. Flat timing across the
+  two levels is checked by a project script.
+* Cell counts, areas, insertion delays, chain lengths and power are estimates
+  until they are measured.
+* The skew tolerance of 40 crossings assumes 5 stubs a crossing a link.
+* The drop at the top assumes the bump grid of section 6.

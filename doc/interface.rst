@@ -1,0 +1,473 @@
+.. ===========================================================================
+.. interface.rst : ports, registers and resets of Oskaloosa-SDU
+.. ===========================================================================
+
+###################################
+Oskaloosa-SDU interface datasheet
+###################################
+
+Oskaloosa-SDU receives stubs from 24 detector-module links, orders them by
+bunch crossing and delivers them, converted to sector coordinates, to four
+processing regions. Each of its eight partitions serves ``LINKS`` = 3 links.
+The parameter accepts 3 to 5, and every port width and link number below
+follows from it. This document gives everything that is visible at the
+ports and registers of the top level ``sdu_top`` and of the hardened
+partition ``sdu_part``. It is written so that the block can be verified from
+it. Internal structure is in the specification.
+
+1 Conventions
+=============
+
+A crossing is one 25 ns bunch crossing. Crossing numbers are 12 bits and run
+from 0 to 3563, then return to 0. Crossing *a* is later than crossing *b* when
+(*a* - *b*) mod 3564 lies between 1 and 1781. It is earlier when (*b* - *a*)
+mod 3564 lies in that range. Every register address is a word address. All
+resets are active low. "A cycle" without a clock name is a ``clk_core`` cycle.
+
+2 Clocks
+========
+
+The three clocks are mutually asynchronous. The table gives each clock and
+the ports timed against it.
+
+======== ========= ========== =====================================================
+Clock    Frequency Period     Ports timed against it
+======== ========= ========== =====================================================
+clk_core 1.1 GHz   909 ps     route\_, credit\_, fc\_
+clk_link 320 MHz   3.125 ns   link\_
+clk_reg  100 MHz   10 ns      reg\_
+======== ========= ========== =====================================================
+
+In scan shift mode every clock runs at 100 MHz with ``scan_en`` at 1, and the
+``scan_`` ports are timed against ``clk_core`` at that frequency.
+
+Port budgets are referred to the mean arrival of the port's clock at the
+registers behind the port. The receiver of ``route_`` and the sender of
+``credit_`` and ``fc_`` must therefore be clocked in step with that arrival.
+The integration notes give the insertion delay from the ``clk_core`` pin to
+those registers at each corner, which chip integration must match in its own
+clock tree.
+
+3 Top-level ports
+=================
+
+The top-level ports of ``sdu_top`` are listed below for ``LINKS`` = 3. Link *i*
+of the top is link *k* = *i* mod 3 of partition *p* = *i* / 3, so links 0 to
+11 enter on the west edge and links 12 to 23 on the east edge.
+
+=================== ===== ====== ========== ===============================================
+Port                Dir   Width  Clock      Function
+=================== ===== ====== ========== ===============================================
+clk_core            in    1      --         core clock
+clk_link            in    1      --         link word clock
+clk_reg             in    1      --         register port clock
+rst_core_n          in    1      async      core reset
+rst_link_n          in    1      async      link reset
+rst_reg_n           in    1      async      register port reset
+link_valid          in    24     clk_link   word valid, link *i* on bit *i*
+link_data           in    768    clk_link   link word, link *i* on [32 *i* + 31 : 32 *i*]
+route_valid         out   8      clk_core   lane valid, region *r* on [2 *r* + 1 : 2 *r*]
+route_eoc           out   4      clk_core   end-of-crossing beat, region *r* on bit *r*
+route_data          out   384    clk_core   region *r* lane *l* on [96 *r* + 48 *l* + 47 : 96 *r* + 48 *l*]
+credit_return       in    4      clk_core   one credit returned, region *r* on bit *r*
+fc_xing_strobe      in    1      clk_core   one pulse each crossing
+fc_orbit_reset      in    1      clk_core   crossing counter to 0
+reg_req             in    1      clk_reg    register request
+reg_write           in    1      clk_reg    1 write, 0 read
+reg_addr            in    16     clk_reg    word address
+reg_wdata           in    32     clk_reg    write data
+reg_ack             out   1      clk_reg    register acknowledge
+reg_rdata           out   32     clk_reg    read data, valid while reg_ack is 1
+scan_en             in    1      --         scan enable (0 in functional mode)
+scan_in             in    8      clk_core   scan chain inputs
+scan_out            out   8      clk_core   scan chain outputs
+=================== ===== ====== ========== ===============================================
+
+The port budgets of the requirements are given below. Each is a delay
+outside the block within the port clock's period.
+
+============== =================== ===========
+Ports          Budget              Clock
+============== =================== ===========
+link\_         1.25 ns input       clk_link
+route\_        450 ps output       clk_core
+credit\_       410 ps input        clk_core
+fc\_           500 ps input        clk_core
+reg\_          5 ns input, output  clk_reg
+============== =================== ===========
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R`` equivalent and every output
+drives 4 fF, as stated in the constraints.
+
+4 Link input
+============
+
+4.1 Word stream
+---------------
+
+Each link delivers one 32-bit word in every ``clk_link`` cycle in which
+``link_valid`` is 1. A cycle with ``link_valid`` at 0 carries no word. Such
+a cycle is idle between blocks. Inside a block it is a format error: it is
+counted once and otherwise ignored, so the block continues with the next
+valid word.
+
+4.2 Block format
+----------------
+
+A block is 64 words and covers eight crossings. Word 0 is the header.
+
+========= ======== ==========================================
+Bits      Field    Meaning
+========= ======== ==========================================
+31:28     --       0
+27        type     module type, 0 for 2S, 1 for PS
+26:18     status   front-end status, not interpreted
+17:6      crossing first crossing of the block, 0 to 3563
+5:0       count    number of stubs, 0 to 63
+========= ======== ==========================================
+
+The stubs follow from word 1 on, most significant bit first, packed without
+gaps across word boundaries. The rest of the block is zero padding. A stub of
+a 2S module has 18 bits and a stub of a PS module has 21 bits.
+
+====== =========== ===========
+Field  2S bits     PS bits
+====== =========== ===========
+offset 17:15       20:18
+chip   14:12       17:15
+strip  11:4        14:7
+bend   3:0         6:4
+z      --          3:0
+====== =========== ===========
+
+The offset is the stub's crossing relative to the header, so the stub belongs
+to crossing (header crossing + offset) mod 3564. Bend is a two's complement
+number. Stubs of a block are in non-decreasing offset order. Sixty-three PS
+stubs occupy 1,323 bits, less than the 2,016 bits after the header, so every
+count fits in its block.
+
+4.3 Lock and header check
+-------------------------
+
+After a link reset or while its enable is 0 the link is unlocked and hunts
+for the block boundary. A word whose bits 31:28 are 0 and whose crossing
+field is below 3564 is a candidate. When the word that arrives 64 valid words
+after a candidate is also a candidate and its crossing is the first
+candidate's plus 8 (mod 3564), the link locks and that word is processed as
+the header of a block. Otherwise hunting resumes with the word after the
+checked word. No stub is extracted while hunting. Because zero padding words
+are candidates too, finding lock can take up to 64 tries of 65 words, about
+13 us.
+
+While locked, each header is checked against the expected crossing, which is
+the last accepted header's plus 8. A header that passes is accepted. A header
+that fails is counted as a header error, its stubs are not extracted and its
+count field is added to the dropped-stub count. Its block marker is written
+with the expected crossing plus 7, the last crossing the block should have
+covered, and the expected crossing advances by 8 as if the header had
+passed. Two consecutive failing headers lose lock, and the link
+hunts again.
+
+4.4 Stub errors
+---------------
+
+A stub whose offset is lower than that of the previous stub of the same
+block is dropped and counted as a format error. A cycle without a valid word
+inside a block is a format error, as given in 4.1.
+
+4.5 Deskew capacity
+-------------------
+
+Each link has a 128-entry deskew buffer. An entry holds up to two stubs, and
+each block takes one further entry for its end marker. A stub is stored only
+while at least two entries are free, so a marker that follows can always be
+stored. A marker that finds no entry free is held, and a newer marker replaces
+it until an entry becomes free. While a marker is held every new stub is
+dropped. A dropped stub is counted in the link's DROPPED counter. The buffer
+is never written when full.
+
+At the sustained load of 20 stubs a crossing a partition, a link carries 6.7
+stubs a crossing. One crossing then takes 3.33 entries plus 1/8 of a marker
+entry, so the buffer holds about 128 / 3.46 = 37 crossings. One block of eight
+crossings is in progress at any time, so a link can lag the latest of the
+links of its partition by up to 29 crossings at that load without losing a
+stub. At 5 stubs a crossing a link the same reckoning gives 40 crossings.
+These are the skew tolerances of the block.
+
+5 Ordering and release
+======================
+
+Each partition keeps a local crossing counter. ``fc_orbit_reset`` sets it to 0
+and ``fc_xing_strobe`` increments it modulo 3564. ``fc_orbit_reset`` takes
+precedence. Both inputs are sampled by the top and reach every partition and
+the top's own counter through the same number of registers, so every counter
+holds the same value in the same cycle.
+
+Nothing is delivered before the run bit (CONTROL bit 0) is set. While run is
+0, and while a link's enable is 0, every entry of the link's deskew buffer is
+read and discarded without being counted. When run rises, each partition
+starts at crossing *n* equal to its local crossing counter.
+
+A link has passed crossing *n* when its next unread stub belongs to a later
+crossing, or its next entry is a marker of crossing *n* or later. A disabled
+link has always passed. A stub of a crossing earlier than *n* is dropped and
+counted in the link's LATE counter, and a marker earlier than *n* is
+discarded.
+
+Crossing *n* is released when every enabled link has passed it, or when the
+local crossing counter *c* shows (*c* - *n*) mod 3564 greater than TIMEOUT and
+less than 1782. It is never released while *n* is later than *c*. A release by
+timeout increments TIMEOUT_COUNT. At the release an end-of-crossing marker of
+crossing *n* is queued for all four regions and *n* advances by one.
+
+All stubs of crossing *n* of a partition are queued before its marker for
+*n*. Within a crossing the order of stubs is free. Stubs of different links of
+one crossing may be interleaved in any order.
+
+6 Coordinates and regions
+=========================
+
+Each stub is converted with the constants of its link (section 9).
+
+======== ====== ===================================================================
+Field    Bits   Value
+======== ====== ===================================================================
+phi      47:30  (PHI_OFFSET + ((*u* x PHI_SCALE) >> 6)) mod 2\ :sup:`18`
+r        29:18  R_BASE
+z        17:6   PS: (Z_OFFSET + z x Z_PITCH) mod 2\ :sup:`12`; 2S: Z_OFFSET
+bend     5:0    (bend x BEND_GAIN) mod 64
+======== ====== ===================================================================
+
+Here *u* is {chip, strip}, an 11-bit unsigned number, PHI_SCALE is a 16-bit
+two's complement number, the product is a signed 32-bit number and >> is an
+arithmetic shift. Bend is sign-extended from 4 bits (2S) or 3 bits (PS) and
+BEND_GAIN is unsigned.
+
+A stub belongs to region *r* when PHI_LO[*r*] <= phi <= PHI_HI[*r*]
+(unsigned). A stub that belongs to more than two regions is sent to the two
+lowest-numbered ones and counted in TAG_ERRORS. A stub that belongs to no
+region is counted in UNTAGGED and not sent.
+
+7 Region output
+===============
+
+7.1 Beats
+---------
+
+Each region has its own output of one beat a cycle. A beat is a cycle in
+which ``route_valid`` of the region is not 0 or ``route_eoc`` of the region
+is 1.
+
+============== ============ =========================================================
+route_eoc[r]   route_valid  Beat
+============== ============ =========================================================
+0              00           no beat
+0              01           one stub in lane 0
+0              11           two stubs, lanes 0 and 1
+1              00           end of crossing, lane 0 holds the marker word
+============== ============ =========================================================
+
+The value 10 of ``route_valid`` never occurs, and an end-of-crossing beat
+never carries a stub. A stub lane carries the 48-bit coordinate of section 6.
+The marker word has the crossing number in bits 11:0 and the truncated flag
+in bit 12. All other bits of a marker word and every lane without a valid are
+0.
+
+For each region the beats deliver crossing after crossing. A crossing is a
+run of stub beats followed by its end-of-crossing beat, which carries its
+number. Consecutive end-of-crossing beats carry consecutive crossing numbers
+except where the region discarded (7.3). Every stub of the region from all
+eight partitions for crossing *n* is delivered before the end-of-crossing beat
+of *n*. With stubs waiting in two or more partitions the output carries two
+stubs a beat.
+
+7.2 Credits
+-----------
+
+A beat is sent only against a credit. When run rises the credit count of each
+region is loaded with CREDIT_LIMIT[*r*]. Each beat uses one credit, and each
+cycle with ``credit_return[r]`` at 1 returns one. Credit returns before run
+are ignored. The count never exceeds 511. Before run is set, the receiver
+must have discarded every beat of an earlier run and have no credit return in
+flight.
+
+7.3 Discard after a stall
+-------------------------
+
+Each region tracks its current crossing, which starts at the run crossing and
+advances at each end-of-crossing beat. When the local crossing counter is
+more than AGE_LIMIT crossings past the current crossing, the region enters
+discard. This happens after a long credit stall and also when credits return
+too slowly for the data. In discard, beats are taken from the partitions
+without credit and not sent, and each stub taken counts in DISCARDED[*r*].
+
+Discard ends only at a crossing boundary. When an end-of-crossing is taken in
+discard while a credit is available and the age is within AGE_LIMIT, that
+end-of-crossing is discarded as well and normal output resumes with the next
+crossing. If stubs of a crossing had been sent before discard began, the
+first end-of-crossing taken in discard is that crossing's own. Its number is
+kept, and on leaving discard the region first sends an end-of-crossing beat
+with that number and the truncated flag set, counted in TRUNCATED[*r*]. The
+receiver must treat the stubs before a truncated end-of-crossing as an
+incomplete crossing. Crossings discarded whole leave no beat.
+
+8 Register port
+===============
+
+8.1 Handshake
+-------------
+
+The register port uses a four-phase handshake on ``clk_reg``.
+
+1. The master sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and raises
+   ``reg_req``. These stay unchanged until ``reg_ack`` rises.
+2. The block performs the access and raises ``reg_ack``. For a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is 1.
+3. The master lowers ``reg_req``.
+4. The block lowers ``reg_ack``. The next request may then start.
+
+``reg_addr[15:12]`` selects partition 0 to 7 or the top (8). Values 9 to 15
+read 0 and ignore writes. Unmapped addresses read 0 and ignore writes. An
+access takes about five ``clk_reg`` cycles. Register accesses and the traffic
+they observe are not ordered: a counter read while traffic flows returns some
+value it held during the access.
+
+8.2 Partition registers
+-----------------------
+
+The partition registers are listed below, with their reset values. Counters
+are 16 bits, saturate at 65,535 and are cleared only by ``rst_core_n``.
+
+================ ============== ===== ======================= ======================================================
+Address          Name           Type  Reset                   Bits
+================ ============== ===== ======================= ======================================================
+0x000            STATUS         RO    --                      [2:0] link locked, [8] run seen, [27:16] crossing *n*
+0x001            LINK_ENABLE    RW    0                       [2:0] link enable
+0x002            TIMEOUT        RW    100                     [9:0] release timeout in crossings
+0x003            TIMEOUT_COUNT  RO    0                       crossings released by timeout
+0x004            TAG_ERRORS     RO    0                       stubs in more than two regions
+0x005            UNTAGGED       RO    0                       stubs in no region
+0x008 + 2 *r*    PHI_LO         RW    *r* x 65,536            [17:0] lower phi bound of region *r*
+0x009 + 2 *r*    PHI_HI         RW    *r* x 65,536 + 65,535   [17:0] upper phi bound of region *r*
+0x010 + 8 *k*    PHI_SCALE      RW    0x0100                  [15:0] phi scale of link *k*
+0x011 + 8 *k*    PHI_OFFSET     RW    *k* x 16,384            [17:0] phi offset of link *k*
+0x012 + 8 *k*    R_BASE         RW    0                       [11:0] radius of link *k*
+0x013 + 8 *k*    Z              RW    0                       [11:0] Z_OFFSET, [23:16] Z_PITCH of link *k*
+0x014 + 8 *k*    BEND_GAIN      RW    1                       [2:0] bend gain of link *k*
+0x040 + 4 *k*    DROPPED        RO    0                       stubs of link *k* dropped (4.3, 4.5)
+0x041 + 4 *k*    HEADER_ERRORS  RO    0                       header errors of link *k*
+0x042 + 4 *k*    FORMAT_ERRORS  RO    0                       format errors of link *k*
+0x043 + 4 *k*    LATE           RO    0                       late stubs of link *k* (section 5)
+================ ============== ===== ======================= ======================================================
+
+DROPPED, HEADER_ERRORS and FORMAT_ERRORS are updated when the aligner reads
+the block's end marker, so a count appears some time after its event and
+never while run is 0 or the link is disabled. The marker carries at most 255
+dropped stubs, 15 header errors and 255 format errors, and a held marker that
+a newer one replaces passes its counts on, saturating at those values. LATE
+is counted when the aligner drops the stub.
+
+Writes to PHI_LO, PHI_HI and the link constants take effect for stubs
+converted after the write. A write while stubs are in flight converts each
+stub with either the old or the new value.
+
+8.3 Top registers
+-----------------
+
+The top registers (block 8) are listed below.
+
+============== ============== ===== ====== ======================================================
+Address        Name           Type  Reset  Bits
+============== ============== ===== ====== ======================================================
+0x000          ID             RO    --     [7:0] links a partition (3), [15:8] partitions (8), [19:16] regions (4)
+0x001          CONTROL        RW    0      [0] run
+0x002          RUN_IGNORED    RO    0      writes to CONTROL ignored
+0x003          CROSSING       RO    0      [11:0] local crossing counter
+0x004          AGE_LIMIT      RW    1000   [9:0] discard age in crossings
+0x010 + *r*    CREDIT_LIMIT   RW    16     [7:0] credits loaded at run
+0x014 + *r*    CREDITS        RO    0      [8:0] current credit count
+0x018 + *r*    BEATS          RO    0      beats sent (32 bits, wrapping)
+0x01C + *r*    DISCARDED      RO    0      stubs discarded
+0x020 + *r*    TRUNCATED      RO    0      truncated end-of-crossing beats sent
+0x024 + *r*    MISMATCH       RO    0      end-of-crossing beats whose eight partition crossing numbers disagree with each other or with the region's current crossing
+============== ============== ===== ====== ======================================================
+
+Writing 1 to CONTROL bit 0 while run is 0 sets run. Once run is set, every
+later write to CONTROL is ignored and counted in RUN_IGNORED. Run is cleared only
+by ``rst_core_n``, so a new run needs a core reset. The bound of 1,023 on
+AGE_LIMIT keeps every current crossing within half an orbit of the local
+counter.
+
+9 Resets
+========
+
+Each reset is synchronized inside the block to its own clock and reaches
+every partition through the same depth. Each has a minimum asserted length,
+given below, which covers its synchronizers, the other domains that must see
+it and the pipelines that it clears.
+
+=========== ================== ==============================================================
+Reset       Minimum length     Alone, it does the following
+=========== ================== ==============================================================
+rst_core_n  128 clk_core       clears every core register, counter and the run bit, empties
+                               the deskew buffers (both sides) and the route queues; the
+                               register port gives no ``reg_ack`` while it is asserted and
+                               completes a pending access after it ends; no beat is sent
+rst_link_n  32 clk_link        clears lock and framing of every link and empties every
+                               deskew buffer (both sides); links are then "not passed" until
+                               data arrives again, so crossings are released by timeout;
+                               registers keep their values
+rst_reg_n   16 clk_reg         clears the register port in both domains; an access in
+                               flight is abandoned, and a write in flight may or may not
+                               take effect; core traffic is not affected
+=========== ================== ==============================================================
+
+The lengths are 116 ns, 100 ns and 160 ns. A reset of any length at or above
+its minimum, alone or together with the others, and starting in any cycle,
+leaves the block in the state given above. No port accepts a transfer while
+the logic behind it is in reset. Link words arriving while rst_link_n or
+rst_core_n is asserted are ignored. Credit returns and register requests
+during rst_core_n are ignored, apart from the pending access that completes
+afterwards.
+
+10 Partition ports
+==================
+
+The hardened partition ``sdu_part`` has the ports below (``LINKS`` = 3).
+
+================= ===== ======= ========= ==================================================
+Port              Dir   Width   Clock     Function
+================= ===== ======= ========= ==================================================
+clk_core          in    1       --        core clock
+clk_link          in    1       --        link clock
+rst_core_n        in    1       clk_core  core reset, synchronized at the top
+rst_link_n        in    1       clk_link  link reset, synchronized at the top
+link_valid        in    3       clk_link  as at the top, link *k* on bit *k*
+link_data         in    96      clk_link  link *k* on [32 *k* + 31 : 32 *k*]
+fc_xing_strobe    in    1       clk_core  crossing strobe, registered at the top
+fc_orbit_reset    in    1       clk_core  orbit reset, registered at the top
+fc_run            in    1       clk_core  run bit
+cfg_valid         in    1       clk_core  register request, one cycle
+cfg_write         in    1       clk_core  1 write
+cfg_addr          in    12      clk_core  register address
+cfg_wdata         in    32      clk_core  write data
+cfg_done          out   1       clk_core  request done, two cycles after cfg_valid
+cfg_rdata         out   32      clk_core  read data, valid with cfg_done
+head_valid        out   4       clk_core  region *r*: head entry present
+head_eoc          out   4       clk_core  region *r*: head entry is an end marker
+head_next_valid   out   4       clk_core  region *r*: entry behind the head present
+head_next_eoc     out   4       clk_core  region *r*: entry behind the head is an end marker
+head_pop          in    4       clk_core  region *r*: pop the head
+head_data         out   192     clk_core  region *r* on [48 *r* + 47 : 48 *r*]: popped entry
+scan_en           in    1       --        scan enable
+scan_in           in    8       clk_core  scan chain inputs
+scan_out          out   8       clk_core  scan chain outputs
+================= ===== ======= ========= ==================================================
+
+Every head output comes straight from a register. In a cycle in which
+``head_pop[r]`` is 1, the head entry moves to the popped-data register and
+the status outputs move up by one entry, both at the end of that cycle.
+``head_data`` shows the popped entry from the next cycle until the next pop.
+A pop while ``head_valid[r]`` is 0 is ignored. A marker's ``head_data`` has
+the crossing number in bits 11:0 and 0 elsewhere. The partition accepts a pop
+in every cycle.
