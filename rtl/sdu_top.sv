@@ -1,0 +1,501 @@
+// ----------------------------------------------------------------------------
+// sdu_top.sv             Top level of Oskaloosa-SDU
+// ----------------------------------------------------------------------------
+
+module sdu_top (
+  input  logic          clk_core,
+  input  logic          clk_link,
+  input  logic          clk_reg,
+  input  logic          rst_core_n,
+  input  logic          rst_link_n,
+  input  logic          rst_reg_n,
+  input  logic [8*sdu_pkg::LINKS-1:0]   link_valid,
+  input  logic [256*sdu_pkg::LINKS-1:0] link_data,
+  output logic [7:0]    route_valid,
+  output logic [3:0]    route_eoc,
+  output logic [383:0]  route_data,
+  input  logic [3:0]    credit_return,
+  input  logic          fc_xing_strobe,
+  input  logic          fc_orbit_reset,
+  input  logic          reg_req,
+  input  logic          reg_write,
+  input  logic [15:0]   reg_addr,
+  input  logic [31:0]   reg_wdata,
+  output logic          reg_ack,
+  output logic [31:0]   reg_rdata,
+  input  logic          scan_en,
+  input  logic [7:0]    scan_in,
+  output logic [7:0]    scan_out
+);
+
+  localparam int LINKS = sdu_pkg::LINKS;
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  logic core_reset_n;
+  logic link_reset_n;
+  logic reg_reset_n;
+
+  sdu_reset_sync u_reset_core (
+    .clk       (clk_core),
+    .rst_pin_n (rst_core_n),
+    .rst_n     (core_reset_n)
+  );
+
+  sdu_reset_sync u_reset_link (
+    .clk       (clk_link),
+    .rst_pin_n (rst_link_n),
+    .rst_n     (link_reset_n)
+  );
+
+  sdu_reset_sync u_reset_reg (
+    .clk       (clk_reg),
+    .rst_pin_n (rst_reg_n),
+    .rst_n     (reg_reset_n)
+  );
+
+  // ==========================================================================
+  // Fast control and crossing counter
+  // ==========================================================================
+
+  logic        run_bit;
+  logic        xing_strobe;
+  logic        orbit_reset;
+  logic        run;
+  logic [11:0] crossing;
+
+  sdu_fast_control u_fast_control (
+    .clk            (clk_core),
+    .rst_n          (core_reset_n),
+    .fc_xing_strobe (fc_xing_strobe),
+    .fc_orbit_reset (fc_orbit_reset),
+    .run_bit        (run_bit),
+    .xing_strobe    (xing_strobe),
+    .orbit_reset    (orbit_reset),
+    .run            (run)
+  );
+
+  sdu_crossing_counter u_crossing_counter (
+    .clk         (clk_core),
+    .rst_n       (core_reset_n),
+    .xing_strobe (xing_strobe),
+    .orbit_reset (orbit_reset),
+    .crossing    (crossing)
+  );
+
+  // ==========================================================================
+  // Register port and top registers
+  // ==========================================================================
+
+  logic [8:0]   cfg_valid;
+  logic         cfg_write;
+  logic [11:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic [8:0]   cfg_done;
+  logic [287:0] cfg_rdata;
+
+  sdu_reg_port u_reg_port (
+    .clk_reg    (clk_reg),
+    .rst_reg_n  (reg_reset_n),
+    .clk_core   (clk_core),
+    .rst_core_n (core_reset_n),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (reg_ack),
+    .reg_rdata  (reg_rdata),
+    .cfg_valid  (cfg_valid),
+    .cfg_write  (cfg_write),
+    .cfg_addr   (cfg_addr),
+    .cfg_wdata  (cfg_wdata),
+    .cfg_done   (cfg_done),
+    .cfg_rdata  (cfg_rdata)
+  );
+
+  logic [9:0]  age_limit;
+  logic [31:0] credit_limit;
+  logic [35:0] credits;
+  logic [3:0]  beat_sent;
+  logic [7:0]  stubs_discarded;
+  logic [3:0]  truncated_sent;
+  logic [3:0]  mismatch;
+
+  sdu_top_regs u_top_regs (
+    .clk             (clk_core),
+    .rst_n           (core_reset_n),
+    .cfg_valid       (cfg_valid[8]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata[9:0]),
+    .cfg_done        (cfg_done[8]),
+    .cfg_rdata       (cfg_rdata[287:256]),
+    .crossing        (crossing),
+    .credits         (credits),
+    .beat_sent       (beat_sent),
+    .stubs_discarded (stubs_discarded),
+    .truncated_sent  (truncated_sent),
+    .mismatch        (mismatch),
+    .run             (run_bit),
+    .age_limit       (age_limit),
+    .credit_limit    (credit_limit)
+  );
+
+  // ==========================================================================
+  // Partitions
+  // ==========================================================================
+
+  logic [7:0][3:0]   part_head_valid;
+  logic [7:0][3:0]   part_head_eoc;
+  logic [7:0][3:0]   part_head_next_valid;
+  logic [7:0][3:0]   part_head_next_eoc;
+  logic [7:0][191:0] part_head_data;
+  logic [7:0][3:0]   part_head_pop;
+  logic [8:0][7:0]   scan_chain;
+
+  assign scan_chain[0] = scan_in;
+  assign scan_out      = scan_chain[8];
+
+  sdu_part u_part_0 (
+    .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .rst_core_n      (core_reset_n),
+    .rst_link_n      (link_reset_n),
+    .link_valid      (link_valid[LINKS*0 +: LINKS]),
+    .link_data       (link_data[32*LINKS*0 +: 32*LINKS]),
+    .fc_xing_strobe  (xing_strobe),
+    .fc_orbit_reset  (orbit_reset),
+    .fc_run          (run),
+    .cfg_valid       (cfg_valid[0]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[0]),
+    .cfg_rdata       (cfg_rdata[31:0]),
+    .head_valid      (part_head_valid[0]),
+    .head_eoc        (part_head_eoc[0]),
+    .head_next_valid (part_head_next_valid[0]),
+    .head_next_eoc   (part_head_next_eoc[0]),
+    .head_data       (part_head_data[0]),
+    .head_pop        (part_head_pop[0]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_chain[0]),
+    .scan_out        (scan_chain[1])
+  );
+
+  sdu_part u_part_1 (
+    .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .rst_core_n      (core_reset_n),
+    .rst_link_n      (link_reset_n),
+    .link_valid      (link_valid[LINKS*1 +: LINKS]),
+    .link_data       (link_data[32*LINKS*1 +: 32*LINKS]),
+    .fc_xing_strobe  (xing_strobe),
+    .fc_orbit_reset  (orbit_reset),
+    .fc_run          (run),
+    .cfg_valid       (cfg_valid[1]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[1]),
+    .cfg_rdata       (cfg_rdata[63:32]),
+    .head_valid      (part_head_valid[1]),
+    .head_eoc        (part_head_eoc[1]),
+    .head_next_valid (part_head_next_valid[1]),
+    .head_next_eoc   (part_head_next_eoc[1]),
+    .head_data       (part_head_data[1]),
+    .head_pop        (part_head_pop[1]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_chain[1]),
+    .scan_out        (scan_chain[2])
+  );
+
+  sdu_part u_part_2 (
+    .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .rst_core_n      (core_reset_n),
+    .rst_link_n      (link_reset_n),
+    .link_valid      (link_valid[LINKS*2 +: LINKS]),
+    .link_data       (link_data[32*LINKS*2 +: 32*LINKS]),
+    .fc_xing_strobe  (xing_strobe),
+    .fc_orbit_reset  (orbit_reset),
+    .fc_run          (run),
+    .cfg_valid       (cfg_valid[2]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[2]),
+    .cfg_rdata       (cfg_rdata[95:64]),
+    .head_valid      (part_head_valid[2]),
+    .head_eoc        (part_head_eoc[2]),
+    .head_next_valid (part_head_next_valid[2]),
+    .head_next_eoc   (part_head_next_eoc[2]),
+    .head_data       (part_head_data[2]),
+    .head_pop        (part_head_pop[2]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_chain[2]),
+    .scan_out        (scan_chain[3])
+  );
+
+  sdu_part u_part_3 (
+    .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .rst_core_n      (core_reset_n),
+    .rst_link_n      (link_reset_n),
+    .link_valid      (link_valid[LINKS*3 +: LINKS]),
+    .link_data       (link_data[32*LINKS*3 +: 32*LINKS]),
+    .fc_xing_strobe  (xing_strobe),
+    .fc_orbit_reset  (orbit_reset),
+    .fc_run          (run),
+    .cfg_valid       (cfg_valid[3]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[3]),
+    .cfg_rdata       (cfg_rdata[127:96]),
+    .head_valid      (part_head_valid[3]),
+    .head_eoc        (part_head_eoc[3]),
+    .head_next_valid (part_head_next_valid[3]),
+    .head_next_eoc   (part_head_next_eoc[3]),
+    .head_data       (part_head_data[3]),
+    .head_pop        (part_head_pop[3]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_chain[3]),
+    .scan_out        (scan_chain[4])
+  );
+
+  sdu_part u_part_4 (
+    .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .rst_core_n      (core_reset_n),
+    .rst_link_n      (link_reset_n),
+    .link_valid      (link_valid[LINKS*4 +: LINKS]),
+    .link_data       (link_data[32*LINKS*4 +: 32*LINKS]),
+    .fc_xing_strobe  (xing_strobe),
+    .fc_orbit_reset  (orbit_reset),
+    .fc_run          (run),
+    .cfg_valid       (cfg_valid[4]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[4]),
+    .cfg_rdata       (cfg_rdata[159:128]),
+    .head_valid      (part_head_valid[4]),
+    .head_eoc        (part_head_eoc[4]),
+    .head_next_valid (part_head_next_valid[4]),
+    .head_next_eoc   (part_head_next_eoc[4]),
+    .head_data       (part_head_data[4]),
+    .head_pop        (part_head_pop[4]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_chain[4]),
+    .scan_out        (scan_chain[5])
+  );
+
+  sdu_part u_part_5 (
+    .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .rst_core_n      (core_reset_n),
+    .rst_link_n      (link_reset_n),
+    .link_valid      (link_valid[LINKS*5 +: LINKS]),
+    .link_data       (link_data[32*LINKS*5 +: 32*LINKS]),
+    .fc_xing_strobe  (xing_strobe),
+    .fc_orbit_reset  (orbit_reset),
+    .fc_run          (run),
+    .cfg_valid       (cfg_valid[5]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[5]),
+    .cfg_rdata       (cfg_rdata[191:160]),
+    .head_valid      (part_head_valid[5]),
+    .head_eoc        (part_head_eoc[5]),
+    .head_next_valid (part_head_next_valid[5]),
+    .head_next_eoc   (part_head_next_eoc[5]),
+    .head_data       (part_head_data[5]),
+    .head_pop        (part_head_pop[5]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_chain[5]),
+    .scan_out        (scan_chain[6])
+  );
+
+  sdu_part u_part_6 (
+    .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .rst_core_n      (core_reset_n),
+    .rst_link_n      (link_reset_n),
+    .link_valid      (link_valid[LINKS*6 +: LINKS]),
+    .link_data       (link_data[32*LINKS*6 +: 32*LINKS]),
+    .fc_xing_strobe  (xing_strobe),
+    .fc_orbit_reset  (orbit_reset),
+    .fc_run          (run),
+    .cfg_valid       (cfg_valid[6]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[6]),
+    .cfg_rdata       (cfg_rdata[223:192]),
+    .head_valid      (part_head_valid[6]),
+    .head_eoc        (part_head_eoc[6]),
+    .head_next_valid (part_head_next_valid[6]),
+    .head_next_eoc   (part_head_next_eoc[6]),
+    .head_data       (part_head_data[6]),
+    .head_pop        (part_head_pop[6]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_chain[6]),
+    .scan_out        (scan_chain[7])
+  );
+
+  sdu_part u_part_7 (
+    .clk_core        (clk_core),
+    .clk_link        (clk_link),
+    .rst_core_n      (core_reset_n),
+    .rst_link_n      (link_reset_n),
+    .link_valid      (link_valid[LINKS*7 +: LINKS]),
+    .link_data       (link_data[32*LINKS*7 +: 32*LINKS]),
+    .fc_xing_strobe  (xing_strobe),
+    .fc_orbit_reset  (orbit_reset),
+    .fc_run          (run),
+    .cfg_valid       (cfg_valid[7]),
+    .cfg_write       (cfg_write),
+    .cfg_addr        (cfg_addr),
+    .cfg_wdata       (cfg_wdata),
+    .cfg_done        (cfg_done[7]),
+    .cfg_rdata       (cfg_rdata[255:224]),
+    .head_valid      (part_head_valid[7]),
+    .head_eoc        (part_head_eoc[7]),
+    .head_next_valid (part_head_next_valid[7]),
+    .head_next_eoc   (part_head_next_eoc[7]),
+    .head_data       (part_head_data[7]),
+    .head_pop        (part_head_pop[7]),
+    .scan_en         (scan_en),
+    .scan_in         (scan_chain[7]),
+    .scan_out        (scan_chain[8])
+  );
+
+  // ==========================================================================
+  // Region merges
+  // ==========================================================================
+
+  // Head regrouping
+  // Each merge sees one region of every partition, partition p at bit p.
+  logic [3:0][7:0]   region_head_valid;
+  logic [3:0][7:0]   region_head_eoc;
+  logic [3:0][7:0]   region_head_next_valid;
+  logic [3:0][7:0]   region_head_next_eoc;
+  logic [3:0][383:0] region_head_data;
+  logic [3:0][7:0]   region_head_pop;
+
+  for (genvar r = 0; r < 4; r++) begin : g_region
+    for (genvar p = 0; p < 8; p++) begin : g_part
+      assign region_head_valid[r][p]         = part_head_valid[p][r];
+      assign region_head_eoc[r][p]           = part_head_eoc[p][r];
+      assign region_head_next_valid[r][p]    = part_head_next_valid[p][r];
+      assign region_head_next_eoc[r][p]      = part_head_next_eoc[p][r];
+      assign region_head_data[r][48*p +: 48] = part_head_data[p][48*r +: 48];
+      assign part_head_pop[p][r]             = region_head_pop[r][p];
+    end
+  end
+
+  sdu_merge u_merge_0 (
+    .clk             (clk_core),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .run             (run),
+    .crossing        (crossing),
+    .age_limit       (age_limit),
+    .credit_limit    (credit_limit[7:0]),
+    .credit_return   (credit_return[0]),
+    .head_valid      (region_head_valid[0]),
+    .head_eoc        (region_head_eoc[0]),
+    .head_next_valid (region_head_next_valid[0]),
+    .head_next_eoc   (region_head_next_eoc[0]),
+    .head_data       (region_head_data[0]),
+    .head_pop        (region_head_pop[0]),
+    .route_valid     (route_valid[1:0]),
+    .route_eoc       (route_eoc[0]),
+    .route_data      (route_data[95:0]),
+    .credits         (credits[8:0]),
+    .beat_sent       (beat_sent[0]),
+    .stubs_discarded (stubs_discarded[1:0]),
+    .truncated_sent  (truncated_sent[0]),
+    .mismatch        (mismatch[0])
+  );
+
+  sdu_merge u_merge_1 (
+    .clk             (clk_core),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .run             (run),
+    .crossing        (crossing),
+    .age_limit       (age_limit),
+    .credit_limit    (credit_limit[15:8]),
+    .credit_return   (credit_return[1]),
+    .head_valid      (region_head_valid[1]),
+    .head_eoc        (region_head_eoc[1]),
+    .head_next_valid (region_head_next_valid[1]),
+    .head_next_eoc   (region_head_next_eoc[1]),
+    .head_data       (region_head_data[1]),
+    .head_pop        (region_head_pop[1]),
+    .route_valid     (route_valid[3:2]),
+    .route_eoc       (route_eoc[1]),
+    .route_data      (route_data[191:96]),
+    .credits         (credits[17:9]),
+    .beat_sent       (beat_sent[1]),
+    .stubs_discarded (stubs_discarded[3:2]),
+    .truncated_sent  (truncated_sent[1]),
+    .mismatch        (mismatch[1])
+  );
+
+  sdu_merge u_merge_2 (
+    .clk             (clk_core),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .run             (run),
+    .crossing        (crossing),
+    .age_limit       (age_limit),
+    .credit_limit    (credit_limit[23:16]),
+    .credit_return   (credit_return[2]),
+    .head_valid      (region_head_valid[2]),
+    .head_eoc        (region_head_eoc[2]),
+    .head_next_valid (region_head_next_valid[2]),
+    .head_next_eoc   (region_head_next_eoc[2]),
+    .head_data       (region_head_data[2]),
+    .head_pop        (region_head_pop[2]),
+    .route_valid     (route_valid[5:4]),
+    .route_eoc       (route_eoc[2]),
+    .route_data      (route_data[287:192]),
+    .credits         (credits[26:18]),
+    .beat_sent       (beat_sent[2]),
+    .stubs_discarded (stubs_discarded[5:4]),
+    .truncated_sent  (truncated_sent[2]),
+    .mismatch        (mismatch[2])
+  );
+
+  sdu_merge u_merge_3 (
+    .clk             (clk_core),
+    .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
+    .run             (run),
+    .crossing        (crossing),
+    .age_limit       (age_limit),
+    .credit_limit    (credit_limit[31:24]),
+    .credit_return   (credit_return[3]),
+    .head_valid      (region_head_valid[3]),
+    .head_eoc        (region_head_eoc[3]),
+    .head_next_valid (region_head_next_valid[3]),
+    .head_next_eoc   (region_head_next_eoc[3]),
+    .head_data       (region_head_data[3]),
+    .head_pop        (region_head_pop[3]),
+    .route_valid     (route_valid[7:6]),
+    .route_eoc       (route_eoc[3]),
+    .route_data      (route_data[383:288]),
+    .credits         (credits[35:27]),
+    .beat_sent       (beat_sent[3]),
+    .stubs_discarded (stubs_discarded[7:6]),
+    .truncated_sent  (truncated_sent[3]),
+    .mismatch        (mismatch[3])
+  );
+
+endmodule
