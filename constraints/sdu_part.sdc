@@ -1,0 +1,146 @@
+# ============================================================================
+# sdu_part.sdc : partition constraints, functional and scan shift modes
+# ============================================================================
+# Times in ps, capacitances in fF.
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode func
+}
+if {$sdc_mode ni {func shift}} {
+  error "sdu_part.sdc: SIGNOFF_MODE must be func or shift, not $sdc_mode"
+}
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+if {$sdc_mode eq "func"} {
+  set core_period      909
+  set link_period      3125
+  set core_setup_unc   27.3
+  set link_setup_unc   94
+} else {
+  set core_period      10000
+  set link_period      10000
+  set core_setup_unc   300
+  set link_setup_unc   300
+}
+set hold_unc           8
+
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+
+set_clock_uncertainty -setup $core_setup_unc [get_clocks clk_core]
+set_clock_uncertainty -setup $link_setup_unc [get_clocks clk_link]
+set_clock_uncertainty -hold  $hold_unc       [get_clocks {clk_core clk_link}]
+
+# ----------------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAMs have a typical view only, so they carry twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+# Scan enable selects the mode: the shift path in shift, the function in func.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+# Every input is driven by a top-level buffer and every output loads one
+# top-level buffer pin plus a short stub. The abstract views are written
+# without the driver (sdc_drivers 0), which the top adds itself.
+if {![info exists ::sdc_drivers] || $::sdc_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 3.0 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# ----------------------------------------------------------------------------
+# clk_link interface
+# ----------------------------------------------------------------------------
+# Link words: the top's 1.25 ns port budget plus 250 ps for its input buffer
+# strip and the wire to the partition's outer edge.
+set link_input         1500
+# Link reset: synchronized at the top, in the south band.
+set link_reset_input   500
+
+set link_clock [at_mean_arrival clk_link]
+set_input_delay {*}$link_clock -max $link_input       [get_ports {link_valid[*] link_data[*]}]
+set_input_delay {*}$link_clock -min 0                 [get_ports {link_valid[*] link_data[*]}]
+set_input_delay {*}$link_clock -max $link_reset_input [get_ports rst_link_n]
+set_input_delay {*}$link_clock -min 0                 [get_ports rst_link_n]
+
+# ----------------------------------------------------------------------------
+# clk_core interface: queue heads
+# ----------------------------------------------------------------------------
+# The select and pop budget of the plan: the partition keeps 150 ps from its
+# clock to the status and popped-data pins, and the pop arrives 250 ps after
+# the top's register clock.
+set head_output        [expr {909 - 150}]
+set head_pop_input     250
+
+set core_clock [at_mean_arrival clk_core]
+set head_outputs [get_ports {head_valid[*] head_eoc[*] head_next_valid[*] head_next_eoc[*] head_data[*]}]
+set_output_delay {*}$core_clock -max $head_output    $head_outputs
+set_output_delay {*}$core_clock -min 0               $head_outputs
+set_input_delay  {*}$core_clock -max $head_pop_input [get_ports {head_pop[*]}]
+set_input_delay  {*}$core_clock -min 0               [get_ports {head_pop[*]}]
+
+# ----------------------------------------------------------------------------
+# clk_core interface: fast control, register bus, reset
+# ----------------------------------------------------------------------------
+# These come from registers in the top's south band and reach the farthest
+# partition over about 330 um of buffered wire, so the top takes 400 ps of
+# the cycle. The register bus answers over the same distance.
+set control_input      400
+set cfg_output         500
+
+set control_inputs [get_ports {fc_xing_strobe fc_orbit_reset fc_run rst_core_n cfg_valid cfg_write cfg_addr[*] cfg_wdata[*]}]
+set_input_delay  {*}$core_clock -max $control_input $control_inputs
+set_input_delay  {*}$core_clock -min 0              $control_inputs
+set_output_delay {*}$core_clock -max $cfg_output    [get_ports {cfg_done cfg_rdata[*]}]
+set_output_delay {*}$core_clock -min 0              [get_ports {cfg_done cfg_rdata[*]}]
+
+# ----------------------------------------------------------------------------
+# clk_core interface: scan
+# ----------------------------------------------------------------------------
+# Chains continue in the neighbouring partition and the top, with the same
+# wire budget as the register bus.
+set scan_input         400
+set scan_output        500
+
+set_input_delay  {*}$core_clock -max $scan_input  [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -min 0            [get_ports {scan_in[*]}]
+set_output_delay {*}$core_clock -max $scan_output [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0            [get_ports {scan_out[*]}]
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+if {$sdc_mode eq "func"} {
+  # Gray pointers, held FIFO words and single-bit levels cross between the
+  # link and core domains through synchronizers. Their delay is bounded by
+  # the core period, so that at most one pointer bit is in flight, and their
+  # hold check has no meaning between asynchronous clocks.
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+  set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+  set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+}

@@ -1,0 +1,172 @@
+# ============================================================================
+# flow.mk : implementation stages of sdu_part and sdu_top
+# ============================================================================
+# Included by the top-level Makefile and run from the repository root. Every
+# stage reads the previous stage's database under build/BLOCK/ and is redone
+# when the content of its committed inputs changes: each stage depends on a
+# hash file that is rewritten only when the hashes of its inputs differ.
+
+FLOW_THREADS     ?= 4
+FLOW_HOME        ?= /opt/orfs/flow
+PYTHON_EXE       ?= python3
+FLOW_BUILD_ROOT  ?= build
+FLOW_KIT_DIR     := $(FLOW_BUILD_ROOT)/kit
+RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
+
+PART             := $(FLOW_BUILD_ROOT)/sdu_part
+TOP              := $(FLOW_BUILD_ROOT)/sdu_top
+ABSTRACT         := $(PART)/abstract
+
+OPENROAD         := openroad -no_splash -no_init -exit
+YOSYS            := yosys -q -c
+
+KIT_LEF          := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS       := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                    $(KIT_LEF)/fakeregfile_128x64.lef $(KIT_LEF)/fakeregfile_64x64.lef
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+FLOW_LIB         := flow/lib/kit.tcl flow/lib/open.tcl
+SYNTH_INPUTS      = flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl $(RTL_FILES)
+FLOORPLAN_INPUTS  = $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
+                    constraints/$(1).sdc scripts/scan_insert.tcl
+PLACE_INPUTS      = $(FLOW_LIB) flow/lib/place.tcl flow/lib/repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+                    flow/$(1)/eco.tcl constraints/$(1).sdc scripts/scan_stitch.tcl
+ABSTRACT_INPUTS   = $(FLOW_LIB) flow/lib/abstract.tcl flow/sdu_part/setup.tcl constraints/sdu_part.sdc
+
+flow_env = FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) FLOW_KIT_DIR=$(FLOW_KIT_DIR) \
+           FLOW_THREADS=$(FLOW_THREADS) FLOW_BLOCK=$(1) FLOW_BUILD=$(FLOW_BUILD_ROOT)/$(1) \
+           FLOW_RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp
+
+# run_stage BLOCK, LOG, COMMAND: the log is kept, its tail shown on failure
+run_stage = mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs && \
+            $(call flow_env,$(1)) $(3) > $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 || \
+            { tail -n 40 $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
+
+# stage_hash BLOCK, STAGE, FILES: rewritten only when the content changes
+define stage_hash
+$(FLOW_BUILD_ROOT)/$(1)/hash/$(2).sha256: flow-hash-check
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: flow-hash-check
+flow-hash-check:
+
+$(foreach block,sdu_part sdu_top,\
+  $(eval $(call stage_hash,$(block),synth,$(call SYNTH_INPUTS,$(block)))) \
+  $(eval $(call stage_hash,$(block),floorplan,$(call FLOORPLAN_INPUTS,$(block)))) \
+  $(eval $(call stage_hash,$(block),place,$(call PLACE_INPUTS,$(block)))))
+$(eval $(call stage_hash,sdu_part,abstract,$(ABSTRACT_INPUTS)))
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+# Unpacked Liberty of every flavour and corner that the flow reads. The SRAMs'
+# typical view is copied once a corner under its own library name, because a
+# library of one name is read only once.
+KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+$(FLOW_KIT_DIR)/lib.stamp:
+	@mkdir -p $(FLOW_KIT_DIR)/lib
+	@for group in AO INVBUF OA SIMPLE SEQ; do for vt in L R SL; do \
+	  for file in $(KIT_NLDM)/asap7sc7p5t_$${group}_$${vt}VT_*_nldm_*.lib*; do \
+	    name=$$(basename $$file .gz); \
+	    case $$file in *.gz) gzip -dc $$file > $(FLOW_KIT_DIR)/lib/$$name ;; *) cp $$file $(FLOW_KIT_DIR)/lib/$$name ;; esac; \
+	  done; \
+	done; done
+	@for corner in SS FF TT; do for macro in fakeregfile_128x64 fakeregfile_64x64; do \
+	  sed "s/^library *( *$$macro *)/library($${macro}_$$corner)/" $(KIT_NLDM)/$$macro.lib \
+	    > $(FLOW_KIT_DIR)/lib/$${macro}_$$corner.lib; \
+	done; done
+	@touch $@
+
+# ----------------------------------------------------------------------------
+# Partition
+# ----------------------------------------------------------------------------
+.PHONY: synth-part floorplan-part place-part abstract-part
+synth-part:     $(PART)/1_synth.v
+floorplan-part: $(PART)/2_floorplan.odb
+place-part:     $(PART)/3_place.odb
+abstract-part:  $(ABSTRACT)/sdu_part.lef
+
+$(PART)/1_synth.v: $(PART)/hash/synth.sha256 $(FLOW_KIT_DIR)/lib.stamp
+	@echo "synth sdu_part"
+	@$(call run_stage,sdu_part,1_synth,$(YOSYS) flow/lib/synth.tcl)
+	@grep -h "^synth:" $(PART)/logs/1_synth.log
+
+$(PART)/2_floorplan.odb: $(PART)/1_synth.v $(PART)/hash/floorplan.sha256
+	@echo "floorplan sdu_part"
+	@$(call run_stage,sdu_part,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+	@grep -h "^floorplan" $(PART)/logs/2_floorplan.log
+
+$(PART)/3_place.odb: $(PART)/2_floorplan.odb $(PART)/hash/place.sha256
+	@echo "place sdu_part"
+	@$(call run_stage,sdu_part,3_1_place,$(OPENROAD) flow/lib/place.tcl)
+	@$(call run_stage,sdu_part,3_2_repair,$(OPENROAD) flow/lib/repair.tcl)
+	@grep -h "^place\|^scan_stitch" $(PART)/logs/3_1_place.log $(PART)/logs/3_2_repair.log
+	@cat $(PART)/reports/place_timing.txt
+	@$(PYTHON_EXE) scripts/flow_image.py --def $(PART)/3_place.def $(addprefix --lef ,$(IMAGE_LEFS)) \
+	  --out $(PART)/3_place.png
+
+# One corner a session, so that each view has its own corner's arcs
+$(ABSTRACT)/sdu_part.lef: $(PART)/3_place.odb $(PART)/hash/abstract.sha256
+	@echo "abstract sdu_part"
+	@for corner in SS FF TT; do \
+	  $(call run_stage,sdu_part,4_abstract_$$corner,FLOW_CORNERS=$$corner $(OPENROAD) flow/lib/abstract.tcl) || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+.PHONY: synth-top floorplan-top place-top
+synth-top:     $(TOP)/1_synth.v
+floorplan-top: $(TOP)/2_floorplan.odb
+place-top:     $(TOP)/3_place.odb
+
+$(TOP)/1_synth.v: $(ABSTRACT)/sdu_part.lef $(TOP)/hash/synth.sha256 $(FLOW_KIT_DIR)/lib.stamp
+	@echo "synth sdu_top"
+	@$(call run_stage,sdu_top,1_synth,$(YOSYS) flow/lib/synth.tcl)
+	@grep -h "^synth:" $(TOP)/logs/1_synth.log
+
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(ABSTRACT)/sdu_part.lef $(TOP)/hash/floorplan.sha256
+	@echo "floorplan sdu_top"
+	@$(call run_stage,sdu_top,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
+	@grep -h "^floorplan" $(TOP)/logs/2_floorplan.log
+
+$(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/hash/place.sha256
+	@echo "place sdu_top"
+	@$(call run_stage,sdu_top,3_1_place,$(OPENROAD) flow/lib/place.tcl)
+	@$(call run_stage,sdu_top,3_2_repair,$(OPENROAD) flow/lib/repair.tcl)
+	@grep -h "^place\|^scan_stitch" $(TOP)/logs/3_1_place.log $(TOP)/logs/3_2_repair.log
+	@cat $(TOP)/reports/place_timing.txt
+	@$(PYTHON_EXE) scripts/flow_image.py --def $(TOP)/3_place.def $(addprefix --lef ,$(IMAGE_LEFS) $(ABSTRACT)/sdu_part.lef) \
+	  --out $(TOP)/3_place.png
+
+# ----------------------------------------------------------------------------
+# Floorplan check
+# ----------------------------------------------------------------------------
+.PHONY: check-floorplan-part check-floorplan-top check-floorplan-bad
+check-floorplan-part: $(PART)/3_place.odb
+	$(PYTHON_EXE) scripts/check_floorplan.py --block sdu_part --def $(PART)/3_place.def \
+	  --scandef $(PART)/sdu_part.scandef
+
+check-floorplan-top: $(TOP)/3_place.odb
+	$(PYTHON_EXE) scripts/check_floorplan.py --block sdu_top --def $(TOP)/3_place.def \
+	  --scandef $(TOP)/sdu_top.scandef --lef $(ABSTRACT)/sdu_part.lef
+
+# The placed partition with link_valid[0] moved to the east edge. The check
+# must fail on it; the copy itself stops the target if the pin is not found.
+BAD_DEF := $(FLOW_BUILD_ROOT)/floorplan_bad/sdu_part_pin_east.def
+
+check-floorplan-bad: $(PART)/3_place.odb
+	@mkdir -p $(dir $(BAD_DEF))
+	@$(PYTHON_EXE) -c 'import re, sys; \
+	  text = open(sys.argv[1]).read(); \
+	  east = re.search(r"DIEAREA \( \S+ \S+ \) \( (\S+) \S+ \)", text).group(1); \
+	  text, count = re.subn(r"(- link_valid\\?\[0\\?\] \+ NET[^;]*?(?:PLACED|FIXED) \( )\S+( \S+ \))", r"\g<1>" + east + r"\g<2>", text, count=1); \
+	  sys.exit("check-floorplan-bad: link_valid[0] not found") if count != 1 else open(sys.argv[2], "w").write(text)' \
+	  $(PART)/3_place.def $(BAD_DEF)
+	$(PYTHON_EXE) scripts/check_floorplan.py --block sdu_part --def $(BAD_DEF) --scandef $(PART)/sdu_part.scandef

@@ -1,0 +1,16 @@
+# ============================================================================
+# eco.tcl : sdu_part timing repair after global placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+repair_design -max_utilization $max_repair_util
+
+# ----------------------------------------------------------------------------
+# Setup repair at the slow corner
+# ----------------------------------------------------------------------------
+# Hold is left to the stage after the clock tree, where the FF corner has
+# real clock arrivals; FF stays loaded so that setup repair sees it.
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_repair_util \
+  -repair_tns 100 -max_passes 10

@@ -1,0 +1,186 @@
+# ============================================================================
+# floorplan.tcl : sdu_part outline, SRAMs, pins and power grid
+# ============================================================================
+# In the partition's own frame the west edge takes the links and the east
+# edge faces the top's spine.
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+# Sized for the target utilization at the planned aspect ratio, never lower
+# than two stacked 128x64 SRAMs.
+set core_target  [expr {($cell_area + $macro_area) / $core_utilization}]
+set core_height  [expr {max($min_core_height, sqrt($core_target / $core_aspect))}]
+set core_height  [expr {ceil($core_height / $row_height + 1) * $row_height}]
+set core_width   [expr {ceil($core_target / $core_height / (4 * $site_width)) * 4 * $site_width}]
+set die_width    [expr {$core_width + 2 * $core_margin}]
+set die_height   [expr {$core_height + 2 * $core_margin}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]] \
+  -site      $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+# The core snaps to whole rows and sites
+set dbu          [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_box     [[ord::get_db_block] getCoreArea]
+set core_west    [expr {[$core_box xMin] / double($dbu)}]
+set core_east    [expr {[$core_box xMax] / double($dbu)}]
+set core_south   [expr {[$core_box yMin] / double($dbu)}]
+set core_north   [expr {[$core_box yMax] / double($dbu)}]
+set core_width   [expr {$core_east - $core_west}]
+set core_height  [expr {$core_north - $core_south}]
+
+# ----------------------------------------------------------------------------
+# SRAM columns
+# ----------------------------------------------------------------------------
+# Deskew SRAMs: two stacks of two, pin edges facing the pointer channel.
+# Route queues: two stacks at the east side, pin edges facing the heads.
+# Every strip of rows between macros keeps at least 14 um after halos.
+set unpacker_width   [expr {0.20 * $core_width}]
+set deskew_channel   18.0
+set queue_channel    17.0
+set east_strip       16.0
+
+proc snap {value} {
+  global site_width
+  return [expr {round($value / $site_width) * $site_width}]
+}
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Macro k goes to column k modulo the column count, the first row of
+# columns flush with the south core edge and the second with the north.
+proc stack_macros {names columns orientations} {
+  global core_south core_north
+  set count [llength $columns]
+  set index 0
+  foreach name $names {
+    set inst   [[ord::get_db_block] findInst $name]
+    set height [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set column [expr {$index % $count}]
+    # place_macro snaps the pins onto M4 tracks, up to one pitch upwards
+    if {$index < $count} {
+      set y $core_south
+    } else {
+      set y [expr {$core_north - $height - 0.048}]
+    }
+    place_macro -macro_name $name -location [list [lindex $columns $column] $y] \
+      -orientation [lindex $orientations $column]
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+
+set deskew_macros [macros_of fakeregfile_128x64]
+set queue_macros  [macros_of fakeregfile_64x64]
+set links         [llength $deskew_macros]
+set sram_width    [expr {[[[ord::get_db] findMaster fakeregfile_128x64] getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+
+set deskew_west   [snap [expr {$core_west + $unpacker_width}]]
+set deskew_east   [snap [expr {$deskew_west + $sram_width + $deskew_channel}]]
+set queue_east    [snap [expr {$core_east - $east_strip - $sram_width}]]
+set queue_west    [snap [expr {$queue_east - $queue_channel - $sram_width}]]
+
+# Two stacks hold up to four links. A fifth link opens a third stack back
+# to back with the second one, its pins facing the aligner.
+set deskew_columns [list $deskew_west $deskew_east]
+set deskew_orients {MY R0}
+if {$links > 4} {
+  lappend deskew_columns [snap [expr {$deskew_east + $sram_width}]]
+  lappend deskew_orients MY
+}
+stack_macros $deskew_macros $deskew_columns $deskew_orients
+stack_macros $queue_macros  [list $queue_west $queue_east] {MY R0}
+puts "floorplan: $links deskew macros in [llength $deskew_columns] stacks"
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_length
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+proc edge_band {edge low high} {
+  global core_south core_height
+  return [format "%s:%.3f-%.3f" $edge [expr {$core_south + $low * $core_height}] [expr {$core_south + $high * $core_height}]]
+}
+
+proc bus_bits {name low high} {
+  set bits {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Clocks at mid-height of the east edge, ten tracks apart
+set pin_depth    0.240
+set pin_width    0.024
+set clock_y      [expr {$core_south + $core_height / 2}]
+place_pin -pin_name clk_core -layer $pin_layer_horizontal -location [list $die_width [expr {$clock_y - 0.240}]] \
+  -pin_size [list $pin_depth $pin_width] -force_to_die_boundary
+place_pin -pin_name clk_link -layer $pin_layer_horizontal -location [list $die_width [expr {$clock_y + 0.240}]] \
+  -pin_size [list $pin_depth $pin_width] -force_to_die_boundary
+
+# Links on the west edge, an equal band each, link 0 at the south
+set band [expr {1.0 / $links}]
+for {set link 0} {$link < $links} {incr link} {
+  set pins [concat "link_valid\[$link\]" [bus_bits link_data [expr {32 * $link}] [expr {32 * $link + 31}]]]
+  set_io_pin_constraint -pin_names $pins -region [edge_band left [expr {$band * $link + 0.02}] [expr {$band * ($link + 1) - 0.02}]]
+}
+
+# Queue heads on the east edge, regions 0 and 1 south and 2 and 3 north of
+# the control band, each region in one ordered group
+set head_bands {{0.02 0.20} {0.21 0.39} {0.61 0.79} {0.80 0.98}}
+for {set region 0} {$region < 4} {incr region} {
+  set pins [list "head_valid\[$region\]" "head_eoc\[$region\]" "head_next_valid\[$region\]" \
+    "head_next_eoc\[$region\]" "head_pop\[$region\]"]
+  set pins [concat $pins [bus_bits head_data [expr {48 * $region}] [expr {48 * $region + 47}]]]
+  set_io_pin_constraint -pin_names $pins -region [edge_band right {*}[lindex $head_bands $region]]
+}
+
+# Register bus, fast control, resets and scan around the clocks
+set control_pins [concat cfg_valid cfg_write cfg_done [bus_bits cfg_addr 0 11] [bus_bits cfg_wdata 0 31] \
+  [bus_bits cfg_rdata 0 31] fc_xing_strobe fc_orbit_reset fc_run rst_core_n rst_link_n scan_en \
+  [bus_bits scan_in 0 7] [bus_bits scan_out 0 7]]
+set_io_pin_constraint -pin_names $control_pins -region [edge_band right 0.40 0.60]
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M1/M2 rails, M5 and M6 straps with the M6 straps as the supply pins. The
+# M5 straps run over the SRAMs and land on their M4 supply pins.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core_grid -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core_grid -layers {M1 M2}
+add_pdn_connect -grid core_grid -layers {M2 M5}
+add_pdn_connect -grid core_grid -layers {M5 M6}
+
+define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram_grid -layers {M4 M5}
+
+pdngen

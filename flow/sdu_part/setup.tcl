@@ -1,0 +1,52 @@
+# ============================================================================
+# setup.tcl : sdu_part design and stage settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+set design_name           sdu_part
+set sdc_file              constraints/sdu_part.sdc
+set block_lefs            {}
+array set block_libs      {SS {} FF {} TT {}}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period          909
+set synth_black_boxes     {}
+set synth_black_box_libs  {}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Cells, taps and SRAMs over the core, and core width over height.
+set core_utilization      0.50
+set core_aspect           2.2
+set core_margin           1.08
+set min_core_height       67.5
+set macro_halo            1.08
+set min_row_length        14.0
+set signal_layers         {M1 M6}
+set clock_layers          {M5 M6}
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density         0.60
+set padding_min_pins      5
+set padding_sites         1
+set setup_margin          0
+set max_repair_util       80
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains start in the link domain and end in the core domain.
+set scan_chains           8
+set scan_balance          0.05
+set scan_domain_order     {clk_link clk_core}
+set scan_port_domains     {link_* clk_link rst_link_n clk_link * clk_core}
+set scan_strip_width      10.0

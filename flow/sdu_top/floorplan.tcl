@@ -1,0 +1,290 @@
+# ============================================================================
+# floorplan.tcl : sdu_top die, partitions, pins, M7 reserve and mesh
+# ============================================================================
+# Two columns of four partitions with the merge spine between them. West
+# column in R0, east column mirrored (MY), so that every link edge faces the
+# die edge and every head edge faces the spine.
+
+set block        [ord::get_db_block]
+set tech         [ord::get_db_tech]
+set dbu          [$tech getDbUnitsPerMicron]
+
+proc snap_to {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+proc micron {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# ----------------------------------------------------------------------------
+# Die
+# ----------------------------------------------------------------------------
+# Partitions sit on a 2.16 um grid, the common multiple of the row height and
+# the M4 pitch, so that their rows and pin tracks match the top's. The
+# channel between partitions is whatever rounds the partition up to it.
+set partition_master [[ord::get_db] findMaster sdu_part]
+set partition_width  [micron [$partition_master getWidth]]
+set partition_height [micron [$partition_master getHeight]]
+set partition_grid   2.16
+
+set strip            [snap_to $link_strip $site_width]
+set spine            [expr {floor($spine_width / $site_width) * $site_width}]
+set south            [snap_to $south_band $partition_grid]
+set north            [snap_to $north_band $row_height]
+set row_pitch        [expr {ceil(($partition_height + $partition_channel) / $partition_grid - 1e-6) * $partition_grid}]
+set channel          [expr {$row_pitch - $partition_height}]
+
+set die_width        [expr {2 * $strip + 2 * $partition_width + $spine}]
+set die_height       [expr {$south + 3 * $row_pitch + $partition_height + $north}]
+
+initialize_floorplan \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] \
+  -site      $site_name
+source $platform_dir/openRoad/make_tracks.tcl
+
+puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, spine %.3f um, channel %.3f um" \
+  $die_width $die_height $partition_width $partition_height $spine $channel]
+
+# ----------------------------------------------------------------------------
+# Partitions
+# ----------------------------------------------------------------------------
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sdu_part"} {
+    lappend partitions [$inst getName]
+  }
+}
+set partitions [lsort -dictionary $partitions]
+if {[llength $partitions] != 8} {
+  error "floorplan: expected 8 partitions, found [llength $partitions]"
+}
+
+set west_x  $strip
+set east_x  [expr {$strip + $partition_width + $spine}]
+foreach name $partitions index {0 1 2 3 4 5 6 7} {
+  set y [expr {$south + ($index % 4) * $row_pitch}]
+  if {$index < 4} {
+    place_macro -macro_name $name -location [list $west_x $y] -orientation R0
+  } else {
+    place_macro -macro_name $name -location [list $east_x $y] -orientation MY
+  }
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+set spine_west   [expr {$strip + $partition_width}]
+set spine_east   [expr {$spine_west + $spine}]
+set spine_centre [expr {($spine_west + $spine_east) / 2}]
+set select_y     [expr {$south + 2 * $row_pitch - $channel / 2}]
+
+# ----------------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------------
+# The spine and the link strips are narrower than the 14 um below which
+# tapcell leaves a row bare, so every row segment that it left without a tap
+# gets one every tap distance, starting at its middle.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width  [$tap_master getWidth]
+set tapped_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tap_cell} continue
+  lassign [$inst getLocation] x y
+  lappend tapped_rows [list $y $x]
+}
+set added_taps 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set has_tap 0
+  foreach tap $tapped_rows {
+    lassign $tap y x
+    if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} {
+      set has_tap 1
+      break
+    }
+  }
+  if {$has_tap} continue
+  set site   [$row getSpacing]
+  set count  [expr {int(ceil([micron [$box dx]] / $tap_distance))}]
+  set step   [expr {[$box dx] / $count}]
+  for {set tap 0} {$tap < $count} {incr tap} {
+    set x [expr {[$box xMin] + int(($tap + 0.5) * $step - $tap_width / 2) / $site * $site}]
+    set inst [odb::dbInst_create $block $tap_master "TAP_SHORT_ROW_[$row getName]_$tap"]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIXED
+    incr added_taps
+  }
+}
+puts "floorplan: $added_taps taps added on narrow row segments"
+
+# ----------------------------------------------------------------------------
+# Select region
+# ----------------------------------------------------------------------------
+# The registers that the partitions' head status reaches within one cycle
+# (pop, priority, credit and first beat stage of every merge) sit at the
+# middle of the spine, so that every partition's status and pop wires are
+# about equally long. The lane and output registers are left to the placer.
+proc is_register {inst} {
+  return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
+}
+
+set frontier {}
+foreach name $partitions {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[regexp {^head_(next_)?(valid|eoc)\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+set select_registers {}
+set seen {}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} continue
+      dict set seen $name 1
+      if {[is_register $inst]} {
+        lappend select_registers $inst
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+if {![llength $select_registers]} {
+  error "floorplan: the head status reaches no register"
+}
+set select_box [list \
+  [expr {round($spine_west * $dbu)}] [expr {round(($select_y - $select_height / 2) * $dbu)}] \
+  [expr {round($spine_east * $dbu)}] [expr {round(($select_y + $select_height / 2) * $dbu)}]]
+set region [odb::dbRegion_create $block merge_select]
+odb::dbBox_create $region {*}$select_box
+set group [odb::dbGroup_create $region merge_select]
+foreach inst $select_registers {
+  $group addInst $inst
+}
+puts [format "floorplan: %d select registers in the spine between y %.1f and %.1f um" \
+  [llength $select_registers] [expr {$select_y - $select_height / 2}] [expr {$select_y + $select_height / 2}]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Each link pin faces the partition pin that it feeds, on the same M4 track,
+# so that its strip buffer sits on a straight wire.
+set pin_depth 0.240
+set pin_width 0.024
+set link_pins 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match link_* $name]} continue
+  set target ""
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[[$iterm getInst] getMaster] eq $partition_master} {
+      set target $iterm
+    }
+  }
+  if {$target eq ""} {
+    error "floorplan: $name reaches no partition"
+  }
+  set box [$target getBBox]
+  set y [micron [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set x [expr {[micron [$box xMin]] < $die_width / 2 ? 0 : $die_width}]
+  place_pin -pin_name $name -layer $pin_layer_horizontal -location [list $x $y] \
+    -pin_size [list $pin_depth $pin_width] -force_to_die_boundary
+  incr link_pins
+}
+puts "floorplan: $link_pins link pins beside their partition pins"
+
+# Clocks at the south end of the spine, one M5 track group apart
+set clock_x [expr {$spine_centre - 1.0}]
+foreach clock {clk_core clk_link clk_reg} {
+  place_pin -pin_name $clock -layer $pin_layer_vertical -location [list $clock_x 0] \
+    -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+  set clock_x [expr {$clock_x + 1.0}]
+}
+
+# Route outputs and credits north, everything else south
+set north_pins {}
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[string match link_* $name] || [string match clk_* $name]} continue
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[string match route_* $name] || [string match credit_* $name]} {
+    lappend north_pins $name
+  } else {
+    lappend south_pins $name
+  }
+}
+set_io_pin_constraint -pin_names $north_pins -region top:*
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $strip [expr {$die_width - $strip}]]
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# M7 reserve
+# ----------------------------------------------------------------------------
+# A fifth of the M7 tracks stays empty for the chip, in even full-height
+# stripes over each column. The innermost stripe keeps clear of the spine,
+# whose wires climb to M7 over the inner part of each column.
+set m7          [$tech findLayer M7]
+set m7_pitch    [micron [$m7 getPitch]]
+set stripe      [expr {floor($reserve_share * $die_width / (2 * $reserve_stripes) / $m7_pitch) * $m7_pitch}]
+set usable      [expr {$partition_width - $reserve_spine_clear}]
+set stripe_step [expr {$usable / $reserve_stripes}]
+set reserve     {}
+for {set index 0} {$index < $reserve_stripes} {incr index} {
+  set west_left [snap_to [expr {$strip + ($index + 0.5) * $stripe_step - $stripe / 2}] $m7_pitch]
+  set east_left [expr {$die_width - $west_left - $stripe}]
+  lappend reserve $west_left $east_left
+}
+foreach left [lsort -real $reserve] {
+  odb::dbObstruction_create $block $m7 \
+    [expr {round($left * $dbu)}] 0 [expr {round(($left + $stripe) * $dbu)}] [expr {round($die_height * $dbu)}]
+}
+puts [format "floorplan: M7 reserve of %d stripes of %.3f um, %.1f%% of the die width" \
+  [llength $reserve] $stripe [expr {100.0 * [llength $reserve] * $stripe / $die_width}]]
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+# M1/M2 rails and M5 straps feed the top's own rows, in the bands, the spine
+# and the link strips, and stop at the partitions. M7 straps cross every
+# partition M6 strap outside the reserve, and M8 and M9 carry the bump feed.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top_grid -layer M7 -width $mesh_m7_width -spacing [expr {$mesh_m7_pitch / 2 - $mesh_m7_width}] \
+  -pitch $mesh_m7_pitch -offset 1.0
+add_pdn_stripe -grid top_grid -layer M8 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
+  -pitch $mesh_upper_pitch -offset 5.0
+add_pdn_stripe -grid top_grid -layer M9 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
+  -pitch $mesh_upper_pitch -offset 5.0
+add_pdn_connect -grid top_grid -layers {M1 M2}
+add_pdn_connect -grid top_grid -layers {M2 M7}
+add_pdn_connect -grid top_grid -layers {M7 M8}
+add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
+
+# The deck wants the M6 to M7 cuts further apart than pdngen's default.
+define_pdn_grid -name partition_grid -voltage_domains CORE -macro -cells sdu_part
+add_pdn_connect -grid partition_grid -layers {M6 M7} -cut_pitch 0.078
+
+pdngen

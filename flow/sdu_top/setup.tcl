@@ -1,0 +1,73 @@
+# ============================================================================
+# setup.tcl : sdu_top design and stage settings
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+# The partition enters as its placed abstract. Its views are estimates until
+# the partition is routed.
+set design_name           sdu_top
+set sdc_file              constraints/sdu_top.sdc
+set partition_dir         $::env(FLOW_BUILD)/../sdu_part/abstract
+set block_lefs            [list $partition_dir/sdu_part.lef]
+array set block_libs      [list \
+  SS [list $partition_dir/sdu_part_SS.lib] \
+  FF [list $partition_dir/sdu_part_FF.lib] \
+  TT [list $partition_dir/sdu_part_TT.lib]]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_period          909
+set synth_black_boxes     {sdu_part}
+set synth_black_box_libs  [list $partition_dir/sdu_part_SS.lib]
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Bands and channels around the two columns of partitions
+set link_strip            5.0
+set spine_width           12.0
+set partition_channel     0.0
+set north_band            20.0
+set south_band            12.0
+set select_height         40.0
+set macro_halo            0.0
+set tap_distance          25.0
+set signal_layers         {M1 M7}
+set clock_layers          {M6 M7}
+set pin_layer_horizontal  M4
+set pin_layer_vertical    M5
+
+# M7 reserve and power mesh
+set reserve_share         0.20
+set reserve_stripes       5
+set reserve_spine_clear   20.0
+set mesh_m7_width         0.544
+set mesh_m7_pitch         10.8
+set mesh_upper_width      1.6
+set mesh_upper_pitch      25.0
+
+# ----------------------------------------------------------------------------
+# Placement and repair
+# ----------------------------------------------------------------------------
+set place_density         0.55
+set padding_min_pins      5
+set padding_sites         1
+set setup_margin          0
+set max_repair_util       85
+set port_buffer_cell      BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The top's segment of chain k runs ahead of chain k of the partitions, so
+# it ends on the first partition's scan input rather than on scan_out.
+set scan_chains           8
+set scan_balance          0.05
+set scan_domain_order     {clk_reg clk_link clk_core}
+set scan_port_domains     {rst_* async reg_* clk_reg link_* clk_link * clk_core}
+set scan_strip_width      10.0
+set scan_exit_pin         {u_part_0 scan_in[%d]}
+set scan_block_clock      clk_core
