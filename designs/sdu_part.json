@@ -50,15 +50,29 @@
    "rtl/sdu_reset_sync.sv",
    "rtl/sdu_top.sv",
    "model/sdu_model_pkg.sv",
+   "tb/sdu_bench_if.sv",
+   "tb/sdu_bench_pkg.sv",
    "tb/sdu_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=idle",
+   "+test=dense",
+   "+test=merge",
+   "+test=errors",
+   "+test=run",
+   "+test=skew",
+   "+test=credit",
+   "+test=reset_each",
+   "+test=reset_all +verilator+rand+reset+2",
+   "+test=fault",
+   "+test=registers"
   ],
-  "instance": "dut.u_part_0"
+  "instance": "dut.u_part_0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/sdu_model_pkg.sv",

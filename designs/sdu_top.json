@@ -60,14 +60,28 @@
   "top": "sdu_tb",
   "files": [
    "model/sdu_model_pkg.sv",
+   "tb/sdu_bench_if.sv",
+   "tb/sdu_bench_pkg.sv",
    "tb/sdu_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=idle",
+   "+test=dense",
+   "+test=merge",
+   "+test=errors",
+   "+test=run",
+   "+test=skew",
+   "+test=credit",
+   "+test=reset_each",
+   "+test=reset_all +verilator+rand+reset+2",
+   "+test=fault",
+   "+test=registers"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/sdu_model_pkg.sv",

@@ -186,13 +186,16 @@ it until an entry becomes free. While a marker is held every new stub is
 dropped. A dropped stub is counted in the link's DROPPED counter. The buffer
 is never written when full.
 
-At the sustained load of 20 stubs a crossing a partition, a link carries 6.7
-stubs a crossing. One crossing then takes 3.33 entries plus 1/8 of a marker
-entry, so the buffer holds about 128 / 3.46 = 37 crossings. One block of eight
-crossings is in progress at any time, so a link can lag the latest of the
-links of its partition by up to 29 crossings at that load without losing a
-stub. At 5 stubs a crossing a link the same reckoning gives 40 crossings.
-These are the skew tolerances of the block.
+The skew that a link can show against the other links of its partition
+without losing a stub depends on the load. At 5 stubs a crossing a link, one
+crossing takes 2.5 entries plus 1/8 of a marker entry. The 126 entries that a
+stub may use then hold 48 crossings, and the block of eight crossings in
+progress leaves 40 for the lag. Entries of a crossing are freed only after the
+aligner has taken them, and the writer sees the read pointer through a
+synchronizer, so two more crossings are lost in practice. The tolerance is
+therefore 38 crossings at that load, as measured by the testbench's skew run.
+At the sustained load of 20 stubs a crossing a partition (6.7 a link) the same
+reckoning gives 26 crossings.
 
 5 Ordering and release
 ======================

@@ -2,7 +2,9 @@
 // sdu_reset_sync.sv      Reset synchroniser and distribution register
 // ----------------------------------------------------------------------------
 
-module sdu_reset_sync (
+module sdu_reset_sync #(
+  parameter bit DISTRIBUTE = 1'b1
+) (
   input  logic clk,
   input  logic rst_pin_n,
   output logic rst_n
@@ -25,12 +27,19 @@ module sdu_reset_sync (
   );
 
   // Distribution register
-  logic rst_q;
+  // Only resets that reach the partitions take it, so that they arrive at
+  // the same depth as the fast control. The register port's reset stays
+  // local and acts one cycle earlier without it.
+  if (DISTRIBUTE) begin : g_distribute
+    logic rst_q;
 
-  always_ff @(posedge clk) begin
-    rst_q <= synced_n;
+    always_ff @(posedge clk) begin
+      rst_q <= synced_n;
+    end
+
+    assign rst_n = rst_q;
+  end else begin : g_local
+    assign rst_n = synced_n;
   end
-
-  assign rst_n = rst_q;
 
 endmodule

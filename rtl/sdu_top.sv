@@ -50,7 +50,9 @@ module sdu_top (
     .rst_n     (link_reset_n)
   );
 
-  sdu_reset_sync u_reset_reg (
+  sdu_reset_sync #(
+    .DISTRIBUTE (1'b0)
+  ) u_reset_reg (
     .clk       (clk_reg),
     .rst_pin_n (rst_reg_n),
     .rst_n     (reg_reset_n)

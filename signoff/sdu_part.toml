@@ -84,3 +84,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched into the placed netlist; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Power: the steady window of the sustained workload
+# ---------------------------------------------------------------------------
+[power]
+workload = "test=workload"
+from_ns  = "load_from_ns"
+to_ns    = "load_to_ns"
