@@ -18,71 +18,71 @@ check that covers each of them.
 ====================== ======================================== ======== ============================================ ======================
 Finding                Failing case                             Severity Fix or reason for none                       Covered by
 ====================== ======================================== ======== ============================================ ======================
-R1 deskew write rate   At 5 stubs a crossing a link a 2S block  high     An entry holds two stubs, so one write a     dense, workload
-                       of 40 stubs completes 1.78 stubs a word           word keeps up. The extraction gate keeps     (planned)
-                       for 23 words against one write a word.            staging and write side running until they
-                       The backlog reached 17 entries (27 at 63          drain.
+R1 deskew write rate   At 5 stubs a crossing a link a 2S block  high     An entry holds two stubs, and two stubs      bench run dense,
+                       of 40 stubs completes 1.78 stubs a word           that complete in the same word share one,    bench run workload
+                       for 23 words against one write a word.            so one write a word keeps up without a
+                       The backlog reached 17 entries (27 at 63          staging buffer.
                        stubs), and about a third of each
                        block's stubs were dropped.
-R2 stale heads         With head_pop registered, the select saw high     head_pop stays registered. The partition     merge, timing check
-                       a popped marker again one cycle later,            also drives the status of the entry behind   through the head\_
-                       sent a second marker beat and popped              the head, which the select judges after a    pins (planned)
-                       entries it had not seen. Masking the              pop. A three-entry output buffer and a lane
+R2 stale heads         With head_pop registered, the select saw high     head_pop stays registered. The partition     bench run merge,
+                       a popped marker again one cycle later,            also drives the status of the entry behind   timing check through
+                       sent a second marker beat and popped              the head, which the select judges after a    the head\_ pins
+                       entries it had not seen. Masking the              pop. A three-entry output buffer and a lane  (planned)
                        popped partition halved its rate, and a           select delayed two cycles complete it.
                        combinational pop did not fit 909 ps.
-R3 corrupted header    A locked link received header 1000 with  high     Each header is checked against the expected  errors (planned)
+R3 corrupted header    A locked link received header 1000 with  high     Each header is checked against the expected  bench run errors
                        bit 10 flipped (2024). Its stubs waited           crossing. A failing block is dropped and
                        as crossings 2024 to 2031, the FIFO               counted, its marker carries the expected
                        filled, the link dropped everything for           crossing, and two failures in a row lose
                        about 1,024 crossings, and the next good          lock.
                        header also failed.
-R4 run written twice   Run fell with partitions 0 and 5 three   medium   Run rises once after each core reset. Later  run (planned)
+R4 run written twice   Run fell with partitions 0 and 5 three   medium   Run rises once after each core reset. Later  bench run run
                        crossings apart and rose again. Their             writes are ignored and counted, and a
                        marker sequences stayed offset, so the            restart needs rst_core_n.
                        merge paired crossing c of one with c -
                        3 of the other until a core reset.
-R5 skew tolerance      With the block marker after word 63, a   medium   The marker follows the block's last stub,    skew (planned)
+R5 skew tolerance      With the block marker after word 63, a   medium   The marker follows the block's last stub,    bench run skew
                        link passed a crossing only at the end            and an entry holds two stubs. The tolerance
-                       of its block. At the stated 20 crossings          is 40 crossings at 5 stubs a crossing a link
-                       of skew each on-time link dropped 310 of          and is stated with that load.
-                       1,600 stubs.
-R6 long credit stall   A region held without credit for 1,900   medium   A region whose current crossing falls more   credit (planned)
+                       of its block. At the stated 20 crossings          is 38 crossings at 5 stubs a crossing a link
+                       of skew each on-time link dropped 310 of          (26 at the sustained load) and is stated
+                       1,600 stubs.                                      with that load.
+R6 long credit stall   A region held without credit for 1,900   medium   A region whose current crossing falls more   bench run credit
                        crossings found its waiting data more             than AGE_LIMIT behind the local counter
                        than half an orbit old. Every stub was            discards and counts beats (made age-based by
                        dropped as late and nothing left for              C5).
                        about 1,680 more crossings.
-R7 IR split            The partition was signed off fed over    high     A mesh of M7 straps every 10.8 um a rail     ir checks of both
-                       all of its M6, while the chip feeds it            crosses each partition M6 strap, with M8 and levels, per-rail sum
-                       at via stacks 90 um apart. The drop               M9 at 30 um and bumps at 50 um. The          script (planned)
+R7 IR split            The partition was signed off fed over    high     A mesh of M7 straps every 10.8 um a rail     planned, ir check
+                       all of its M6, while the chip feeds it            crosses each partition M6 strap, with M8 and
+                       at via stacks 90 um apart. The drop               M9 at 30 um and bumps at 50 um. The
                        along M6, about 10 mV, was counted at             partition's drop is measured fed at those
                        neither level, and the top's 1.6% did             via points.
                        not close with feeds 64 to 90 um apart.
-C1 stale deskew data   Entries written before run, or by a      high     Every deskew entry, the prefetch included,   run, config (planned)
-                       disabled link, stayed in the FIFO. After          is read and discarded while run is 0 and
+C1 stale deskew data   Entries written before run, or by a      high     Every deskew entry, the prefetch included,   bench run run,
+                       disabled link, stayed in the FIFO. After          is read and discarded while run is 0 and     bench run fault
                        run their crossing numbers could read as          while the link is disabled.
                        later than the current crossing, so old
                        stubs were released as data of the next
                        orbit.
 C2 port reference      With 595 ps of insertion counted from    high     Port budgets refer to the mean clock arrival port-budget
-                       the clock pin, no route output could              at the port registers, and the receiver's    constraints, timing
-                       meet a 450 ps output delay in 909 ps.             clock is balanced to the block's tree. The   check (planned)
-                                                                         insertion delay per corner is stated in the
-                                                                         hand-off.
-C3 wrong marker        After a credit stall, discard began in   high     Discard ends only at a crossing boundary.    credit (planned)
+                       the clock pin, no route output could              at the port registers, and the receiver's    constraints
+                       meet a 450 ps output delay in 909 ps.             clock is balanced to the block's tree. The   (at_mean_arrival),
+                                                                         insertion delay per corner is stated in the  timing check
+                                                                         hand-off.                                    (planned)
+C3 wrong marker        After a credit stall, discard began in   high     Discard ends only at a crossing boundary.    bench run credit
                        the middle of a crossing. The stubs               The crossing that was cut is closed by its
                        already sent were followed by the marker          own marker with the truncated flag.
                        of a later crossing, so the receiver
                        filed them under that crossing.
-C4 marker overflow     During a long stall a marker took the    high     The FIFO is never written when full. A       credit, skew (planned)
-                       last entry of a deskew FIFO. The next             marker that finds no room waits in a
+C4 marker overflow     During a long stall a marker took the    high     The FIFO is never written when full. A       bench run credit,
+                       last entry of a deskew FIFO. The next             marker that finds no room waits in a         bench run skew
                        block's marker was written into the full          pending-marker register, and a newer marker
                        FIFO over unread entries.                         replaces it with the counts carried over.
-C5 slow credit trickle Credits returned just often enough to    medium   Discard is decided by the age of the current credit (planned)
+C5 slow credit trickle Credits returned just often enough to    medium   Discard is decided by the age of the current bench run credit
                        stop the no-credit timer, while the               crossing against the local crossing counter.
                        region fell further behind until its
                        crossings aged past half an orbit.
-C6 credits after reset A core reset alone restored the full     medium   Credits are loaded when run rises and        reset_each (planned)
-                       credit count while the receiver still             earlier returns are ignored. The integration
+C6 credits after reset A core reset alone restored the full     medium   Credits are loaded when run rises and        bench run reset_each,
+                       credit count while the receiver still             earlier returns are ignored. The integration bench run credit
                        held beats of the earlier run, so the             notes require the receiver to be empty with
                        receiver could be overrun.                        no credit in flight before run.
 ====================== ======================================== ======== ============================================ ======================

@@ -6,11 +6,11 @@
 Oskaloosa-SDU integration notes
 ##################################
 
-Oskaloosa-SDU is delivered as the hardened top ``sdu_top``, 332 x 330 um, with
-eight copies of the partition ``sdu_part`` inside. Around it the chip
-provides three mutually asynchronous clocks, three resets, the fast-control
-strobes, a register master and, for each of the four regions, a receiver that
-returns credits. The ports and registers are defined in the Oskaloosa-SDU
+Oskaloosa-SDU is delivered as the hardened top ``sdu_top``, about 301 x 317 um
+(Oskaloosa-SDU specification, section 5.4), with eight copies of the partition
+``sdu_part`` inside. Around it the chip provides three mutually asynchronous
+clocks, three resets, the fast-control strobes, a register master and, for
+each of the four regions, a receiver that returns credits. The ports and registers are defined in the Oskaloosa-SDU
 interface datasheet and the design in the Oskaloosa-SDU specification.
 
 1 Clocks and port timing reference
@@ -34,7 +34,7 @@ clk_link   link\_               none set     to be measured   to be measured   t
 clk_reg    reg\_                none set     to be measured   to be measured   to be measured
 ========== ==================== ============ ================ ================ ================
 
-All 32 links share the one ``clk_link`` pin, so every link's words must
+All 24 links share the one ``clk_link`` pin, so every link's words must
 arrive synchronous to that clock. The three clocks need no phase relation.
 In the shift mode all three are driven at 100 MHz from one source.
 
@@ -74,7 +74,9 @@ A reset of one domain alone has the effects given in the Oskaloosa-SDU
 interface datasheet, section 9. After ``rst_link_n`` alone the registers and
 run are kept, and crossings are released by timeout until the links lock
 again. After ``rst_reg_n`` alone the master must repeat any write that was in
-flight.
+flight. A register access that is not yet acknowledged when ``rst_core_n`` is
+asserted is performed after the core reset, and ``reg_ack`` can still rise up
+to about three ``clk_reg`` cycles after the assertion.
 
 The local crossing counters count from the first ``fc_orbit_reset`` after
 reset. The strobes must be timed so that the data of crossing *c* arrives
@@ -88,9 +90,9 @@ before it, which are still on their way, are counted as late.
 One credit stands for one beat. CREDIT_LIMIT[*r*] (at most 255) must not
 exceed the receiver's buffer in beats, and the receiver returns one credit
 for each beat that it has taken, never more. Full rate needs CREDIT_LIMIT to
-cover the credit loop, which is 5 cycles in the block (Oskaloosa-SDU
+cover the credit loop, which is 6 cycles in the block (Oskaloosa-SDU
 specification, section 3.1) plus the receiver's cycles from a beat at its
-input to the credit return. The default of 16 allows 11 cycles in the
+input to the credit return. The default of 16 allows 10 cycles in the
 receiver.
 
 A region enters discard when its current crossing is more than AGE_LIMIT
@@ -154,9 +156,9 @@ The power figures are listed below.
 ========================== ================================== ==============================
 Item                       Figure                             Source
 ========================== ================================== ==============================
-128x64 SRAM                1.6 mW each, 32 in all, 51.2 mW    requirements, full load
+128x64 SRAM                1.6 mW each, 24 in all, 38.4 mW    requirements, full load
 64x64 SRAM                 1.0 mW each, 32 in all, 32.0 mW    requirements, full load
-all SRAMs                  83.2 mW                            sum
+all SRAMs                  70.4 mW                            sum
 standard cells, sustained  to be measured                     workload run of the testbench
 standard cells, idle       to be measured, at most 15% of the idle run of the testbench
                            sustained figure
@@ -201,7 +203,9 @@ views:
   comes from the project's own models.
 * The top is timed with the partition's timing model. Flat timing across the
   two levels is checked by a project script.
-* Cell counts, areas, insertion delays, chain lengths and power are estimates
-  until they are measured.
-* The skew tolerance of 40 crossings assumes 5 stubs a crossing a link.
+* Areas, insertion delays, chain lengths and power are estimates until they
+  are measured. The cell counts are those of the first synthesis, before scan
+  insertion and repair.
+* The skew tolerance of 38 crossings was measured at 5 stubs a crossing a
+  link. The 26 crossings at the sustained load are derived from it.
 * The drop at the top assumes the bump grid of section 6.

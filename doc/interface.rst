@@ -166,14 +166,14 @@ count field is added to the dropped-stub count. Its block marker is written
 with the expected crossing plus 7, the last crossing the block should have
 covered, and the expected crossing advances by 8 as if the header had
 passed. Two consecutive failing headers lose lock, and the link
-hunts again.
+hunts again, starting with the word after the second failing header.
 
 4.4 Stub errors
 ---------------
 
-A stub whose offset is lower than that of the previous stub of the same
-block is dropped and counted as a format error. A cycle without a valid word
-inside a block is a format error, as given in 4.1.
+A stub whose offset is lower than the highest offset among the stubs of the
+same block kept so far is dropped and counted as a format error. A cycle
+without a valid word inside a block is a format error, as given in 4.1.
 
 4.5 Deskew capacity
 -------------------
@@ -202,9 +202,10 @@ reckoning gives 26 crossings.
 
 Each partition keeps a local crossing counter. ``fc_orbit_reset`` sets it to 0
 and ``fc_xing_strobe`` increments it modulo 3564. ``fc_orbit_reset`` takes
-precedence. Both inputs are sampled by the top and reach every partition and
-the top's own counter through the same number of registers, so every counter
-holds the same value in the same cycle.
+precedence. Both inputs are sampled by the top and reach every partition
+through the same number of registers, so every partition's counter holds the
+same value in the same cycle. The top's own counter (CROSSING) runs one cycle
+ahead of them, and the regions start at the same crossing as the partitions.
 
 Nothing is delivered before the run bit (CONTROL bit 0) is set. While run is
 0, and while a link's enable is 0, every entry of the link's deskew buffer is
@@ -215,7 +216,8 @@ A link has passed crossing *n* when its next unread stub belongs to a later
 crossing, or its next entry is a marker of crossing *n* or later. A disabled
 link has always passed. A stub of a crossing earlier than *n* is dropped and
 counted in the link's LATE counter, and a marker earlier than *n* is
-discarded.
+discarded. A stub or marker exactly 1782 crossings from *n* counts as
+earlier.
 
 Crossing *n* is released when every enabled link has passed it, or when the
 local crossing counter *c* shows (*c* - *n*) mod 3564 greater than TIMEOUT and
@@ -303,6 +305,7 @@ more than AGE_LIMIT crossings past the current crossing, the region enters
 discard. This happens after a long credit stall and also when credits return
 too slowly for the data. In discard, beats are taken from the partitions
 without credit and not sent, and each stub taken counts in DISCARDED[*r*].
+Credit returns are still counted.
 
 Discard ends only at a crossing boundary. When an end-of-crossing is taken in
 discard while a credit is available and the age is within AGE_LIMIT, that
@@ -330,10 +333,12 @@ The register port uses a four-phase handshake on ``clk_reg``.
 4. The block lowers ``reg_ack``. The next request may then start.
 
 ``reg_addr[15:12]`` selects partition 0 to 7 or the top (8). Values 9 to 15
-read 0 and ignore writes. Unmapped addresses read 0 and ignore writes. An
-access takes about five ``clk_reg`` cycles. Register accesses and the traffic
-they observe are not ordered: a counter read while traffic flows returns some
-value it held during the access.
+read 0 and ignore writes. Unmapped addresses read 0 and ignore writes, and so
+do the unused bits of every register. For a write ``reg_rdata`` is 0 while
+``reg_ack`` is 1. Between accesses ``reg_rdata`` keeps its last value, and it
+is not reset. An access takes about five ``clk_reg`` cycles. Register
+accesses and the traffic they observe are not ordered: a counter read while
+traffic flows returns some value it held during the access.
 
 8.2 Partition registers
 -----------------------
@@ -396,10 +401,12 @@ Address        Name           Type  Reset  Bits
 ============== ============== ===== ====== ======================================================
 
 Writing 1 to CONTROL bit 0 while run is 0 sets run. Once run is set, every
-later write to CONTROL is ignored and counted in RUN_IGNORED. Run is cleared only
-by ``rst_core_n``, so a new run needs a core reset. The bound of 1,023 on
-AGE_LIMIT keeps every current crossing within half an orbit of the local
-counter.
+later write to CONTROL is ignored and counted in RUN_IGNORED. A write of 0
+while run is 0 changes nothing and is not counted. Run is cleared only by
+``rst_core_n``, so a new run needs a core reset. A CREDIT_LIMIT write after
+run takes effect at the next run. MISMATCH also counts end-of-crossing beats
+taken in discard. The bound of 1,023 on AGE_LIMIT keeps every current
+crossing within half an orbit of the local counter.
 
 9 Resets
 ========
@@ -413,9 +420,11 @@ it and the pipelines that it clears.
 Reset       Minimum length     Alone, it does the following
 =========== ================== ==============================================================
 rst_core_n  128 clk_core       clears every core register, counter and the run bit, empties
-                               the deskew buffers (both sides) and the route queues; the
-                               register port gives no ``reg_ack`` while it is asserted and
-                               completes a pending access after it ends; no beat is sent
+                               the deskew buffers (both sides) and the route queues; from
+                               about three ``clk_reg`` cycles after its assertion until it
+                               ends the register port raises no new ``reg_ack`` (one already
+                               raised completes its four phases), and an access not yet
+                               acknowledged is performed after it ends; no beat is sent
 rst_link_n  32 clk_link        clears lock and framing of every link and empties every
                                deskew buffer (both sides); links are then "not passed" until
                                data arrives again, so crossings are released by timeout;
@@ -429,9 +438,9 @@ The lengths are 116 ns, 100 ns and 160 ns. A reset of any length at or above
 its minimum, alone or together with the others, and starting in any cycle,
 leaves the block in the state given above. No port accepts a transfer while
 the logic behind it is in reset. Link words arriving while rst_link_n or
-rst_core_n is asserted are ignored. Credit returns and register requests
-during rst_core_n are ignored, apart from the pending access that completes
-afterwards.
+rst_core_n is asserted are ignored. Credit returns during rst_core_n are
+ignored. A register request made during it waits and is performed after it
+ends.
 
 10 Partition ports
 ==================
@@ -455,7 +464,7 @@ cfg_write         in    1       clk_core  1 write
 cfg_addr          in    12      clk_core  register address
 cfg_wdata         in    32      clk_core  write data
 cfg_done          out   1       clk_core  request done, two cycles after cfg_valid
-cfg_rdata         out   32      clk_core  read data, valid with cfg_done
+cfg_rdata         out   32      clk_core  read data in the cfg_done cycle of a read, else 0
 head_valid        out   4       clk_core  region *r*: head entry present
 head_eoc          out   4       clk_core  region *r*: head entry is an end marker
 head_next_valid   out   4       clk_core  region *r*: entry behind the head present
@@ -471,6 +480,9 @@ Every head output comes straight from a register. In a cycle in which
 ``head_pop[r]`` is 1, the head entry moves to the popped-data register and
 the status outputs move up by one entry, both at the end of that cycle.
 ``head_data`` shows the popped entry from the next cycle until the next pop.
-A pop while ``head_valid[r]`` is 0 is ignored. A marker's ``head_data`` has
-the crossing number in bits 11:0 and 0 elsewhere. The partition accepts a pop
-in every cycle.
+A pop while ``head_valid[r]`` is 0 is ignored. ``head_eoc[r]`` and
+``head_next_eoc[r]`` are 0 while the matching valid is 0. ``head_data`` is not
+reset and is undefined until the first pop. A marker's ``head_data`` has the
+crossing number in bits 11:0 and 0 elsewhere. The partition accepts a pop in
+every cycle. A ``cfg_`` write takes effect at the end of the cycle after
+``cfg_valid``.

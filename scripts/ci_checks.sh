@@ -8,28 +8,44 @@ cd "$(dirname "$0")/.."
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
 FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
-SIGNOFF_JOBS=${SIGNOFF_JOBS:-8}
+SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 passed=0
 failed=0
 failed_names=()
 
 # ---------------------------------------------------------------------------
-# Step runner
+# Step runners
 # ---------------------------------------------------------------------------
-step() {
+# A step runs in the background with its own log; finish waits for it and
+# counts the result, so independent steps share the machine.
+declare -A step_pid
+declare -A step_start
+
+start() {
     local name=$1
     shift
-    local start=$SECONDS
     echo "=== $name: $*"
-    if "$@" >"$LOG_DIR/$name.log" 2>&1; then
+    step_start[$name]=$SECONDS
+    "$@" >"$LOG_DIR/$name.log" 2>&1 &
+    step_pid[$name]=$!
+}
+
+finish() {
+    local name=$1
+    if wait "${step_pid[$name]}"; then
         passed=$((passed + 1))
-        echo "--- $name passed ($((SECONDS - start)) s)"
+        echo "--- $name passed ($((SECONDS - step_start[$name])) s)"
     else
         failed=$((failed + 1))
         failed_names+=("$name")
-        echo "--- $name FAILED ($((SECONDS - start)) s), last lines:"
+        echo "--- $name FAILED ($((SECONDS - step_start[$name])) s), last lines:"
     fi
     tail -n 15 "$LOG_DIR/$name.log"
+}
+
+step() {
+    start "$@"
+    finish "$1"
 }
 
 # Runs a command that must fail, for the project's own checks.
@@ -38,29 +54,31 @@ must_fail() {
 }
 
 # ---------------------------------------------------------------------------
-# Lock, RTL, bench and mutants on both levels
+# Lock, RTL, bench and mutants on both levels, beside the partition flow
 # ---------------------------------------------------------------------------
-step lock            signoff lock
-step function_part   signoff run signoff/sdu_part.toml -j "$SIGNOFF_JOBS" --only "$FUNCTION_CHECKS" --out build/ci/signoff_part
-step function_top    signoff run signoff/sdu_top.toml  -j "$SIGNOFF_JOBS" --only "$FUNCTION_CHECKS" --out build/ci/signoff_top
+step  lock           signoff lock
+start function_part  signoff run signoff/sdu_part.toml -j "$SIGNOFF_JOBS" --only "$FUNCTION_CHECKS" --out build/ci/signoff_part
+start function_top   signoff run signoff/sdu_top.toml  -j "$SIGNOFF_JOBS" --only "$FUNCTION_CHECKS" --out build/ci/signoff_top
+start flow_part      make place-part
 
 # ---------------------------------------------------------------------------
-# Flow through global placement of the partition, and the top's synthesis
+# Early sign-off of the placed partition and the synthesized top
 # ---------------------------------------------------------------------------
-step flow_part       make place-part
-step synth_top       make synth-top
-
-# ---------------------------------------------------------------------------
-# Early sign-off of both levels
-# ---------------------------------------------------------------------------
-step early_part      signoff run signoff/sdu_part.toml --early build/sdu_part/3_place.odb --out build/ci/early_part
-step early_top       signoff run signoff/sdu_top.toml  --early build/sdu_top/1_synth.v   --out build/ci/early_top
+finish flow_part
+start early_part     signoff run signoff/sdu_part.toml --early build/sdu_part/3_place.odb --out build/ci/early_part
+step  synth_top      make synth-top
+start early_top      signoff run signoff/sdu_top.toml  --early build/sdu_top/1_synth.v   --out build/ci/early_top
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets, and the check's own failure on a bad input
 # ---------------------------------------------------------------------------
-step floorplan_part  make check-floorplan-part
-step floorplan_bad   must_fail make check-floorplan-bad
+step  floorplan_part make check-floorplan-part
+step  floorplan_bad  must_fail make check-floorplan-bad
+
+finish early_part
+finish early_top
+finish function_part
+finish function_top
 
 # ---------------------------------------------------------------------------
 # Summary
