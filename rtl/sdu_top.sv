@@ -157,6 +157,10 @@ module sdu_top (
   logic [7:0][3:0]   part_head_pop;
   logic [8:0][7:0]   scan_chain;
 
+  // Scan order
+  // Chains run north through the west column and south through the east
+  // one (partitions 0 to 3, then 7 to 4), so that both ends lie at the
+  // south edge with the scan pins.
   assign scan_chain[0] = scan_in;
   assign scan_out      = scan_chain[8];
 
@@ -291,8 +295,8 @@ module sdu_top (
     .head_data       (part_head_data[4]),
     .head_pop        (part_head_pop[4]),
     .scan_en         (scan_en),
-    .scan_in         (scan_chain[4]),
-    .scan_out        (scan_chain[5])
+    .scan_in         (scan_chain[7]),
+    .scan_out        (scan_chain[8])
   );
 
   sdu_part u_part_5 (
@@ -318,8 +322,8 @@ module sdu_top (
     .head_data       (part_head_data[5]),
     .head_pop        (part_head_pop[5]),
     .scan_en         (scan_en),
-    .scan_in         (scan_chain[5]),
-    .scan_out        (scan_chain[6])
+    .scan_in         (scan_chain[6]),
+    .scan_out        (scan_chain[7])
   );
 
   sdu_part u_part_6 (
@@ -345,8 +349,8 @@ module sdu_top (
     .head_data       (part_head_data[6]),
     .head_pop        (part_head_pop[6]),
     .scan_en         (scan_en),
-    .scan_in         (scan_chain[6]),
-    .scan_out        (scan_chain[7])
+    .scan_in         (scan_chain[5]),
+    .scan_out        (scan_chain[6])
   );
 
   sdu_part u_part_7 (
@@ -372,8 +376,8 @@ module sdu_top (
     .head_data       (part_head_data[7]),
     .head_pop        (part_head_pop[7]),
     .scan_en         (scan_en),
-    .scan_in         (scan_chain[7]),
-    .scan_out        (scan_chain[8])
+    .scan_in         (scan_chain[4]),
+    .scan_out        (scan_chain[5])
   );
 
   // ==========================================================================
