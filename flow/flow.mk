@@ -11,7 +11,11 @@ FLOW_HOME        ?= /opt/orfs/flow
 PYTHON_EXE       ?= python3
 FLOW_BUILD_ROOT  ?= build
 FLOW_KIT_DIR     := $(FLOW_BUILD_ROOT)/kit
-RTL_FILES        ?= $(sort $(wildcard rtl/*.sv))
+# Each level reads the RTL files that its design file lists, so an edit of
+# the top alone does not resynthesize the partition.
+design_files      = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_FILES_sdu_part := $(call design_files,sdu_part)
+RTL_FILES_sdu_top  := $(call design_files,sdu_top)
 
 PART             := $(FLOW_BUILD_ROOT)/sdu_part
 TOP              := $(FLOW_BUILD_ROOT)/sdu_top
@@ -28,7 +32,7 @@ IMAGE_LEFS       := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KI
 # Stage inputs
 # ----------------------------------------------------------------------------
 FLOW_LIB         := flow/lib/kit.tcl flow/lib/open.tcl
-SYNTH_INPUTS      = flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl $(RTL_FILES)
+SYNTH_INPUTS      = flow/lib/kit.tcl flow/lib/synth.tcl flow/$(1)/setup.tcl designs/$(1).json $(RTL_FILES_$(1))
 FLOORPLAN_INPUTS  = $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl \
                     constraints/$(1).sdc scripts/scan_insert.tcl
 PLACE_INPUTS      = $(FLOW_LIB) flow/lib/place.tcl flow/lib/repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
@@ -37,7 +41,7 @@ ABSTRACT_INPUTS   = $(FLOW_LIB) flow/lib/abstract.tcl flow/sdu_part/setup.tcl co
 
 flow_env = FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) FLOW_KIT_DIR=$(FLOW_KIT_DIR) \
            FLOW_THREADS=$(FLOW_THREADS) FLOW_BLOCK=$(1) FLOW_BUILD=$(FLOW_BUILD_ROOT)/$(1) \
-           FLOW_RTL_FILES="$(RTL_FILES)" TMPDIR=/tmp
+           FLOW_RTL_FILES="$(RTL_FILES_$(1))" TMPDIR=/tmp
 
 # run_stage BLOCK, LOG, COMMAND: the log is kept, its tail shown on failure
 run_stage = mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs && \
