@@ -19,6 +19,23 @@ all: place-part
 -include flow/flow.mk
 
 # ---------------------------------------------------------------------------
+# Own checks of what sign-off does not measure
+# ---------------------------------------------------------------------------
+.PHONY: check-vt-part check-vt-top check-vt-bad
+
+check-vt-part: build/sdu_part/3_place.odb
+	$(PYTHON) scripts/vt_share.py build/sdu_part/3_place.v
+
+check-vt-top: build/sdu_top/3_place.odb
+	$(PYTHON) scripts/vt_share.py build/sdu_top/3_place.v
+
+# The placed partition with every RVT cell turned SLVT: the check must fail.
+check-vt-bad: build/sdu_part/3_place.odb
+	mkdir -p build/checks_bad
+	sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' build/sdu_part/3_place.v > build/checks_bad/all_slvt.v
+	$(PYTHON) scripts/vt_share.py build/checks_bad/all_slvt.v
+
+# ---------------------------------------------------------------------------
 # Continuous integration: the checks of every landing
 # ---------------------------------------------------------------------------
 test ci:

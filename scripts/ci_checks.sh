@@ -48,9 +48,19 @@ step() {
     finish "$1"
 }
 
-# Runs a command that must fail, for the project's own checks.
-must_fail() {
-    ! "$@"
+# Runs a command that must fail with the given line, for the project's own
+# checks: a crash or a missing input fails the step.
+must_fail_with() {
+    local pattern=$1
+    shift
+    local output
+    if output=$("$@" 2>&1); then
+        echo "$output"
+        echo "expected a failure, the command passed"
+        return 1
+    fi
+    echo "$output"
+    grep -q -- "$pattern" <<<"$output"
 }
 
 # ---------------------------------------------------------------------------
@@ -73,7 +83,9 @@ start early_top      signoff run signoff/sdu_top.toml  --early build/sdu_top/1_s
 # Floorplan and scan targets, and the check's own failure on a bad input
 # ---------------------------------------------------------------------------
 step  floorplan_part make check-floorplan-part
-step  floorplan_bad  must_fail make check-floorplan-bad
+step  floorplan_bad  must_fail_with "MISS" make check-floorplan-bad
+step  vt_part        make check-vt-part
+step  vt_bad         must_fail_with "MISS SLVT" make check-vt-bad
 
 finish early_part
 finish early_top
