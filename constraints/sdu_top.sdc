@@ -143,4 +143,13 @@ if {$sdc_mode eq "func"} {
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
   set_false_path -hold -from [get_clocks clk_reg]  -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
+
+  # Each partition takes both synchronized resets into the synchronizers of
+  # its other domain, and the scan hand-over into a partition meets its
+  # link-domain flip-flops. These levels cross between the core and link
+  # clocks with the same bound as inside the partition, and no hold check.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks clk_core]
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
+  set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
+  set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
 }

@@ -117,7 +117,7 @@ def read_scandef(path):
                 chains.append(chain)
             elif chain and "START PIN" in line:
                 chain["start"] = words[-1]
-            elif chain and "STOP PIN" in line:
+            elif chain and "+ STOP" in line:
                 chain["stop"] = words[-2]
             elif chain and line.strip().startswith("("):
                 kind = words[-1]

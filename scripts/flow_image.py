@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import os
 
 import klayout.db as db
 import klayout.lay as lay
@@ -20,7 +21,8 @@ def main():
 
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = args.lef
+    # KLayout takes relative LEF paths from the DEF's folder
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.produce_cell_outlines = True
     config.cell_outline_layer = "OUTLINE (1000/0)"

@@ -125,14 +125,15 @@ foreach inst [$block getInsts] {
 }
 
 # Synchronizer stages: a first stage samples another domain, and each later
-# stage samples an earlier one. None of them may feed a lockup latch or a
-# scan output, because a synchronizer stage feeds only the next one.
+# stage samples an earlier one. A segment ends on a cell that is no stage
+# where it has one, because a synchronizer stage should feed only the next
+# one, and never on a first stage.
 set sync_stages {}
 dict for {name root} $::flop_root {
   set inst [$block findInst $name]
   set roots [source_domains [$inst findITerm D] 4]
   if {[llength [lsearch -all -inline -not -exact $roots $root]]} {
-    dict set sync_stages $name 1
+    dict set sync_stages $name first
   }
 }
 for {set pass 0} {$pass < 3} {incr pass} {
@@ -142,7 +143,7 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$net eq "NULL"} continue
     set driver [net_driver $net]
     if {$driver ne "" && [dict exists $sync_stages [[$driver getInst] getName]]} {
-      dict set sync_stages $name 1
+      dict set sync_stages $name later
     }
   }
 }
@@ -177,21 +178,37 @@ proc split_even {items count} {
 
 # Moves a synchronizer stage away from the end of a segment
 proc clear_segment_end {segment} {
-  for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
-    if {![dict exists $::sync_stages [[lindex $segment $index] getName]]} {
-      set keep [lindex $segment $index]
-      set segment [lreplace $segment $index $index]
-      return [linsert $segment end $keep]
+  foreach allowed {none later} {
+    for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
+      set name [[lindex $segment $index] getName]
+      set stage [expr {[dict exists $::sync_stages $name] ? [dict get $::sync_stages $name] : "none"}]
+      if {$stage eq $allowed} {
+        set keep [lindex $segment $index]
+        set segment [lreplace $segment $index $index]
+        return [linsert $segment end $keep]
+      }
     }
   }
-  error "scan_stitch: a chain segment holds only synchronizer stages"
+  error "scan_stitch: a chain segment holds only first synchronizer stages"
 }
 
+# A domain of fewer cells than two a chain stays in one chain, which can
+# then end on a cell other than a first stage. Small domains go to
+# different chains.
 set strip [expr {round($scan_strip_width * $dbu)}]
 set segments {}
+set small_domains 0
 foreach root $scan_domain_order {
   if {![dict exists $flops_by_root $root]} continue
-  dict set segments $root [split_even [serpentine [dict get $flops_by_root $root] $strip] $scan_chains]
+  set cells [serpentine [dict get $flops_by_root $root] $strip]
+  if {[llength $cells] < 2 * $scan_chains} {
+    set groups [lrepeat $scan_chains {}]
+    lset groups [expr {$scan_chains - 1 - $small_domains % $scan_chains}] $cells
+    incr small_domains
+  } else {
+    set groups [split_even $cells $scan_chains]
+  }
+  dict set segments $root $groups
 }
 
 # ----------------------------------------------------------------------------
@@ -218,8 +235,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
   foreach root $scan_domain_order {
     if {![dict exists $segments $root]} continue
-    set segment [clear_segment_end [lindex [dict get $segments $root] $chain]]
+    set segment [lindex [dict get $segments $root] $chain]
     if {![llength $segment]} continue
+    set segment [clear_segment_end $segment]
 
     if {$last_root ne ""} {
       # The latch opens on the low phase of the launching tree, which gives
@@ -301,7 +319,13 @@ if {[info exists scan_block_clock] && $scan_block_clock ne ""} {
       set iterm [$inst findITerm "scan_in\[$chain\]"]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
       set net [$iterm getNet]
+      # Timing-driven placement may have buffered the wire between blocks
       set driver [net_driver $net]
+      while {$driver ne "" && ![[[$driver getInst] getMaster] isBlock]} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver [net_driver [$input getNet]]
+      }
       if {$driver eq "" || ![[[$driver getInst] getMaster] isBlock]} continue
       set name "scan_lockup_${chain}_[$inst getName]"
       set latch [odb::dbInst_create $block $lockup_master $name]

@@ -24,6 +24,52 @@ sdc  = ["constraints/sdu_top.sdc"]
 vars = { SIGNOFF_MODE = "shift" }
 
 # ---------------------------------------------------------------------------
+# Drivers, loads, scan and the shift-mode port budgets
+# ---------------------------------------------------------------------------
+[[timing.port]]
+name    = "*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.4545]
+output_ns = [0.0, 0.4545]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name     = "link_*"
+modes    = ["shift"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name      = "route_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name     = "credit_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.41]
+
+[[timing.port]]
+name     = "fc_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name      = "reg_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ---------------------------------------------------------------------------
 # Macros and the hardened partition
 # ---------------------------------------------------------------------------
 [[macro]]

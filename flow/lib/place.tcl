@@ -19,7 +19,11 @@ puts "place: [pad_wide_cells] masters padded"
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $place_density
+set place_modes {-timing_driven}
+if {$place_routability} {
+  lappend place_modes -routability_driven
+}
+global_placement {*}$place_modes -density $place_density
 
 source scripts/scan_stitch.tcl
 global_connect

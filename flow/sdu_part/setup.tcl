@@ -36,6 +36,7 @@ set pin_layer_vertical    M5
 # Placement and repair
 # ----------------------------------------------------------------------------
 set place_density         0.60
+set place_routability     1
 set padding_min_pins      5
 set padding_sites         1
 set setup_margin          0

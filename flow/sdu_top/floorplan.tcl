@@ -38,9 +38,11 @@ set channel          [expr {$row_pitch - $partition_height}]
 set die_width        [expr {2 * $strip + 2 * $partition_width + $spine}]
 set die_height       [expr {$south + 3 * $row_pitch + $partition_height + $north}]
 
+# The core stops one row short of the north and south die edges, because
+# pdngen drops the vias of a rail that lies on the die edge.
 initialize_floorplan \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]] \
   -site      $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -81,46 +83,12 @@ set select_y     [expr {$south + 2 * $row_pitch - $channel / 2}]
 # ----------------------------------------------------------------------------
 # Rows and taps
 # ----------------------------------------------------------------------------
-# The spine and the link strips are narrower than the 14 um below which
-# tapcell leaves a row bare, so every row segment that it left without a tap
-# gets one every tap distance, starting at its middle.
+# The rows of the spine (12 um) and of the link strips (5 um) are kept. The
+# endcap at each end of a row segment is the tap cell itself, so every one
+# of them is tapped within its own length.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
-
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_width  [$tap_master getWidth]
-set tapped_rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $tap_cell} continue
-  lassign [$inst getLocation] x y
-  lappend tapped_rows [list $y $x]
-}
-set added_taps 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set has_tap 0
-  foreach tap $tapped_rows {
-    lassign $tap y x
-    if {$y == [$box yMin] && $x >= [$box xMin] && $x < [$box xMax]} {
-      set has_tap 1
-      break
-    }
-  }
-  if {$has_tap} continue
-  set site   [$row getSpacing]
-  set count  [expr {int(ceil([micron [$box dx]] / $tap_distance))}]
-  set step   [expr {[$box dx] / $count}]
-  for {set tap 0} {$tap < $count} {incr tap} {
-    set x [expr {[$box xMin] + int(($tap + 0.5) * $step - $tap_width / 2) / $site * $site}]
-    set inst [odb::dbInst_create $block $tap_master "TAP_SHORT_ROW_[$row getName]_$tap"]
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [$box yMin]
-    $inst setPlacementStatus FIXED
-    incr added_taps
-  }
-}
-puts "floorplan: $added_taps taps added on narrow row segments"
 
 # ----------------------------------------------------------------------------
 # Select region

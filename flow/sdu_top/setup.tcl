@@ -52,7 +52,10 @@ set mesh_upper_pitch      25.0
 # ----------------------------------------------------------------------------
 # Placement and repair
 # ----------------------------------------------------------------------------
+# Routability-driven placement inflated the spine's cells by 170% and
+# diverged (GPL-0305), so the top is placed for timing alone.
 set place_density         0.55
+set place_routability     0
 set padding_min_pins      5
 set padding_sites         1
 set setup_margin          0
