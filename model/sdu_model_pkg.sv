@@ -698,6 +698,10 @@ package sdu_model_pkg;
 
     function void marker(int crossing, bit is_truncated);
       markers++;
+      if (crossing < 0 || crossing >= ORBIT) begin
+        fail($sformatf("end-of-crossing %0d outside the orbit", crossing));
+        return;
+      end
       if (!started) begin
         if (is_truncated) fail("first end-of-crossing is truncated");
         if (first_lo >= 0 &&

@@ -78,7 +78,6 @@ package sdu_bench_pkg;
   // links with a part in the tests
   localparam int SKEW_LINK      = 6;
   localparam int SKEW_TOLERANCE = 38;
-  localparam int DEAD_LINK      = 6 * LINKS_PER_PART + 2;
   localparam int OFF_LINK       = 7 * LINKS_PER_PART + 2;
   localparam int FLIP_LINK      = 3;
   localparam int RELOCK_LINK    = 9;
@@ -148,10 +147,13 @@ package sdu_bench_pkg;
     bit     fc_hold;
     longint fc_last_pulse;
     bit     fc_random;
+    bit     wrap_by_strobe;
 
+    // The counter wraps from 3563 to 0 either by fc_orbit_reset or, with
+    // wrap_by_strobe, by a plain strobe.
     task pulse_counter();
-      if (dut_lcc == ORBIT - 1) vif.fc_orbit_reset <= 1'b1;
-      else                      vif.fc_xing_strobe <= 1'b1;
+      if (dut_lcc == ORBIT - 1 && !wrap_by_strobe) vif.fc_orbit_reset <= 1'b1;
+      else                                         vif.fc_xing_strobe <= 1'b1;
       dut_lcc       = xing_add(dut_lcc, 1);
       fc_last_pulse = core_cycle;
     endtask
@@ -385,6 +387,7 @@ package sdu_bench_pkg;
     bit         misorder [LINKS];
     int         gap_word [LINKS];
     int         pause_words [LINKS];
+    bit         errors_every [LINKS];
     int         dense_step [LINKS];
     bit         dense_link [LINKS];
     longint     blocks_sent [LINKS];
@@ -417,6 +420,10 @@ package sdu_bench_pkg;
       link_word_t   w;
       h              = next_header[l];
       next_header[l] = xing_add(h, BLOCK_CROSSINGS);
+      if (errors_every[l]) begin
+        misorder[l] = 1'b1;
+        gap_word[l] = $urandom_range(1, 60);
+      end
       if (plan_mode == PLAN_DENSE || dense_link[l]) begin
         dense_block(l, h, stubs);
       end else begin
@@ -654,9 +661,10 @@ package sdu_bench_pkg;
       reg_access(1'b1, address, value, rdata, done);
     endtask
 
+    // Random write data, so that a read that writes shows up on the next read
     task reg_rd(int address, output int value);
       bit done;
-      reg_access(1'b0, address, 0, value, done);
+      reg_access(1'b0, address, $urandom, value, done);
     endtask
 
     task reg_expect(int address, int mask, int value, string name);
@@ -672,6 +680,36 @@ package sdu_bench_pkg;
       reg_rd(address, got);
       if (got < lo || got > hi)
         fail($sformatf("register %s (%04h) reads %0d, expected %0d..%0d", name, address, got, lo, hi));
+    endtask
+
+    // Reset values of the writable partition registers
+    task expect_part_defaults(int p, string when);
+      reg_expect(part_address(p, P_LINK_EN), LINK_MASK, 0, {"LINK_EN", when});
+      reg_expect(part_address(p, P_TIMEOUT), 'h3FF, 100, {"TIMEOUT", when});
+      for (int r = 0; r < REGIONS; r++) begin
+        reg_expect(part_address(p, P_PHI_LO + 2 * r), 'h3FFFF, r * 65536, {"PHI_LO", when});
+        reg_expect(part_address(p, P_PHI_HI + 2 * r), 'h3FFFF, r * 65536 + 65535, {"PHI_HI", when});
+      end
+      for (int k = 0; k < LINKS_PER_PART; k++) begin
+        reg_expect(part_address(p, P_SCALE + 8 * k), 'hFFFF, 'h100, {"SCALE", when});
+        reg_expect(part_address(p, P_OFFSET + 8 * k), 'h3FFFF, k * 16384, {"OFFSET", when});
+        reg_expect(part_address(p, P_R_BASE + 8 * k), 'hFFF, 0, {"R_BASE", when});
+        reg_expect(part_address(p, P_Z + 8 * k), 'hFF0FFF, 0, {"Z", when});
+        reg_expect(part_address(p, P_BEND + 8 * k), 'h7, 1, {"BEND", when});
+      end
+    endtask
+
+    // The strobes pause around the read, so that the counter holds still
+    task check_crossing_register(string when);
+      int value;
+      int lcc_before;
+      fc_hold = 1'b1;
+      repeat (20) @(posedge vif.clk_core);
+      lcc_before = dut_lcc;
+      reg_rd(top_address(T_CROSSING), value);
+      fc_hold = 1'b0;
+      if ((value & 'hFFF) != lcc_before)
+        fail($sformatf("CROSSING %0d %s, counter at %0d", value & 'hFFF, when, lcc_before));
     endtask
 
     // acknowledge checks in the register domain
@@ -861,7 +899,13 @@ package sdu_bench_pkg;
 
     // The links stop while rst_link_n is asserted. In the first cycle after
     // it each sends one word that is no candidate, then the blocks restart.
-    task link_reset(int cycles, bit restart);
+    // With resume, that cycle is idle instead, and a locked link restarts
+    // with the header that its framing expected before the reset. That
+    // header is only a candidate after the reset, and its block must not be
+    // extracted.
+    task link_reset(int cycles, bit restart, bit resume = 1'b0);
+      int  resume_header [LINKS];
+      bit  resume_known [LINKS];
       @(negedge vif.clk_link);
       for (int l = 0; l < LINKS; l++) begin
         source_on[l] = 1'b0;
@@ -871,22 +915,38 @@ package sdu_bench_pkg;
       vif.rst_link_n <= 1'b0;
       link_in_reset = 1'b1;
       all_pending_uncertain();
+
+      // the block advances the expected crossing at its header, the model at its end
+      for (int l = 0; l < LINKS; l++) begin
+        resume_known[l]  = model.unpacker[l].locked;
+        resume_header[l] = model.unpacker[l].expected;
+        if (model.unpacker[l].block.size() > 0)
+          resume_header[l] = xing_add(resume_header[l], BLOCK_CROSSINGS);
+      end
       for (int l = 0; l < LINKS; l++) model.unpacker[l].restart();
       repeat (cycles - 1) @(posedge vif.clk_link);
       @(negedge vif.clk_link);
-      for (int l = 0; l < LINKS; l++) begin
-        link_word_t w;
-        w.valid = 1'b1;
-        w.data  = 32'hF000_0000 | ($urandom & 32'h0FFF_FFFF);
-        link_queue[l].push_back(w);
-      end
+      if (!resume)
+        for (int l = 0; l < LINKS; l++) begin
+          link_word_t w;
+          w.valid = 1'b1;
+          w.data  = 32'hF000_0000 | ($urandom & 32'h0FFF_FFFF);
+          link_queue[l].push_back(w);
+        end
       @(posedge vif.clk_link);
       vif.rst_link_n <= 1'b1;
       link_in_reset = 1'b0;
       if (restart) begin
         repeat (16) @(posedge vif.clk_link);
         for (int l = 0; l < LINKS; l++)
-          if (link_accepting[l]) start_link(l, 0);
+          if (link_accepting[l]) begin
+            if (resume && resume_known[l]) begin
+              next_header[l] = resume_header[l];
+              source_on[l]   = 1'b1;
+            end else begin
+              start_link(l, 0);
+            end
+          end
       end
     endtask
 
@@ -1237,6 +1297,14 @@ package sdu_bench_pkg;
     bit [LINKS-1:0] all_links;
     int             no_lag [LINKS];
 
+    // One link of each partition stops in the fault run, never the disabled one
+    function int dead_link(int p);
+      int k;
+      k = (p + 1) % LINKS_PER_PART;
+      if (p * LINKS_PER_PART + k == OFF_LINK) k = (k + 1) % LINKS_PER_PART;
+      return p * LINKS_PER_PART + k;
+    endfunction
+
     // Sustained load: 20 stubs a crossing a partition, a quarter in two regions.
     task test_workload();
       int  first;
@@ -1302,6 +1370,9 @@ package sdu_bench_pkg;
       real to_ns;
       int  start;
       plan_mode = PLAN_NONE;
+      // start late enough that the window holds a wrap by strobe alone
+      wrap_by_strobe = 1'b1;
+      real_xing      = $urandom_range(3470, 3520);
       bring_up(all_links, no_lag);
       wait_crossings(20);
       start   = region_check[0].last_crossing;
@@ -1312,6 +1383,7 @@ package sdu_bench_pkg;
         if (xing_distance(region_check[r].last_crossing, start) < 140)
           fail($sformatf("region %0d: only %0d end-of-crossing beats in 150 crossings", r,
                          xing_distance(region_check[r].last_crossing, start)));
+      check_crossing_register("after a wrap by strobe");
       check_counters(1'b0);
       $display("FIGURE idle_from_ns %0.1f", from_ns);
       $display("FIGURE idle_to_ns %0.1f", to_ns);
@@ -1400,6 +1472,19 @@ package sdu_bench_pkg;
         fail($sformatf("bench: link %0d model lock events %0d, unlock events %0d", RELOCK_LINK,
                        model.unpacker[RELOCK_LINK].lock_events,
                        model.unpacker[RELOCK_LINK].unlock_events));
+      wait_crossings(30);
+
+      // a gap and an offset error on every link
+      for (int l = 0; l < LINKS; l++) begin
+        misorder[l] = 1'b1;
+        gap_word[l] = $urandom_range(1, 60);
+      end
+      wait_crossings(30);
+
+      // link reset, then each link resumes its header sequence: the hunt
+      // must still confirm the first header before it extracts anything
+      link_reset(LINK_RESET_CYCLES, 1'b1, 1'b1);
+      wait_relocked(all_links, 200);
       wait_crossings(30);
       stub_until = xing_add(real_xing, 2);
       wait_crossing(xing_add(stub_until, 4), 400);
@@ -1492,10 +1577,17 @@ package sdu_bench_pkg;
         end
       end
 
-      // 24 more crossings late: the on-time links must drop and count
-      pause_words[SKEW_LINK] = 24 * 8;
+      // Link 0 of every partition 62 crossings late: the other links must drop
+      // and count. Once their buffers are full, with markers held, every
+      // block of every link carries a gap and an offset error.
+      for (int p = 0; p < PARTITIONS; p++)
+        pause_words[p * LINKS_PER_PART] = (p * LINKS_PER_PART == SKEW_LINK) ? 24 * 8 : 62 * 8;
       for (int r = 0; r < REGIONS; r++) region_check[r].strict = 1'b0;
       stubs_for(2, 100);
+      wait_crossings(50);
+      for (int l = 0; l < LINKS; l++) errors_every[l] = 1'b1;
+      wait_crossings(30);
+      for (int l = 0; l < LINKS; l++) errors_every[l] = 1'b0;
       wait_crossing(xing_add(stub_until, 4), 500);
       check_counters(1'b1);
       begin
@@ -1548,6 +1640,15 @@ package sdu_bench_pkg;
       end
       drain_mode[2] = DRAIN_FULL;
       wait_crossings(40);
+
+      // each other region held in turn until its queues reach the stop level
+      for (int r = 0; r < REGIONS; r++)
+        if (r != 2) begin
+          drain_mode[r] = DRAIN_HOLD;
+          wait_crossings(30);
+          drain_mode[r] = DRAIN_FULL;
+          wait_crossings(30);
+        end
 
       // region 0 held past a short AGE_LIMIT
       reg_wr(top_address(T_AGE_LIMIT), 24);
@@ -1646,8 +1747,25 @@ package sdu_bench_pkg;
           fail("no crossing released by timeout after rst_link_n");
       end
 
-      // core reset: a read pending during it completes afterwards
+      // a gap on every link, counted before the core reset clears it
+      for (int l = 0; l < LINKS; l++) gap_word[l] = $urandom_range(1, 60);
       stub_until = xing_add(real_xing, 2);
+      wait_crossing(xing_add(stub_until, 4), 300);
+
+      // every writable partition register away from its reset value
+      for (int p = 0; p < PARTITIONS; p++) begin
+        part_config want;
+        want = new();
+        random_constants(want, 1'b1);
+        for (int r = 0; r < REGIONS; r++) begin
+          want.phi_lo[r] = $urandom_range(0, 262143);
+          want.phi_hi[r] = $urandom_range(0, 262143);
+        end
+        want.timeout = $urandom_range(101, 1023);
+        apply_config(p, want);
+      end
+
+      // core reset: a read pending during it completes afterwards
       fork
         core_reset(CORE_RESET_CYCLES);
         begin
@@ -1657,7 +1775,7 @@ package sdu_bench_pkg;
           if (value != 100) fail($sformatf("TIMEOUT %0d after rst_core_n, expected 100", value));
         end
       join
-      reg_expect(part_address(3, P_LINK_EN), LINK_MASK, 0, "LINK_EN after rst_core_n");
+      for (int p = 0; p < PARTITIONS; p++) expect_part_defaults(p, " after rst_core_n");
       reg_expect(top_address(T_CONTROL), 1, 0, "CONTROL after rst_core_n");
       reg_expect(top_address(T_AGE_LIMIT), 'h3FF, 1000, "AGE_LIMIT after rst_core_n");
       reg_expect(top_address(T_BEATS), -1, 0, "BEATS after rst_core_n");
@@ -1786,7 +1904,7 @@ package sdu_bench_pkg;
     task test_fault();
       part_config     want;
       int             value;
-      int             last_passed;
+      int             last_passed [PARTITIONS];
       int             lcc_start;
       bit [LINKS-1:0] links;
       for (int p = 0; p < PARTITIONS; p++) begin
@@ -1803,7 +1921,7 @@ package sdu_bench_pkg;
           // an empty region 3 window leaves its part of phi in no region
           want.phi_lo[3] = 250000; want.phi_hi[3] = 200000;
         end
-        if (p == DEAD_LINK / LINKS_PER_PART) want.timeout = 24;
+        want.timeout = 24;
         apply_config(p, want);
       end
       build_tables();
@@ -1815,10 +1933,12 @@ package sdu_bench_pkg;
       stubs_for(2, 160);
       wait_crossings(40);
 
-      // the dead link sends its block under way, then nothing
-      source_on[DEAD_LINK] = 1'b0;
-      while (link_queue[DEAD_LINK].size() > 0) @(posedge vif.clk_link);
-      last_passed = xing_add(last_block_header[DEAD_LINK], 7);
+      // each dead link sends its block under way, then nothing
+      for (int p = 0; p < PARTITIONS; p++) source_on[dead_link(p)] = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        while (link_queue[dead_link(p)].size() > 0) @(posedge vif.clk_link);
+        last_passed[p] = xing_add(last_block_header[dead_link(p)], 7);
+      end
       wait_crossing(xing_add(stub_until, 4), 500);
 
       // Crossing n is released by timeout once the counter is 25 past it.
@@ -1826,27 +1946,22 @@ package sdu_bench_pkg;
       fc_hold = 1'b1;
       repeat (200) @(posedge vif.clk_core);
       lcc_start = dut_lcc;
-      reg_rd(part_address(DEAD_LINK / LINKS_PER_PART, P_TO_COUNT), value);
-      fc_hold = 1'b0;
-      begin
+      for (int p = 0; p < PARTITIONS; p++) begin
         int expected;
-        expected = xing_distance(xing_add(lcc_start, -25), last_passed);
-        $display("dead link: last crossing %0d, counter %0d, TIMEOUT_COUNT %0d, expected %0d",
-                 last_passed, lcc_start, value, expected);
+        reg_rd(part_address(p, P_TO_COUNT), value);
+        expected = xing_distance(xing_add(lcc_start, -25), last_passed[p]);
         if (value != expected)
-          fail($sformatf("partition %0d: TIMEOUT_COUNT %0d, expected %0d", DEAD_LINK / LINKS_PER_PART,
-                         value, expected));
+          fail($sformatf("partition %0d: TIMEOUT_COUNT %0d, expected %0d (link %0d last crossing %0d, counter %0d)",
+                         p, value, expected, dead_link(p), last_passed[p], lcc_start));
       end
-      for (int p = 0; p < PARTITIONS; p++)
-        if (p != DEAD_LINK / LINKS_PER_PART)
-          reg_expect(part_address(p, P_TO_COUNT), 'hFFFF, 0, "TO_COUNT");
+      fc_hold = 1'b0;
       check_counters(1'b0);
     endtask
 
     // Reset values, read-back, read-only and unmapped addresses.
     task test_registers();
       int value;
-      int lcc_before;
+      wrap_by_strobe = 1'b1;
       reg_expect(top_address(T_ID), 'hFFFFF, ID_VALUE, "ID");
       reg_expect(top_address(T_CONTROL), 'h1, 0, "CONTROL");
       reg_expect(top_address(T_RUN_IGN), 'hFFFF, 0, "RUN_IGN");
@@ -1860,31 +1975,21 @@ package sdu_bench_pkg;
         reg_expect(top_address(T_MISMATCH + r), 'hFFFF, 0, "MISMATCH");
       end
       for (int p = 0; p < PARTITIONS; p++) begin
-        bit full;
-        full = (p == 0 || p == 7);
-        reg_expect(part_address(p, P_LINK_EN), LINK_MASK, 0, "LINK_EN");
-        reg_expect(part_address(p, P_TIMEOUT), 'h3FF, 100, "TIMEOUT");
         reg_expect(part_address(p, P_TO_COUNT), 'hFFFF, 0, "TO_COUNT");
         reg_expect(part_address(p, P_STATUS), STATUS_MASK, 0, "STATUS");
-        if (!full) continue;
         reg_expect(part_address(p, P_TAG_ERR), 'hFFFF, 0, "TAG_ERR");
         reg_expect(part_address(p, P_UNTAGGED), 'hFFFF, 0, "UNTAGGED");
-        for (int r = 0; r < REGIONS; r++) begin
-          reg_expect(part_address(p, P_PHI_LO + 2 * r), 'h3FFFF, r * 65536, "PHI_LO");
-          reg_expect(part_address(p, P_PHI_HI + 2 * r), 'h3FFFF, r * 65536 + 65535, "PHI_HI");
-        end
+        expect_part_defaults(p, "");
         for (int k = 0; k < LINKS_PER_PART; k++) begin
-          reg_expect(part_address(p, P_SCALE + 8 * k), 'hFFFF, 'h100, "SCALE");
-          reg_expect(part_address(p, P_OFFSET + 8 * k), 'h3FFFF, k * 16384, "OFFSET");
-          reg_expect(part_address(p, P_R_BASE + 8 * k), 'hFFF, 0, "R_BASE");
-          reg_expect(part_address(p, P_Z + 8 * k), 'hFF0FFF, 0, "Z");
-          reg_expect(part_address(p, P_BEND + 8 * k), 'h7, 1, "BEND");
           reg_expect(part_address(p, P_DROPPED + 4 * k), 'hFFFF, 0, "DROPPED");
           reg_expect(part_address(p, P_HDR_ERR + 4 * k), 'hFFFF, 0, "HDR_ERR");
           reg_expect(part_address(p, P_FMT_ERR + 4 * k), 'hFFFF, 0, "FMT_ERR");
           reg_expect(part_address(p, P_LATE + 4 * k), 'hFFFF, 0, "LATE");
         end
       end
+
+      // reads carry random write data, so a second pass finds any read that wrote
+      for (int p = 0; p < PARTITIONS; p++) expect_part_defaults(p, " on the second read");
 
       // read-back of every writable field
       for (int p = 0; p < PARTITIONS; p += 7) begin
@@ -1977,14 +2082,7 @@ package sdu_bench_pkg;
         reg_rd(part_address(p, P_STATUS), value);
         if ((value & 'h100) == 0) fail($sformatf("partition %0d: STATUS run seen is 0", p));
       end
-      // strobes paused, so the counter holds still during the read
-      fc_hold = 1'b1;
-      repeat (20) @(posedge vif.clk_core);
-      lcc_before = dut_lcc;
-      reg_rd(top_address(T_CROSSING), value);
-      fc_hold = 1'b0;
-      if ((value & 'hFFF) != lcc_before)
-        fail($sformatf("CROSSING %0d, counter at %0d", value & 'hFFF, lcc_before));
+      check_crossing_register("after the wrap");
       wait_crossings(20);
       check_counters(1'b0);
     endtask
@@ -2023,6 +2121,7 @@ package sdu_bench_pkg;
         misorder[l]          = 1'b0;
         gap_word[l]          = -1;
         pause_words[l]       = 0;
+        errors_every[l]      = 1'b0;
         dense_step[l]        = l;
         dense_link[l]        = 1'b0;
         blocks_sent[l]       = 0;
@@ -2048,6 +2147,7 @@ package sdu_bench_pkg;
       fc_hold            = 1'b1;
       fc_last_pulse      = 0;
       fc_random          = 1'b0;
+      wrap_by_strobe     = 1'b0;
       plan_mode          = PLAN_NONE;
       stubs_on           = 1'b0;
       stub_from          = 0;
@@ -2100,6 +2200,12 @@ package sdu_bench_pkg;
       case (test_name)
         "reset_all": watchdog_us = 120.0;
         "run":       watchdog_us = 120.0;
+        "registers": watchdog_us = 200.0;
+        "reset_each": watchdog_us = 160.0;
+        "errors":    watchdog_us = 160.0;
+        "credit":    watchdog_us = 160.0;
+        "skew":      watchdog_us = 160.0;
+        "fault":     watchdog_us = 160.0;
         default:     watchdog_us = 80.0;
       endcase
       fork
