@@ -21,6 +21,8 @@ all: place-part
 # ---------------------------------------------------------------------------
 # Own checks of what sign-off does not measure
 # ---------------------------------------------------------------------------
+include scripts/checks.mk
+
 .PHONY: check-vt-part check-vt-top check-vt-bad
 
 check-vt-part: build/sdu_part/3_place.odb

@@ -27,6 +27,7 @@ top-01    placement, top         11,783   +10.0     0.0      +38.5      --      
 top-02    placement, top         11,783   -10.6     -10.6    +18.9      --       --    1,671      top_01_03_placement.rst
 top-03    placement, top         11,783   +0.9      0.0      +18.9      --       --    1,671      top_01_03_placement.rst
 mut-01    mutants, both levels   --       --        --       --         --       --    --         mut_01_survivors.rst
+checks-01 scan and reset checks   --       --        --       --         --       --    --         checks_01_scan_reset.rst
 ========= ====================== ======== ========= ======== ========== ======== ===== ========== ===========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

@@ -87,6 +87,16 @@ step  floorplan_bad  must_fail_with "MISS" make check-floorplan-bad
 step  vt_part        make check-vt-part
 step  vt_bad         must_fail_with "MISS SLVT" make check-vt-bad
 
+# ---------------------------------------------------------------------------
+# Scan shift through every partition chain, known control outputs after
+# reset at both levels, and each check's failure on a bad input
+# ---------------------------------------------------------------------------
+step  scan_part      make check-scan-part
+step  scan_bad       must_fail_with "FAIL scan_flush" make check-scan-bad
+step  reset_part     make check-reset-part
+step  reset_top      make check-reset-top
+step  reset_bad      must_fail_with "FAIL reset_xcheck" make check-reset-bad
+
 finish early_part
 finish early_top
 finish function_part
