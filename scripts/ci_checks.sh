@@ -7,7 +7,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 LOG_DIR=build/ci
 mkdir -p "$LOG_DIR"
-FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,mutants}
+FUNCTION_CHECKS=${FUNCTION_CHECKS:-lock,design,bench,coverage,mutants}
 SIGNOFF_JOBS=${SIGNOFF_JOBS:-4}
 passed=0
 failed=0

@@ -40,6 +40,7 @@ with its inputs and the tool lines behind its figures.
 | Top channels | <= 12 um | spine 11.99 um, channels 1.35 um | top-03 |
 | SLVT share | <= 28% at each level | partition 11.6%, top 8.4% (placed) | part-03, top-03 |
 | Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition, 8 x 253 to 256 at the top | part-03, top-03 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.3% / 99.6%, branches 98.5% / 98.9% (top / partition); mutants 28 and 29 of 30, 19 of 20 in control logic | mut-01 |
 | Scan shift | every chain flushes | 8 chains a partition and 8 through the top shift with the right length and inversion (placed netlists) | checks-01 |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; early sign-off's sdc check passes on both levels | CI (early) |
@@ -81,7 +82,7 @@ sign-off. Debian's `rumur` is needed for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench and mutant checks on both levels, the partition flow through placement, early sign-off on both levels, the floorplan and scan-target check, the Vt-mix check, the scan shift and reset checks, and each own check seen to fail on a bad input (about 10 minutes) |
+| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement, early sign-off on both levels, the floorplan and scan-target check, the Vt-mix check, the scan shift and reset checks, and each own check seen to fail on a bad input (about 10 minutes) |
 | `make place-part`, `make place-top` | the flow of each level through placement, a database after each stage under `build/` |
 | `make model` | the two rumur models of the crossing-order protocol (outside CI) |
 | `make signoff` | the whole sign-off of both levels (hours, outside CI) |
