@@ -1167,5 +1167,5 @@ scan insertion and repair, which add cells at both levels, against about
 ===================
 
 The RTL is not yet frozen. At the freeze the partition outline of 5.1, sized
-from the netlist of that RTL, joins the specification's limits, and coverage
-joins the checks of continuous integration.
+from the netlist of that RTL, joins the specification's limits. Coverage is
+already held to 90% of lines and branches in continuous integration.
