@@ -174,3 +174,48 @@ check-floorplan-bad: $(PART)/3_place.odb
 	  sys.exit("check-floorplan-bad: link_valid[0] not found") if count != 1 else open(sys.argv[2], "w").write(text)' \
 	  $(PART)/3_place.def $(BAD_DEF)
 	$(PYTHON_EXE) scripts/check_floorplan.py --block sdu_part --def $(BAD_DEF) --scandef $(PART)/sdu_part.scandef
+
+# ----------------------------------------------------------------------------
+# Partition clock tree, routing and final views
+# ----------------------------------------------------------------------------
+CTS_INPUTS        = $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
+                    constraints/$(1).sdc
+ROUTE_INPUTS      = $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc
+FINAL_INPUTS      = $(FLOW_LIB) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
+                    flow/$(1)/clock.tcl constraints/$(1).sdc
+
+$(eval $(call stage_hash,sdu_part,cts,$(call CTS_INPUTS,sdu_part)))
+$(eval $(call stage_hash,sdu_part,route,$(call ROUTE_INPUTS,sdu_part)))
+$(eval $(call stage_hash,sdu_part,final,$(call FINAL_INPUTS,sdu_part)))
+
+KIT_GDS          := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LAYOUT_TECH  := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+.PHONY: cts-part route-part final-part
+cts-part:   $(PART)/4_cts.odb
+route-part: $(PART)/5_route.odb
+final-part: $(PART)/6_final.gds
+
+$(PART)/4_cts.odb: $(PART)/3_place.odb $(PART)/hash/cts.sha256
+	@echo "cts sdu_part"
+	@$(call run_stage,sdu_part,4_cts,$(OPENROAD) flow/lib/cts.tcl)
+	@grep -h "^cts" $(PART)/logs/4_cts.log
+
+$(PART)/5_route.odb: $(PART)/4_cts.odb $(PART)/hash/route.sha256
+	@echo "route sdu_part"
+	@$(call run_stage,sdu_part,5_route,$(OPENROAD) flow/lib/route.tcl)
+	@grep -h "^route\|^Total  \+[0-9]" $(PART)/logs/5_route.log
+	@grep -h "Number of violations" $(PART)/logs/5_route.log | tail -n 1
+
+# The SRAMs have no layout in the kit and stay black boxes in the GDS
+$(PART)/6_final.gds: $(PART)/5_route.odb $(PART)/hash/final.sha256
+	@echo "final sdu_part"
+	@$(call run_stage,sdu_part,6_final,$(OPENROAD) flow/lib/final.tcl)
+	@grep -h "^final" $(PART)/logs/6_final.log
+	@$(call run_stage,sdu_part,6_image,$(PYTHON_EXE) scripts/flow_image.py --def $(PART)/6_final.def \
+	  $(addprefix --lef ,$(IMAGE_LEFS)) --out $(PART)/6_final.png)
+	@$(call run_stage,sdu_part,6_gds,$(PYTHON_EXE) flow/lib/gds.py --def $(PART)/6_final.def --top sdu_part \
+	  --tech $(KIT_LAYOUT_TECH) $(addprefix --lef ,$(IMAGE_LEFS)) $(addprefix --gds ,$(KIT_GDS)) \
+	  --allow-empty 'fakeregfile_.*' --out $(PART)/6_final.gds.new)
+	@mv $(PART)/6_final.gds.new $@
+	@cat $(PART)/logs/6_gds.log

@@ -1,7 +1,38 @@
 # ============================================================================
-# clock.tcl : sdu_part clock wiring estimate
+# clock.tcl : sdu_part clock wiring estimate and tree settings
 # ============================================================================
 
 # The trunks route on M5 and M6, whose resistance is far below the
 # platform's clock estimate, so the clock nets are estimated on M5.
 set_wire_rc -clock -layer M5
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+set ::clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::clock_root_buffer     BUFx12f_ASAP7_75t_L
+set ::clock_cluster_size    20
+set ::clock_cluster_um      20.0
+
+# Gates clocked straight from these ports are root gates and stand beside
+# the clock pin. The other gates (the unpackers' extraction gates) stay
+# where placement put them, among their registers.
+set ::clock_root_gate_ports {clk_core}
+set ::clock_gate_offset_um  4.0
+
+# SRAM clock pins join the register tree after it is built. This file is
+# sourced inside a procedure, so the settings are global by name.
+set ::clock_macro_pins      {wclk rclk}
+
+# ----------------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------------
+set ::clock_insertion_budget {clk_core 265}
+set ::clock_skew_budget      {clk_core 50}
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# The top reads hold 4 to 6 ps worse than the partition alone.
+set ::cts_setup_margin      0
+set ::cts_hold_margin       10

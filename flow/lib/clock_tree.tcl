@@ -1,0 +1,286 @@
+# ============================================================================
+# clock_tree.tcl : clock tree queries and reports
+# ============================================================================
+
+proc is_clock_gate {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master findMTerm GCLK] ne "NULL" && [$master findMTerm ENA] ne "NULL"}]
+}
+
+# A clock tree buffer or inverter, as the tree builder inserts them
+proc is_tree_cell {inst} {
+  return [regexp {^(BUF|CKINV|INV)} [[$inst getMaster] getName]]
+}
+
+proc net_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc clock_gates_on {net} {
+  set gates {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+      lappend gates [$iterm getInst]
+    }
+  }
+  return $gates
+}
+
+# Nets of the tree below a net, through buffers only, so that a gate's
+# branch stays apart from the tree that feeds the gate.
+proc tree_nets {net} {
+  set nets [list $net]
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        set next [net_output $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![is_tree_cell [$iterm getInst]]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+# The leaf net under root_net whose driver is nearest to a pin
+proc nearest_leaf_net {root_net iterm} {
+  set box [$iterm getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best $root_net
+  set best_distance inf
+  foreach net [tree_nets $root_net] {
+    if {![llength [net_sinks $net]]} continue
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} continue
+      set cell [[$driver getInst] getBBox]
+      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
+# ----------------------------------------------------------------------------
+# Branches
+# ----------------------------------------------------------------------------
+# Every sink pin by the branch that clocks it: the clock port for the free
+# branch, or the gate that it hangs under. Names lose their escapes, as
+# the timer prints them.
+proc clock_branches {} {
+  set block [ord::get_db_block]
+  set branches {}
+  set roots {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    if {[llength [get_clocks -quiet [$bterm getName]]]} {
+      lappend roots [list [$bterm getName] [$bterm getNet]]
+    }
+  }
+  while {[llength $roots]} {
+    lassign [lindex $roots 0] name net
+    set roots [lrange $roots 1 end]
+    foreach tree_net [tree_nets $net] {
+      foreach sink [net_sinks $tree_net] {
+        set inst [$sink getInst]
+        if {[is_clock_gate $inst]} {
+          lappend roots [list [$inst getName] [net_output $inst]]
+        }
+        set pin [string map {\\ {}} "[$inst getName]/[[$sink getMTerm] getName]"]
+        dict set branches $pin [string map {\\ {}} $name]
+      }
+    }
+  }
+  return $branches
+}
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew
+# ----------------------------------------------------------------------------
+# Latency of every register and SRAM clock pin, midway between early and
+# late, as sign-off measures it for the port budgets.
+proc report_clock_tree {stage {file ""}} {
+  global flow_corners clock_insertion_budget clock_skew_budget
+  set branches [clock_branches]
+  set latencies [::clock_arrival::latencies]
+  set lines {}
+  dict for {clock pins} $latencies {
+    foreach corner $flow_corners {
+      set all {}
+      set by_branch {}
+      dict for {pin corners} $pins {
+        if {![dict exists $corners $corner]} continue
+        set time [expr {[dict get $corners $corner] * 1e12}]
+        lappend all $time
+        set name [string map {\\ {}} [sta::get_full_name $pin]]
+        set branch [expr {[dict exists $branches $name] ? [dict get $branches $name] : "other"}]
+        dict lappend by_branch $branch $time
+      }
+      if {![llength $all]} continue
+      set low  [tcl::mathfunc::min {*}$all]
+      set high [tcl::mathfunc::max {*}$all]
+      set line [format "%s %-8s %-3s insertion %6.1f ps  skew %5.1f ps  sinks %5d" \
+        $stage $clock $corner $high [expr {$high - $low}] [llength $all]]
+      if {[dict exists $clock_insertion_budget $clock]} {
+        append line [format "  budget %d / %d ps" [dict get $clock_insertion_budget $clock] \
+          [dict get $clock_skew_budget $clock]]
+      }
+      lappend lines $line
+      dict for {branch times} $by_branch {
+        lappend lines [format "    %-48s %5d sinks  %6.1f to %6.1f ps, mean %6.1f ps" $branch [llength $times] \
+          [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+          [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+      }
+    }
+  }
+  puts [join $lines \n]
+  if {$file ne ""} {
+    set handle [open $file w]
+    puts $handle [join $lines \n]
+    close $handle
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk layers
+# ----------------------------------------------------------------------------
+# Trunks are the clock nets above the last buffer level: every load is a
+# tree buffer or a clock gate.
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" &&
+        [llength [get_clocks -quiet [$bterm getName]]]} {
+      lappend nets [$bterm getNet]
+    }
+  }
+  set trunks {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst] || [is_clock_gate $inst]} {
+        set next [net_output $inst]
+        if {$next ne "NULL"} {
+          lappend nets $next
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {!$leaf} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# Routed length of a net on each layer, in database units
+proc wire_layer_lengths {net} {
+  set lengths {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return $lengths
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set last {}
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} break
+    switch -- $op \
+      $::odb::dbWireDecoder_PATH - \
+      $::odb::dbWireDecoder_SHORT - \
+      $::odb::dbWireDecoder_VWIRE {
+        set last {}
+      } \
+      $::odb::dbWireDecoder_JUNCTION {
+        set last [concat [$decoder getPoint] [[$decoder getLayer] getName]]
+      } \
+      $::odb::dbWireDecoder_POINT - \
+      $::odb::dbWireDecoder_POINT_EXT {
+        lassign [$decoder getPoint] x y
+        set layer [[$decoder getLayer] getName]
+        if {[llength $last] && [lindex $last 2] eq $layer} {
+          dict incr lengths $layer [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}]
+        }
+        set last [list $x $y $layer]
+      } \
+      $::odb::dbWireDecoder_VIA - \
+      $::odb::dbWireDecoder_TECH_VIA {
+        if {[llength $last]} {
+          lset last 2 [[$decoder getLayer] getName]
+        }
+      }
+  }
+  return $lengths
+}
+
+# Wire of the trunks off the clock layers. A short piece at each pin is
+# the via stack of its pin access.
+proc report_trunk_layers {stage {file ""}} {
+  global clock_layers
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set pin_access 0.5
+  set trunks [clock_trunk_nets]
+  set total {}
+  set off_nets {}
+  foreach net $trunks {
+    set off 0
+    dict for {layer length} [wire_layer_lengths $net] {
+      dict incr total $layer $length
+      if {$layer ni $clock_layers} {
+        incr off $length
+      }
+    }
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$off / double($dbu) > $pin_access * $pins} {
+      lappend off_nets [format "%s %.2f um off the clock layers, %d pins" [$net getName] [expr {$off / double($dbu)}] $pins]
+    }
+  }
+  set lines [list [format "%s: %d clock trunk nets, %d with wire off %s beyond %.1f um a pin" \
+    $stage [llength $trunks] [llength $off_nets] [join $clock_layers -] $pin_access]]
+  foreach layer [lsort [dict keys $total]] {
+    lappend lines [format "    %-4s %9.2f um" $layer [expr {[dict get $total $layer] / double($dbu)}]]
+  }
+  foreach line $off_nets {
+    lappend lines "    $line"
+  }
+  puts [join $lines \n]
+  if {$file ne ""} {
+    set handle [open $file w]
+    puts $handle [join $lines \n]
+    close $handle
+  }
+}

@@ -1,0 +1,90 @@
+# ============================================================================
+# route.tcl : global route, antennas and detailed route
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/open.tcl
+
+read_db $build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_constraints
+set_layer_parasitics
+set_dont_use [get_lib_cells $repair_dont_use]
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# M1 serves pin access only. The clock layers bind only the nets above the
+# last buffer level: the router counts a net with a register clock pin as a
+# leaf, which routes on the signal layers.
+set bottom_layer   M2
+set top_layer      [lindex $signal_layers 1]
+set layer_adjust   0.25
+
+set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjust
+puts "route: signals on $bottom_layer-$top_layer, clock trunks on [join $clock_layers -]"
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# Overflow stops the stage; the congestion report shows where.
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_slack_summary route_global
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+# Only paths that the global route made worse are touched. Each move is
+# legalized with the padding and its nets are routed again. Hold is
+# repaired a second time because the first round's buffers were timed on
+# estimated wires, and lost up to 9 ps of margin once routed.
+global_route -start_incremental
+repair_design -max_utilization $max_repair_util
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_repair_util \
+  -repair_tns 100
+repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_repair_util
+pad_wide_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_repair_util
+pad_wide_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+global_connect
+
+estimate_parasitics -global_routing
+report_slack_summary route_repair $report_dir/route_global_timing.txt
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+repair_antennas -iterations 5 -ratio_margin 10
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# The layer range is the one set above, with M1 for pin access
+detailed_route \
+  -output_drc $report_dir/route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db $build_dir/5_route_failed.odb
+  error "route: detailed routing ended with $violations violations (see $report_dir/route_drc.rpt)"
+}
+
+check_antennas -report_file $report_dir/route_antennas.txt
+if {![design_is_routed -verbose]} {
+  error "route: some nets are not routed"
+}
+report_design_area
+
+write_db $build_dir/5_route.odb
