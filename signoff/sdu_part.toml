@@ -92,3 +92,43 @@ reason = "scan chains are stitched into the placed netlist; the RTL ties scan_ou
 workload = "test=workload"
 from_ns  = "load_from_ns"
 to_ns    = "load_to_ns"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].locked", "g_link[*].u_deskew.rd_gray_q", "g_link[*].u_deskew.u_wr_gray_sync.d", "g_link[*].u_enable_sync.d"]
+reason = "Gray-coded deskew pointers, the lock flag and the link enables are levels that cross through two-stage sdu_sync chains; the SRAM words behind the pointers are held until the pointer shows them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_link_n"]
+to     = ["g_link[*].u_deskew.u_link_reset_sync.stage_q"]
+modes  = ["func"]
+reason = "the link reset, synchronous to clk_link, reaches the core side of each deskew FIFO only through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["g_link[*].u_deskew.u_core_reset_sync.stage_q"]
+modes  = ["func"]
+reason = "the core reset, synchronous to clk_core, reaches the link side of each deskew FIFO only through its synchronizer"
+
+# ---------------------------------------------------------------------------
+# Structure
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from the clk_link tree to the clk_core tree"
+
+[[allow]]
+what   = "constant_output"
+names  = ["cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no partition register has bits 31 to 28, which read 0 as the interface datasheet states"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no writable partition register field lies above bit 23"
