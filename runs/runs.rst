@@ -9,26 +9,28 @@ Oskaloosa-SDU runs
 Every run that decided something is listed below, newest last. Timing is at
 SS (0.63 V, 100 C) with scan flops, clock gates, 5% OCV (10% on the SRAMs),
 27.3 ps setup and 8 ps hold uncertainty, ideal clocks and estimated
-parasitics. Hold is not repaired before the clock tree. Overflow and DRC
-counts belong to routing, which no run has reached yet. Area is the standard
+parasitics, up to placement. Hold is not repaired before the clock tree.
+From part-04 on, the figures are sign-off's, with propagated clocks and
+extracted parasitics at every corner. Area is the standard
 cell area after the stage. Each run has a record of its own, named in the
 last column.
 
-========= ====================== ======== ========= ======== ========== ======== ===== ========== ===========================
-Run       Stage reached          Cells    WNS (ps)  TNS (ps) Hold (ps)  Overflow DRC   Area (um2) Record
-========= ====================== ======== ========= ======== ========== ======== ===== ========== ===========================
-part-01   placement, LINKS = 4   23,773   -3.1      -3.6     -7.2       --       --    --         part_01_02_placement.rst
-part-02   placement, LINKS = 4   24,613   0.0       0.0      -7.2       --       --    3,791      part_01_02_placement.rst
-size-01   synthesis, LINKS 3-5   see rec. --        --       --         --       --    --         size_01_link_count.rst
-bench-01  bench, 12 runs         --       --        --       --         --       --    --         bench_01_02.rst
-bench-02  bench, 12 runs         --       --        --       --         --       --    --         bench_01_02.rst
-part-03   placement, LINKS = 3   20,584   -0.1      -0.1     -7.2       --       --    2,875      part_03_placement.rst
-top-01    placement, top         11,783   +10.0     0.0      +38.5      --       --    1,671      top_01_03_placement.rst
-top-02    placement, top         11,783   -10.6     -10.6    +18.9      --       --    1,671      top_01_03_placement.rst
-top-03    placement, top         11,783   +0.9      0.0      +18.9      --       --    1,671      top_01_03_placement.rst
-mut-01    mutants, both levels   --       --        --       --         --       --    --         mut_01_survivors.rst
-checks-01 scan and reset checks   --       --        --       --         --       --    --         checks_01_scan_reset.rst
-========= ====================== ======== ========= ======== ========== ======== ===== ========== ===========================
+========= ===================== ========== ======== ======== ========== ======== === ========== ========================
+Run       Stage reached         Cells      WNS (ps) TNS (ps) Hold (ps)  Overflow DRC Area (um2) Record
+========= ===================== ========== ======== ======== ========== ======== === ========== ========================
+part-01   placement, LINKS = 4  23,773     -3.1     -3.6     -7.2       --       --  --         part_01_02_placement.rst
+part-02   placement, LINKS = 4  24,613     0.0      0.0      -7.2       --       --  3,791      part_01_02_placement.rst
+size-01   synthesis, LINKS 3-5  see record --       --       --         --       --  --         size_01_link_count.rst
+bench-01  bench, 12 runs        --         --       --       --         --       --  --         bench_01_02.rst
+bench-02  bench, 12 runs        --         --       --       --         --       --  --         bench_01_02.rst
+part-03   placement, LINKS = 3  20,584     -0.1     -0.1     -7.2       --       --  2,875      part_03_placement.rst
+top-01    placement, top        11,783     +10.0    0.0      +38.5      --       --  1,671      top_01_03_placement.rst
+top-02    placement, top        11,783     -10.6    -10.6    +18.9      --       --  1,671      top_01_03_placement.rst
+top-03    placement, top        11,783     +0.9     0.0      +18.9      --       --  1,671      top_01_03_placement.rst
+mut-01    mutants, both levels  --         --       --       --         --       --  --         mut_01_survivors.rst
+checks-01 scan and reset checks --         --       --       --         --       --  --         checks_01_scan_reset.rst
+part-04   routed, sign-off      20,577     +4.5     0.0      -6.8 shift 0        0   --         part_04_signoff.rst
+========= ===================== ========== ======== ======== ========== ======== === ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF
 figures are in the records.

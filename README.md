@@ -15,12 +15,14 @@ distribution.
 
 *The placed top level (run top-03): two columns of four partitions, the east
 column mirrored, the merge spine between them and the bands for the link
-buffers, the output stage and the register port. The partition alone (run
-part-03) is in `doc/images/sdu_part_place.png`.*
+buffers, the output stage and the register port. The routed partition (run
+part-04) is in `doc/images/sdu_part_routed.png`.*
 
-The design is **not signed off**. Both levels are placed at full size with
-their timing within the placement target. Clock tree, routing, GDS and the
-full sign-off are open (see Status).
+The design is **not signed off**. Both levels are placed at full size within
+the placement timing target. The partition is routed to GDS with no DRC or
+LVS error, and its first whole sign-off fails on IR drop, shift-mode hold,
+clock slew at the typical corner and the unbuffered scan enable (run
+part-04). The top's clock tree, routing and sign-off are open (see Status).
 
 ## Targets and measured figures
 
@@ -30,7 +32,7 @@ with its inputs and the tool lines behind its figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 909 ps at SS, WNS >= -45 ps when placed | WNS -0.1 ps, TNS -0.1 ps (placed, ideal clocks) | part-03 |
+| Core clock, partition | 909 ps at SS and FF, every mode | placed: WNS -0.1 ps (ideal clocks); routed, sign-off: setup +4.5 ps at SS, hold +4.5 ps at FF in func, hold -6.8 ps in shift on one endpoint | part-03, part-04 |
 | Core clock, top | 909 ps at SS, WNS >= -45 ps when placed | WNS +0.9 ps, TNS 0 (placed, ideal clocks); select and pop paths across the boundary +118.6 and +208.3 ps | top-03 |
 | Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | bench-02 (workload) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
@@ -44,9 +46,9 @@ with its inputs and the tool lines behind its figures.
 | Scan shift | every chain flushes | 8 chains a partition and 8 through the top shift with the right length and inversion (placed netlists) | checks-01 |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; early sign-off's sdc check passes on both levels | CI (early) |
-| Core skew and insertion | 100 ps and 595 ps through the hierarchy | not measured (no clock tree yet) | -- |
+| Core skew and insertion | 100 ps and 595 ps through the hierarchy | partition alone 37 ps and 194 ps (budget 50 and 265); top tree not built | part-04 |
 | Idle power | <= 15% of sustained load | not measured | -- |
-| Static IR drop | <= 2% per rail | not measured | -- |
+| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 1.26% VDD, 1.12% VSS, fed at its M6 pins: over its share | part-04 |
 | Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | padding set at every legalization (0 of 5,134 wide cells unpadded at the top); M7 reserve of 10 stripes, 20.0%, as blockages; not yet checked on a routed layout | part-03, top-03 |
 
 ## Status
@@ -58,13 +60,16 @@ Closed:
 * Self-checking testbench of twelve runs against a reference model. Sign-off's
   lock, design, bench, coverage and mutant checks pass on both levels.
 * Partition and top placed on designed floorplans with scan chains, at SS
-  with derates and uncertainty.
+  with derates and uncertainty. The partition routed to GDS, clean in the
+  router's check, DRC and LVS.
 * Early sign-off (constraints, exceptions, taps) passes on both levels.
 
 Open, with the reason:
 
-* Clock tree, routing, GDS and the full sign-off of both levels. These are
-  the next stages of the flow.
+* Partition sign-off: IR drop 1.26% against its 0.4% share, hold in shift
+  mode (-6.8 ps, one endpoint), clock-pin slew at TT (75.8 ps against 60 on
+  17 pins), and the scan enable's missing buffer tree (run part-04).
+* The top's clock tree, routing, GDS and sign-off.
 * Idle power ratio, IR drop, skew and insertion through the hierarchy, flat
   timing and the manufacturability rule report need routed layouts.
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
