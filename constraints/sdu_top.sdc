@@ -152,4 +152,11 @@ if {$sdc_mode eq "func"} {
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
   set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+
+  # The top's scan chains pass from register-clock flip-flops into the
+  # link-clock synchronizers through lockup latches, and no functional data
+  # crosses between these two clocks. Those chain links get the same bound
+  # and no hold check, because the clocks are asynchronous in this mode.
+  set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_link]
+  set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_link]
 }
