@@ -219,3 +219,63 @@ $(PART)/6_final.gds: $(PART)/5_route.odb $(PART)/hash/final.sha256
 	  --allow-empty 'fakeregfile_.*' --out $(PART)/6_final.gds.new)
 	@mv $(PART)/6_final.gds.new $@
 	@cat $(PART)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Routed partition abstract
+# ----------------------------------------------------------------------------
+# Written from the routed database as it stands, so that the top can be
+# built without the partition's stages being run again. The logs stay
+# beside the views.
+ABSTRACT_ROUTED  := $(PART)/abstract_routed
+
+.PHONY: abstract-routed-part
+abstract-routed-part: $(ABSTRACT_ROUTED)/sdu_part.lef
+
+$(ABSTRACT_ROUTED)/sdu_part.lef: $(PART)/6_final.odb
+	@echo "abstract_routed sdu_part"
+	@mkdir -p $(ABSTRACT_ROUTED)
+	@for corner in SS FF TT; do \
+	  log=$(ABSTRACT_ROUTED)/abstract_$$corner.log; \
+	  $(call flow_env,sdu_part) FLOW_CORNERS=$$corner $(OPENROAD) flow/lib/abstract_routed.tcl > $$log 2>&1 || \
+	    { tail -n 40 $$log; exit 1; }; \
+	  grep -h "^abstract_routed" $$log; \
+	done
+
+# ----------------------------------------------------------------------------
+# Top clock tree, routing and final views
+# ----------------------------------------------------------------------------
+# The top's later stages read the routed partition's views, and the final
+# GDS takes the routed partition's layout for its eight instances.
+$(eval $(call stage_hash,sdu_top,cts,$(call CTS_INPUTS,sdu_top)))
+$(eval $(call stage_hash,sdu_top,route,$(call ROUTE_INPUTS,sdu_top)))
+$(eval $(call stage_hash,sdu_top,final,$(call FINAL_INPUTS,sdu_top)))
+
+top_views = FLOW_PARTITION_VIEWS=$(ABSTRACT_ROUTED)
+
+.PHONY: cts-top route-top final-top
+cts-top:   $(TOP)/4_cts.odb
+route-top: $(TOP)/5_route.odb
+final-top: $(TOP)/6_final.gds
+
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(ABSTRACT_ROUTED)/sdu_part.lef $(TOP)/hash/cts.sha256
+	@echo "cts sdu_top"
+	@$(call run_stage,sdu_top,4_cts,$(top_views) $(OPENROAD) flow/lib/cts.tcl)
+	@grep -h "^cts" $(TOP)/logs/4_cts.log
+
+$(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/hash/route.sha256
+	@echo "route sdu_top"
+	@$(call run_stage,sdu_top,5_route,$(top_views) $(OPENROAD) flow/lib/route.tcl)
+	@grep -h "^route\|^Total  \+[0-9]" $(TOP)/logs/5_route.log
+	@grep -h "Number of violations" $(TOP)/logs/5_route.log | tail -n 1
+
+$(TOP)/6_final.gds: $(TOP)/5_route.odb $(PART)/6_final.gds $(TOP)/hash/final.sha256
+	@echo "final sdu_top"
+	@$(call run_stage,sdu_top,6_final,$(top_views) $(OPENROAD) flow/lib/final.tcl)
+	@grep -h "^final" $(TOP)/logs/6_final.log
+	@$(call run_stage,sdu_top,6_image,$(PYTHON_EXE) scripts/flow_image.py --def $(TOP)/6_final.def \
+	  $(addprefix --lef ,$(IMAGE_LEFS) $(ABSTRACT_ROUTED)/sdu_part.lef) --out $(TOP)/6_final.png)
+	@$(call run_stage,sdu_top,6_gds,$(PYTHON_EXE) flow/lib/gds.py --def $(TOP)/6_final.def --top sdu_top \
+	  --tech $(KIT_LAYOUT_TECH) $(addprefix --lef ,$(IMAGE_LEFS) $(ABSTRACT_ROUTED)/sdu_part.lef) \
+	  $(addprefix --gds ,$(KIT_GDS) $(PART)/6_final.gds) --allow-empty 'fakeregfile_.*' --out $(TOP)/6_final.gds.new)
+	@mv $(TOP)/6_final.gds.new $@
+	@cat $(TOP)/logs/6_gds.log

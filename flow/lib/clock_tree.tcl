@@ -21,6 +21,26 @@ proc net_output {inst} {
   return "NULL"
 }
 
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clock_ports {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" &&
+        [llength [get_clocks -quiet [$bterm getName]]]} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
 proc clock_gates_on {net} {
   set gates {}
   foreach iterm [$net getITerms] {
@@ -95,14 +115,10 @@ proc nearest_leaf_net {root_net iterm} {
 # branch, or the gate that it hangs under. Names lose their escapes, as
 # the timer prints them.
 proc clock_branches {} {
-  set block [ord::get_db_block]
   set branches {}
   set roots {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
-    if {[llength [get_clocks -quiet [$bterm getName]]]} {
-      lappend roots [list [$bterm getName] [$bterm getNet]]
-    }
+  foreach bterm [clock_ports] {
+    lappend roots [list [$bterm getName] [$bterm getNet]]
   }
   while {[llength $roots]} {
     lassign [lindex $roots 0] name net
@@ -129,7 +145,9 @@ proc clock_branches {} {
 proc report_clock_tree {stage {file ""}} {
   global flow_corners clock_insertion_budget clock_skew_budget
   set branches [clock_branches]
-  set latencies [::clock_arrival::latencies]
+  # A top leaves out its hardened blocks, whose pins it reports apart.
+  set skip [expr {[info exists ::clock_report_skip] ? $::clock_report_skip : {}}]
+  set latencies [::clock_arrival::latencies $skip]
   set lines {}
   dict for {clock pins} $latencies {
     foreach corner $flow_corners {
@@ -174,14 +192,7 @@ proc report_clock_tree {stage {file ""}} {
 # Trunks are the clock nets above the last buffer level: every load is a
 # tree buffer or a clock gate.
 proc clock_trunk_nets {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL" &&
-        [llength [get_clocks -quiet [$bterm getName]]]} {
-      lappend nets [$bterm getNet]
-    }
-  }
+  set nets [lmap bterm [clock_ports] {$bterm getNet}]
   set trunks {}
   while {[llength $nets]} {
     set net [lindex $nets 0]

@@ -52,6 +52,13 @@ puts "cts: [llength $macro_clocks] SRAM clock pins held off the tree"
 # ----------------------------------------------------------------------------
 # Clock tree synthesis
 # ----------------------------------------------------------------------------
+# A block whose clock.tcl builds its own trunks hands the tree builder only
+# the nets below them, or the trunks would be buffered again.
+set tree_net_options {}
+if {[llength [info procs build_clock_trunks]]} {
+  set tree_net_options [list -clk_nets [build_clock_trunks]]
+}
+
 pad_wide_cells
 clock_tree_synthesis \
   -buf_list $clock_buffers \
@@ -59,14 +66,69 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_um \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$tree_net_options
 
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
+# buffer, on the same parent net, so that the SRAM sees the registers'
+# latency without loading their leaf net. Hung straight on the leaf, the
+# SRAM pin pushed its registers' clock slew to 76 ps at TT.
+set index 0
 foreach entry $macro_clocks {
   lassign $entry iterm root_net
-  set leaf [nearest_leaf_net $root_net $iterm]
-  $iterm connect $leaf
+  set leaf   [nearest_leaf_net $root_net $iterm]
+  set driver [net_driver_inst $leaf]
+  if {$driver eq "" || ![is_tree_cell $driver]} {
+    $iterm connect $leaf
+    continue
+  }
+  set buffer [odb::dbInst_create $block [$driver getMaster] "clkbuf_macro_$index"]
+  set net    [odb::dbNet_create $block "clknet_macro_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set box [$iterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  incr index
 }
-puts "cts: SRAM clock pins hung on the register tree"
+puts "cts: SRAM clock pins on $index buffers of their own"
+
+# ----------------------------------------------------------------------------
+# Clock port buffers
+# ----------------------------------------------------------------------------
+# The clock pins are on M4, and the router lets a net with a port use the
+# port's layer, so a long port net runs on M4 below the trunk layers. A
+# buffer beside each clock pin keeps the port net to pin access; every
+# sink of the clock gains the same delay. A block that builds its own
+# trunks has its root buffers at the pins already.
+set port_clocks [expr {[llength [info procs build_clock_trunks]] ? {} : [clock_ports]}]
+foreach bterm $port_clocks {
+  set port_net [$bterm getNet]
+  set name     [$bterm getName]
+  set buffer   [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] "clkbuf_port_$name"]
+  set net      [odb::dbNet_create $block "clknet_port_$name"]
+  $net setSigType CLOCK
+  foreach load [$port_net getITerms] {
+    $load disconnect
+    $load connect $net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  set pin_box [$bterm getBBox]
+  set core    [$block getCoreArea]
+  set master  [$buffer getMaster]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "cts: clock port $name buffered at its pin"
+}
+
+if {[llength [info procs balance_clock_branches]]} {
+  balance_clock_branches
+}
 
 # ----------------------------------------------------------------------------
 # Legalization
@@ -105,6 +167,9 @@ check_supplies cts
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 report_clock_tree cts $report_dir/cts_clock.txt
+if {[llength [info procs report_clock_hierarchy]]} {
+  report_clock_hierarchy cts $report_dir/cts_hierarchy.txt
+}
 report_slack_summary cts $report_dir/cts_timing.txt
 report_checks -path_delay max -scenes SS -group_path_count 30 -endpoint_path_count 1 \
   -fields {slew cap input_pin fanout} -format full_clock_expanded > $report_dir/cts_setup_paths.txt

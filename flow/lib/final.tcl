@@ -47,7 +47,90 @@ foreach corner $flow_corners {
   read_spef -corner $corner $build_dir/6_final.spef
 }
 
+# ----------------------------------------------------------------------------
+# Routing obstructions
+# ----------------------------------------------------------------------------
+# Every wire and via is held against the routing blockages of its layer,
+# such as a reserve of tracks kept for the next level.
+proc boxes_overlap {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc wires_in_obstructions {} {
+  set block [ord::get_db_block]
+  set blocked {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    dict lappend blocked [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  if {![dict size $blocked]} {
+    return
+  }
+  set crossings {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      set last {}
+      while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} break
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+          set last {}
+          continue
+        }
+        if {$op ni [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT \
+                      $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA $::odb::dbWireDecoder_JUNCTION]} continue
+        set layer [$decoder getLayer]
+        lassign [$decoder getPoint] x y
+        set half [expr {[$layer getWidth] / 2}]
+        set shape [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+        if {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT] && [llength $last] &&
+            [lindex $last 2] eq [$layer getName]} {
+          lassign $last lx ly
+          set shape [list [expr {min($x, $lx) - $half}] [expr {min($y, $ly) - $half}] \
+            [expr {max($x, $lx) + $half}] [expr {max($y, $ly) + $half}]]
+        }
+        if {[dict exists $blocked [$layer getName]]} {
+          foreach box [dict get $blocked [$layer getName]] {
+            if {[boxes_overlap $shape $box]} {
+              dict set crossings [$net getName] [$layer getName]
+            }
+          }
+        }
+        set last [list $x $y [$layer getName]]
+      }
+    }
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        if {![dict exists $blocked [$layer getName]]} continue
+        foreach blocked_box [dict get $blocked [$layer getName]] {
+          if {[boxes_overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $blocked_box]} {
+            dict set crossings [$net getName] [$layer getName]
+          }
+        }
+      }
+    }
+  }
+  set counts [lmap layer [dict keys $blocked] {format "%s %d" $layer [llength [dict get $blocked $layer]]}]
+  if {[dict size $crossings]} {
+    error "final: [dict size $crossings] nets cross a routing blockage, first [lrange [dict keys $crossings] 0 9]"
+  }
+  puts "final: no wire in the routing blockages ([join $counts {, }])"
+}
+wires_in_obstructions
+
 report_clock_tree final $report_dir/final_clock.txt
+if {[llength [info procs report_clock_hierarchy]]} {
+  report_clock_hierarchy final $report_dir/final_hierarchy.txt
+}
 report_slack_summary final $report_dir/final_timing.txt
 report_trunk_layers final $report_dir/final_clock_layers.txt
 report_checks -path_delay max -scenes SS -group_path_count 30 -endpoint_path_count 1 \

@@ -24,6 +24,12 @@ set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjust
 puts "route: signals on $bottom_layer-$top_layer, clock trunks on [join $clock_layers -]"
 
+# A block whose hardened blocks route closer to their edges than their
+# floorplan views show blocks those edges itself.
+if {[llength [info procs guard_partition_edges]]} {
+  guard_partition_edges
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

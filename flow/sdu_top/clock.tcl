@@ -1,7 +1,555 @@
 # ============================================================================
-# clock.tcl : sdu_top clock wiring estimate
+# clock.tcl : sdu_top spine clock trunks and tree settings
 # ============================================================================
 
 # The trunk runs up the spine on M6 and M7, far below the platform's clock
 # resistance, so the clock nets are estimated on M6.
 set_wire_rc -clock -layer M6
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+# This file is sourced inside a procedure, so the settings are global by
+# name. The partitions hold their own SRAMs and the top has no root gates.
+set ::clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::clock_root_buffer     BUFx12f_ASAP7_75t_L
+set ::clock_cluster_size    20
+set ::clock_cluster_um      20.0
+set ::clock_root_gate_ports {}
+set ::clock_macro_pins      {}
+set ::clock_report_skip     {sdu_part}
+
+# Spine trunks with one tap a partition row, and the top's own registers
+# on delay chains from the taps
+set ::trunk_clocks          {clk_core clk_link}
+set ::trunk_buffer          BUFx12f_ASAP7_75t_L
+set ::tap_buffer            BUFx8_ASAP7_75t_L
+set ::branch_buffer         BUFx4_ASAP7_75t_L
+set ::delay_buffer          BUFx2_ASAP7_75t_L
+set ::trunk_offset_um       {clk_core -2.0 clk_link 2.0}
+set ::branch_sizes          {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L
+                             BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::balance_rounds        4
+
+# ----------------------------------------------------------------------------
+# Budgets
+# ----------------------------------------------------------------------------
+# The top's registers are balanced to the partitions' registers, so their
+# insertion is that of the hierarchy. The partition pins are held to the
+# top's own share of it.
+set ::clock_insertion_budget {clk_core 595}
+set ::clock_skew_budget      {clk_core 30}
+set ::partition_insertion_budget 330
+set ::partition_skew_budget      30
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than at the
+# top, whose views hide it, so the top keeps that much more than the
+# partition's margin.
+set ::cts_setup_margin      0
+set ::cts_hold_margin       16
+
+# ============================================================================
+# Spine trunks
+# ============================================================================
+proc micron_to_dbu {value} {
+  return [expr {round($value * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+proc place_clock_cell {master_name name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# A buffer between a driving net and a new net that takes over the loads
+proc drive_net {master_name name x y input_net} {
+  set inst [place_clock_cell $master_name $name $x $y]
+  set output [clock_net ${name}_clk]
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $output
+  return [list $inst $output]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Every sink of a clock: partition pins by row, the top's own sinks apart
+proc clock_port_sinks {port} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm $port] getNet]
+  set partition_pins {}
+  set own_sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      lappend partition_pins [list [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    } else {
+      lappend own_sinks $iterm
+    }
+  }
+  return [list $net [lsort -integer -index 0 $partition_pins] $own_sinks]
+}
+
+# Builds the trunk of each clock up the spine: a root buffer at the clock
+# pin, a buffer midway between rows 1 and 2, one midway between each pair of
+# rows, and a tap at each row between the clock pins of its two partitions.
+# The top's own sinks hang on branch buffers at the nearest tap, registers
+# and clock gates on branches of their own. Returns the nets below the
+# branches, on which the tree builder works.
+proc build_clock_trunks {} {
+  global trunk_clocks trunk_buffer tap_buffer branch_buffer trunk_offset_um
+  set block [ord::get_db_block]
+  set tree_nets {}
+  set ::clock_branch_nets {}
+
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getBBox]
+    }
+  }
+  set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+  set spine_west 0
+  set spine_east [[$block getDieArea] xMax]
+  foreach box $partitions {
+    if {[$box xMax] <= $die_middle} {
+      set spine_west [expr {max($spine_west, [$box xMax])}]
+    } else {
+      set spine_east [expr {min($spine_east, [$box xMin])}]
+    }
+  }
+  set centre [expr {($spine_west + $spine_east) / 2}]
+
+  foreach clock $trunk_clocks {
+    lassign [clock_port_sinks $clock] port_net partition_pins own_sinks
+    set x [expr {$centre + [micron_to_dbu [dict get $trunk_offset_um $clock]]}]
+
+    # rows by the y of their partition pins
+    set rows {}
+    foreach entry $partition_pins {
+      lassign $entry y iterm
+      set row [lsearch -exact [lmap r $rows {lindex $r 0}] $y]
+      if {$row < 0} {
+        lappend rows [list $y [list $iterm]]
+      } else {
+        lset rows $row 1 [concat [lindex $rows $row 1] [list $iterm]]
+      }
+    }
+    if {[llength $rows] != 4} {
+      error "cts: $clock reaches partition pins in [llength $rows] rows, expected 4"
+    }
+    foreach iterm [concat [lmap entry $partition_pins {lindex $entry 1}] $own_sinks] {
+      $iterm disconnect
+    }
+    set row_y [lmap r $rows {lindex $r 0}]
+
+    # root, centre and pair buffers
+    set core_y [[$block getCoreArea] yMin]
+    lassign [drive_net $trunk_buffer ${clock}_trunk_root $x $core_y $port_net] root root_net
+    set centre_y [expr {([lindex $row_y 1] + [lindex $row_y 2]) / 2}]
+    lassign [drive_net $trunk_buffer ${clock}_trunk_centre $x $centre_y $root_net] centre_inst centre_net
+    set pair_nets {}
+    foreach pair {0 1} {
+      set pair_y [expr {([lindex $row_y [expr {2 * $pair}]] + [lindex $row_y [expr {2 * $pair + 1}]]) / 2}]
+      lassign [drive_net $trunk_buffer ${clock}_trunk_pair_$pair $x $pair_y $centre_net] pair_inst pair_net
+      lappend pair_nets $pair_net
+    }
+
+    # taps
+    set tap_nets {}
+    foreach row {0 1 2 3} {
+      lassign [lindex $rows $row] y pins
+      lassign [drive_net $tap_buffer ${clock}_tap_$row $x $y [lindex $pair_nets [expr {$row / 2}]]] tap tap_net
+      foreach iterm $pins {
+        $iterm connect $tap_net
+      }
+      lappend tap_nets $tap_net
+    }
+
+    # the top's own sinks by nearest tap, registers and clock gates apart
+    set branches {}
+    foreach iterm $own_sinks {
+      set box [$iterm getBBox]
+      set sink_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set row 0
+      foreach y $row_y index {0 1 2 3} {
+        if {abs($sink_y - $y) < abs($sink_y - [lindex $row_y $row])} {
+          set row $index
+        }
+      }
+      set kind [expr {[is_clock_gate [$iterm getInst]] ? "gates" : "registers"}]
+      dict lappend branches "$row $kind" $iterm
+    }
+    dict for {key sinks} $branches {
+      lassign $key row kind
+      set name ${clock}_branch_${row}_$kind
+      lassign [drive_net $branch_buffer $name $x [lindex $row_y $row] [lindex $tap_nets $row]] branch branch_net
+      foreach iterm $sinks {
+        $iterm connect $branch_net
+      }
+      lappend tree_nets [$branch_net getName]
+      lappend ::clock_branch_nets [list $clock [lindex $tap_nets $row] $branch]
+      if {$kind eq "gates"} {
+        foreach iterm $sinks {
+          lappend tree_nets [[net_output [$iterm getInst]] getName]
+        }
+      }
+      puts "cts: $clock branch $name with [llength $sinks] $kind at tap $row"
+    }
+    puts [format "cts: %s trunk with taps at %s um" $clock \
+      [join [lmap y $row_y {format %.2f [expr {$y / 1000.0}]}] ", "]]
+  }
+
+  # The register clock reaches no partition and gets a plain tree.
+  lappend tree_nets clk_reg
+  return $tree_nets
+}
+
+# ============================================================================
+# Balance to the partitions
+# ============================================================================
+# Clock tree path arcs of the partition pin in each corner's view, in ps
+proc partition_tree_arcs {clock} {
+  global block_libs flow_corners
+  set arcs {}
+  foreach corner $flow_corners {
+    set handle [open [lindex $block_libs($corner) 0]]
+    set text [read $handle]
+    close $handle
+    set start [string first "pin(\"$clock\")" $text]
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    set body [string range $text $start $end]
+    foreach side {min max} {
+      set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]*)"} $side]
+      if {![regexp $pattern $body -> value]} {
+        error "cts: no $side clock tree path for $clock in the $corner view"
+      }
+      dict set arcs $corner $side $value
+    }
+  }
+  return $arcs
+}
+
+# Latency of a clock at the partition pins, in ps by corner and pin
+proc partition_pin_latencies {clock} {
+  sta::worst_slack_cmd max
+  set found {}
+  foreach pin [get_pins -quiet u_part_*/$clock] {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    if {![dict exists $times $clock]} continue
+    dict for {corner seconds} [dict get $times $clock] {
+      dict set found $corner [sta::get_full_name $pin] [expr {$seconds * 1e12}]
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Target of the top's registers: the mean partition pin latency plus the
+# midpoint of the partition's clock tree path arcs
+proc partition_register_target {clock corner} {
+  set pins [dict get [partition_pin_latencies $clock] $corner]
+  set arcs [dict get [partition_tree_arcs $clock] $corner]
+  return [expr {[mean [dict values $pins]] + ([dict get $arcs min] + [dict get $arcs max]) / 2.0}]
+}
+
+# Sink instances below a branch buffer, through tree cells and clock gates
+proc branch_registers {branch} {
+  set names {}
+  set nets [list [net_output $branch]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach tree_net [tree_nets $net] {
+      foreach sink [net_sinks $tree_net] {
+        set inst [$sink getInst]
+        if {[is_clock_gate $inst]} {
+          lappend nets [net_output $inst]
+        } else {
+          lappend names [string map {\\ {}} [$inst getName]]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+# First buffer of a branch's delay chain, or the branch buffer itself
+proc chain_head {tap_net branch} {
+  set inst $branch
+  while {1} {
+    set input [[$inst findITerm A] getNet]
+    if {$input eq $tap_net} {
+      return $inst
+    }
+    set inst [net_driver $input]
+  }
+}
+
+# Mean latency of each branch's registers, in ps by corner
+proc branch_means {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set means {}
+  foreach entry $::clock_branch_nets {
+    lassign $entry clock tap_net branch
+    set registers [branch_registers $branch]
+    set times {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      set name [string map {\\ {}} [file dirname [sta::get_full_name $pin]]]
+      if {$name ni $registers} continue
+      dict for {corner seconds} $corners {
+        dict lappend times $corner [expr {$seconds * 1e12}]
+      }
+    }
+    dict for {corner values} $times {
+      dict set means [$branch getName] $corner [mean $values]
+    }
+  }
+  return $means
+}
+
+# Each branch's delay chain is lengthened or shortened until the mean
+# latency of its registers is within half a chain buffer of the target at
+# the slow corner. A chain buffer is added at the tap end, so the branch
+# below stays as built. The branch buffer's size then trims the rest, by
+# the error summed over both corners.
+proc balance_clock_branches {} {
+  global delay_buffer branch_sizes balance_rounds flow_corners
+  set block [ord::get_db_block]
+  set slow [lindex $flow_corners 0]
+  set_propagated_clock [all_clocks]
+  set targets {}
+  foreach clock $::trunk_clocks {
+    foreach corner $flow_corners {
+      dict set targets $clock $corner [partition_register_target $clock $corner]
+    }
+  }
+
+  set count 0
+  set step {}
+  set added {}
+  set last {}
+  for {set round 0} {$round < $balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    set means [branch_means]
+    set changed 0
+    foreach entry $::clock_branch_nets {
+      lassign $entry clock tap_net branch
+      set name [$branch getName]
+      if {![dict exists $means $name $slow]} continue
+      set mean [dict get $means $name $slow]
+      set target [dict get $targets $clock $slow]
+      if {[dict exists $last $name] && [dict get $added $name] != 0} {
+        set measured [expr {($mean - [dict get $last $name]) / [dict get $added $name]}]
+        if {$measured > 5.0} {
+          dict set step $name $measured
+        }
+      }
+      if {![dict exists $step $name]} {
+        dict set step $name 18.0
+      }
+      dict set last $name $mean
+      dict set added $name 0
+      set short [expr {$target - $mean}]
+      puts [format "cts: round %d %s mean %.1f ps, target %.1f ps, %.1f ps a chain buffer" \
+        $round $name $mean $target [dict get $step $name]]
+      set buffers [expr {int(round($short / [dict get $step $name]))}]
+      if {$buffers == 0} continue
+      set box [[chain_head $tap_net $branch] getBBox]
+      for {set i 0} {$i < $buffers} {incr i} {
+        set head [chain_head $tap_net $branch]
+        set inst [place_clock_cell $delay_buffer [format "%s_delay_%d" $name [incr count]] [$box xMin] [$box yMin]]
+        set net [clock_net [$inst getName]_clk]
+        [$head findITerm A] disconnect
+        [$head findITerm A] connect $net
+        [$inst findITerm A] connect $tap_net
+        [$inst findITerm Y] connect $net
+      }
+      for {set i 0} {$i > $buffers} {incr i -1} {
+        set head [chain_head $tap_net $branch]
+        if {$head eq $branch} break
+        set output [net_output $head]
+        set load [lindex [net_loads $output] 0]
+        $load disconnect
+        odb::dbInst_destroy $head
+        odb::dbNet_destroy $output
+        $load connect $tap_net
+      }
+      dict set added $name $buffers
+      set changed 1
+    }
+    if {!$changed} break
+  }
+
+  # branch buffer size
+  set errors {}
+  foreach size $branch_sizes {
+    foreach entry $::clock_branch_nets {
+      [lindex $entry 2] swapMaster [[ord::get_db] findMaster $size]
+    }
+    estimate_parasitics -placement
+    set means [branch_means]
+    foreach entry $::clock_branch_nets {
+      lassign $entry clock tap_net branch
+      set error 0.0
+      foreach corner $flow_corners {
+        if {[dict exists $means [$branch getName] $corner]} {
+          set error [expr {$error + abs([dict get $means [$branch getName] $corner] - [dict get $targets $clock $corner])}]
+        }
+      }
+      dict lappend errors [$branch getName] [list $error $size]
+    }
+  }
+  foreach entry $::clock_branch_nets {
+    set branch [lindex $entry 2]
+    lassign [lindex [lsort -real -index 0 [dict get $errors [$branch getName]]] 0] error size
+    $branch swapMaster [[ord::get_db] findMaster $size]
+    puts [format "cts: %s as %s, %.1f ps off over the corners" [$branch getName] $size $error]
+  }
+
+  set chains 0
+  foreach inst [$block getInsts] {
+    if {[string match *_delay_* [$inst getName]]} {
+      incr chains
+    }
+  }
+  puts "cts: $chains delay buffers on the branches after $round rounds"
+}
+
+# ============================================================================
+# Hierarchy report
+# ============================================================================
+# Latency at the partition pins is the top's insertion; with the partition's
+# clock tree path arcs it gives the insertion through the hierarchy.
+proc report_clock_hierarchy {stage {file ""}} {
+  global flow_corners trunk_clocks partition_insertion_budget partition_skew_budget
+  set lines {}
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock $trunk_clocks {
+    set pins [partition_pin_latencies $clock]
+    set arcs [partition_tree_arcs $clock]
+    foreach corner $flow_corners {
+      if {![dict exists $pins $corner]} continue
+      set times [dict values [dict get $pins $corner]]
+      set low  [tcl::mathfunc::min {*}$times]
+      set high [tcl::mathfunc::max {*}$times]
+      set arc_min [dict get $arcs $corner min]
+      set arc_max [dict get $arcs $corner max]
+      set own {}
+      if {[dict exists $latencies $clock]} {
+        dict for {pin corners} [dict get $latencies $clock] {
+          if {[dict exists $corners $corner]} {
+            lappend own [expr {[dict get $corners $corner] * 1e12}]
+          }
+        }
+      }
+      lappend lines [format "%s %-8s %-3s partition pins %6.1f to %6.1f ps (skew %5.1f, budget %d / %d ps)" \
+        $stage $clock $corner $low $high [expr {$high - $low}] $partition_insertion_budget $partition_skew_budget]
+      lappend lines [format "    partition tree arcs %6.1f to %6.1f ps, hierarchy insertion %6.1f ps, skew %5.1f ps" \
+        $arc_min $arc_max [expr {$high + $arc_max}] [expr {$high + $arc_max - $low - $arc_min}]]
+      if {[llength $own]} {
+        set target [expr {[mean $times] + ($arc_min + $arc_max) / 2.0}]
+        set own_low  [tcl::mathfunc::min {*}$own]
+        set own_high [tcl::mathfunc::max {*}$own]
+        lappend lines [format "    own sinks %6.1f to %6.1f ps, mean %6.1f ps against %6.1f ps, all levels %6.1f to %6.1f ps" \
+          $own_low $own_high [mean $own] $target \
+          [expr {min($own_low, $low + $arc_min)}] [expr {max($own_high, $high + $arc_max)}]]
+      }
+    }
+  }
+  puts [join $lines \n]
+  if {$file ne ""} {
+    set handle [open $file w]
+    puts $handle [join $lines \n]
+    close $handle
+  }
+}
+
+# ============================================================================
+# Partition edges
+# ============================================================================
+# The floorplan holds the placed partition's LEF, whose obstructions stop
+# about 0.85 um short of the outline's north and south edges. The routed
+# partition has wires there, so the strips by which its abstract's
+# obstructions outgrow the placed ones are blocked on every instance.
+proc guard_partition_edges {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sdu_part]
+  set placed {}
+  foreach box [$master getObstructions] {
+    dict set placed [[$box getTechLayer] getName] [list [$box yMin] [$box yMax]]
+  }
+
+  set handle [open [lindex $::block_lefs 0]]
+  set text [read $handle]
+  close $handle
+  set strips {}
+  set layer ""
+  foreach line [split [string range $text [string first "  OBS" $text] end] \n] {
+    if {[regexp {LAYER (\S+) ;} $line -> layer]} continue
+    if {![regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} continue
+    if {![regexp {^M[1-6]$} $layer] || ![dict exists $placed $layer]} continue
+    lassign [dict get $placed $layer] low high
+    lassign [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    if {$y1 < $low} {
+      lappend strips [list $layer $x1 $y1 $x2 $low]
+    }
+    if {$y2 > $high} {
+      lappend strips [list $layer $x1 $high $x2 $y2]
+    }
+  }
+
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    if {[$inst getOrient] ni {R0 MY}} {
+      error "route: [$inst getName] in [$inst getOrient], expected R0 or MY"
+    }
+    set box [$inst getBBox]
+    foreach strip $strips {
+      lassign $strip layer x1 y1 x2 y2
+      if {[$inst getOrient] eq "MY"} {
+        lassign [list [expr {[$box xMax] - $x2}] [expr {[$box xMax] - $x1}]] left right
+      } else {
+        lassign [list [expr {[$box xMin] + $x1}] [expr {[$box xMin] + $x2}]] left right
+      }
+      odb::dbObstruction_create $block [$tech findLayer $layer] $left [expr {[$box yMin] + $y1}] \
+        $right [expr {[$box yMin] + $y2}]
+      incr count
+    }
+  }
+  puts "route: $count routing blockages on the partitions' edge strips"
+}

@@ -74,3 +74,18 @@ set scan_port_domains     {rst_* async reg_* clk_reg link_* clk_link * clk_core}
 set scan_strip_width      10.0
 set scan_exit_pin         {u_part_0 scan_in[%d]}
 set scan_block_clock      clk_core
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing and final
+# ----------------------------------------------------------------------------
+# From the clock tree on, the partition is timed by its routed views, whose
+# clock tree path arcs carry its real insertion delay. The make targets of
+# these stages name the folder.
+if {[info exists ::env(FLOW_PARTITION_VIEWS)]} {
+  set partition_dir       $::env(FLOW_PARTITION_VIEWS)
+  set block_lefs          [list $partition_dir/sdu_part.lef]
+  array set block_libs    [list \
+    SS [list $partition_dir/sdu_part_SS.lib] \
+    FF [list $partition_dir/sdu_part_FF.lib] \
+    TT [list $partition_dir/sdu_part_TT.lib]]
+}
