@@ -72,19 +72,23 @@ start function_top   signoff run signoff/sdu_top.toml  -j "$SIGNOFF_JOBS" --only
 start flow_part      make place-part
 
 # ---------------------------------------------------------------------------
-# Early sign-off of the placed partition and the synthesized top
+# Early sign-off of both placed levels
 # ---------------------------------------------------------------------------
+# The top is placed too, because its exceptions name scan paths that only
+# the stitched netlist has.
 finish flow_part
 start early_part     signoff run signoff/sdu_part.toml --early build/sdu_part/3_place.odb --out build/ci/early_part
-step  synth_top      make synth-top
-start early_top      signoff run signoff/sdu_top.toml  --early build/sdu_top/1_synth.v   --out build/ci/early_top
+step  flow_top       make place-top
+start early_top      signoff run signoff/sdu_top.toml  --early build/sdu_top/3_place.odb --out build/ci/early_top
 
 # ---------------------------------------------------------------------------
 # Floorplan and scan targets, and the check's own failure on a bad input
 # ---------------------------------------------------------------------------
 step  floorplan_part make check-floorplan-part
+step  floorplan_top  make check-floorplan-top
 step  floorplan_bad  must_fail_with "MISS" make check-floorplan-bad
 step  vt_part        make check-vt-part
+step  vt_top         make check-vt-top
 step  vt_bad         must_fail_with "MISS SLVT" make check-vt-bad
 
 # ---------------------------------------------------------------------------
@@ -92,6 +96,7 @@ step  vt_bad         must_fail_with "MISS SLVT" make check-vt-bad
 # reset at both levels, and each check's failure on a bad input
 # ---------------------------------------------------------------------------
 step  scan_part      make check-scan-part
+step  scan_top       make check-scan-top
 step  scan_bad       must_fail_with "FAIL scan_flush" make check-scan-bad
 step  reset_part     make check-reset-part
 step  reset_top      make check-reset-top
