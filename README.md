@@ -22,7 +22,9 @@ The design is **not signed off**. Both levels are placed at full size within
 the placement timing target. The partition is routed to GDS with no DRC or
 LVS error, and its first whole sign-off fails on IR drop, shift-mode hold,
 clock slew at the typical corner and the unbuffered scan enable (run
-part-04). The top's clock tree, routing and sign-off are open (see Status).
+part-04). The top's clock tree is built, but its global routing overflows
+over the partitions and in the spine (run top-04), so the top has no GDS
+yet (see Status).
 
 ## Targets and measured figures
 
@@ -46,7 +48,7 @@ with its inputs and the tool lines behind its figures.
 | Scan shift | every chain flushes | 8 chains a partition and 8 through the top shift with the right length and inversion (placed netlists) | checks-01 |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; early sign-off's sdc check passes on both levels | CI (early) |
-| Core skew and insertion | 100 ps and 595 ps through the hierarchy | partition alone 37 ps and 194 ps (budget 50 and 265); top tree not built | part-04 |
+| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 62.2 ps and 396.9 ps at SS after the top's tree (placement parasitics); partition alone 37 ps and 194 ps (sign-off) | top-04, part-04 |
 | Idle power | <= 15% of sustained load | not measured | -- |
 | Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 1.26% VDD, 1.12% VSS, fed at its M6 pins: over its share | part-04 |
 | Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | padding set at every legalization (0 of 5,134 wide cells unpadded at the top); M7 reserve of 10 stripes, 20.0%, as blockages; not yet checked on a routed layout | part-03, top-03 |
@@ -69,7 +71,9 @@ Open, with the reason:
 * Partition sign-off: IR drop 1.26% against its 0.4% share, hold in shift
   mode (-6.8 ps, one endpoint), clock-pin slew at TT (75.8 ps against 60 on
   17 pins), and the scan enable's missing buffer tree (run part-04).
-* The top's clock tree, routing, GDS and sign-off.
+* The top's routing: the partition abstract blocks M1-M6 over its whole
+  outline and the 12 um spine cannot carry the vertical wires alone (run
+  top-04). GDS and sign-off of the top follow it.
 * Idle power ratio, IR drop, skew and insertion through the hierarchy, flat
   timing and the manufacturability rule report need routed layouts.
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
