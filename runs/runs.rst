@@ -31,6 +31,7 @@ mut-01    mutants, both levels  --         --       --       --         --      
 checks-01 scan and reset checks --         --       --       --         --       --  --         checks_01_scan_reset.rst
 part-04   routed, sign-off      20,577     +4.5     0.0      -6.8 shift 0        0   --         part_04_signoff.rst
 top-04    CTS, global route     14,521     +7.7     0.0      +38.7      333,091  --  --         top_04_cts_route.rst
+part-05   routed, sign-off      20,584     -3.4     -5.0     -7.0 shift 0        0   3,004      part_05_signoff.rst
 ========= ===================== ========== ======== ======== ========== ======== === ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

@@ -20,9 +20,9 @@ part-04) is in `doc/images/sdu_part_routed.png`.*
 
 The design is **not signed off**. Both levels are placed at full size within
 the placement timing target. The partition is routed to GDS with no DRC or
-LVS error, and its first whole sign-off fails on IR drop, shift-mode hold,
-clock slew at the typical corner and the unbuffered scan enable (run
-part-04). The top's clock tree is built, but its global routing overflows
+LVS error, and its latest whole sign-off fails on IR drop, 3.4 ps of setup
+on four outputs, shift-mode hold on one scan input and the unbuffered scan
+enable and input ports (run part-05). The top's clock tree is built, but its global routing overflows
 over the partitions and in the spine (run top-04), so the top has no GDS
 yet (see Status).
 
@@ -34,7 +34,7 @@ with its inputs and the tool lines behind its figures.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 909 ps at SS and FF, every mode | placed: WNS -0.1 ps (ideal clocks); routed, sign-off: setup +4.5 ps at SS, hold +4.5 ps at FF in func, hold -6.8 ps in shift on one endpoint | part-03, part-04 |
+| Core clock, partition | 909 ps at SS and FF, every mode | placed: WNS -0.1 ps (ideal clocks); routed, sign-off: setup -3.4 ps at SS on 4 head_data outputs, hold -7.0 ps at FF in shift on one scan input (+4.5 ps and -6.8 ps in part-04) | part-03, part-05 |
 | Core clock, top | 909 ps at SS, WNS >= -45 ps when placed | WNS +0.9 ps, TNS 0 (placed, ideal clocks); select and pop paths across the boundary +118.6 and +208.3 ps | top-03 |
 | Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | bench-02 (workload) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
@@ -68,9 +68,11 @@ Closed:
 
 Open, with the reason:
 
-* Partition sign-off: IR drop 1.26% against its 0.4% share, hold in shift
-  mode (-6.8 ps, one endpoint), clock-pin slew at TT (75.8 ps against 60 on
-  17 pins), and the scan enable's missing buffer tree (run part-04).
+* Partition sign-off (run part-05): IR drop 1.26% against its 0.4% share,
+  setup -3.4 ps on four head_data outputs, hold in shift mode (-7.0 ps at
+  FF, one scan input), the scan enable's missing buffer tree and 21
+  unbuffered input ports, and the first row of runs/signoff.csv. Nine clock
+  trunk nets leave M5-M6 for 1 to 13 um near their pins.
 * The top's routing: the partition abstract blocks M1-M6 over its whole
   outline and the 12 um spine cannot carry the vertical wires alone (run
   top-04). GDS and sign-off of the top follow it.
