@@ -22,16 +22,19 @@ register that exchanges data with a port must therefore be clocked in step
 with that arrival. Chip integration balances the clock of the receiver of
 ``route_`` and of the senders of ``credit_``, ``fc_``, ``link_`` and ``reg_``
 to the block's insertion delay from the clock pin to its port registers. The
-insertion delays are listed below for each corner. They remain to be measured
-until the clock tree exists.
+insertion delays are listed below for each corner, as estimates from the
+top's first clock tree with placement parasitics (run top-04). The link
+registers sit inside the partitions, so their figure runs through the
+partition's tree. The top is not routed yet, so the values will move, and the
+TT values are not measured.
 
 ========== ==================== ============ ================ ================ ================
 Clock      Ports                Budget       SS               TT               FF
 ========== ==================== ============ ================ ================ ================
-clk_core   route\_, credit\_,   595 ps       to be measured   to be measured   to be measured
+clk_core   route\_, credit\_,   595 ps       354 to 387 ps    not measured     210 to 227 ps
            fc\_
-clk_link   link\_               none set     to be measured   to be measured   to be measured
-clk_reg    reg\_                none set     to be measured   to be measured   to be measured
+clk_link   link\_               none set     383 ps, mean     not measured     239 ps, mean
+clk_reg    reg\_                none set     64 ps            not measured     37 ps
 ========== ==================== ============ ================ ================ ================
 
 All 24 links share the one ``clk_link`` pin, so every link's words must
