@@ -22,12 +22,3 @@ Oskaloosa-SDU design review          findings of the design review and the runs 
                                      cover them
 Oskaloosa-SDU protocol models        model checks of the ordering protocol
 ==================================== ====================================================
-
-.. toctree::
-   :maxdepth: 2
-
-   specification
-   interface
-   integration
-   design_review
-   protocol_models
