@@ -531,6 +531,15 @@ number is kept, and the marker beat with that number and the truncated flag
 using that cycle's credit. The visible behaviour is given in the
 Oskaloosa-SDU interface datasheet, section 7.
 
+The four regions share the aligners through the queue stop rule. A region
+that stalls for want of credit therefore stops every partition's aligner
+once its own queues fill, and the other regions then age as well and may
+enter discard although their credits return. Each region still discards and
+resumes at its own crossing boundaries, so order holds within every region.
+This was found by the message model (Oskaloosa-SDU protocol models, section
+4.3) and is accepted, because the age limit exists to keep crossing numbers
+within half an orbit, which a stalled aligner threatens for all regions.
+
 3.2 Register port bridge
 ------------------------
 
