@@ -65,6 +65,9 @@ Closed:
   with derates and uncertainty. The partition routed to GDS, clean in the
   router's check, DRC and LVS.
 * Early sign-off (constraints, exceptions, taps) passes on both levels.
+* Two rumur models of the crossing-order protocol (message level and the
+  aligner-to-queue pipeline) pass with every cover point reached; their six
+  findings are decided in the documents.
 
 Open, with the reason:
 
@@ -81,8 +84,9 @@ Open, with the reason:
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
   stack of two 128x64 SRAMs fixes its height at 67.8 um and 50% utilization
   fixes its area.
-* Mutants that survived the first draw are listed with their tests in
-  `runs/mut_01_survivors.rst`.
+* Five mutants survive; the testbench's documentation gives the reason for
+  each (run mut-01). Three testbench cases that the protocol models asked
+  for are not in the bench yet (protocol models, section 6).
 
 ## Building and testing
 
