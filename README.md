@@ -22,9 +22,9 @@ The design is **not signed off**. Both levels are placed at full size within
 the placement timing target. The partition is routed to GDS with no DRC or
 LVS error, and its latest whole sign-off fails on IR drop, 3.4 ps of setup
 on four outputs, shift-mode hold on one scan input and the unbuffered scan
-enable and input ports (run part-05). The top's clock tree is built, but its global routing overflows
-over the partitions and in the spine (run top-04), so the top has no GDS
-yet (see Status).
+enable and input ports (run part-05). The top's clock tree is built, but
+its global routing overflows over the partitions and in the spine (run
+top-04), so the top has no GDS yet (see Status).
 
 ## Targets and measured figures
 
@@ -50,8 +50,8 @@ with its inputs and the tool lines behind its figures.
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; early sign-off's sdc check passes on both levels | CI (early) |
 | Core skew and insertion | 100 ps and 595 ps through the hierarchy | 62.2 ps and 396.9 ps at SS after the top's tree (placement parasitics); partition alone 37 ps and 194 ps (sign-off) | top-04, part-04 |
 | Idle power | <= 15% of sustained load | not measured | -- |
-| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 1.26% VDD, 1.12% VSS, fed at its M6 pins: over its share | part-04 |
-| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | padding set at every legalization (0 of 5,134 wide cells unpadded at the top); M7 reserve of 10 stripes, 20.0%, as blockages; not yet checked on a routed layout | part-03, top-03 |
+| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 1.26% VDD, 1.12% VSS, fed at its M6 pins: over its share | part-04, part-05 |
+| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | padding set at every legalization (0 of 5,134 wide cells unpadded at the top); M7 reserve of 10 stripes, 20.0%, as blockages; routed partition: 9 of 44 clock trunk nets leave M5-M6 for 1.3 to 13.3 um near their pins; top not routed | part-03, top-03, part-05 |
 
 ## Status
 
