@@ -53,10 +53,17 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # Mode
 # ----------------------------------------------------------------------------
 # Scan enable selects the mode: the shift path in shift, the function in func.
-if {$sdc_mode eq "func"} {
+# The implementation flow leaves it free in func (flow_free_scan_en), so
+# that repair builds its buffer tree and sees the shift paths for hold.
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {![info exists ::flow_free_scan_en] || !$::flow_free_scan_en} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  set_case_analysis 1 [get_ports scan_en]
+  # Free in the flow only. scan_en is constant while the function runs and
+  # changes only in shift mode, so its tree is built to half the shift
+  # period rather than to the core clock.
+  set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_en]
 }
 
 # ----------------------------------------------------------------------------
@@ -126,8 +133,8 @@ set_output_delay {*}$core_clock -min 0              [get_ports {cfg_done cfg_rda
 set scan_input         400
 set scan_output        500
 
-set_input_delay  {*}$core_clock -max $scan_input  [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_clock -min 0            [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock -max $scan_input  [get_ports {scan_in[*] scan_en}]
+set_input_delay  {*}$core_clock -min 0            [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$core_clock -max $scan_output [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0            [get_ports {scan_out[*]}]
 

@@ -37,7 +37,7 @@ FLOORPLAN_INPUTS  = $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/
                     constraints/$(1).sdc scripts/scan_insert.tcl
 PLACE_INPUTS      = $(FLOW_LIB) flow/lib/place.tcl flow/lib/repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
                     flow/$(1)/eco.tcl constraints/$(1).sdc scripts/scan_stitch.tcl
-ABSTRACT_INPUTS   = $(FLOW_LIB) flow/lib/abstract.tcl flow/sdu_part/setup.tcl constraints/sdu_part.sdc
+ABSTRACT_INPUTS   = $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/corridor.tcl flow/sdu_part/setup.tcl constraints/sdu_part.sdc
 
 flow_env = FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) FLOW_KIT_DIR=$(FLOW_KIT_DIR) \
            FLOW_THREADS=$(FLOW_THREADS) FLOW_BLOCK=$(1) FLOW_BUILD=$(FLOW_BUILD_ROOT)/$(1) \
@@ -178,8 +178,8 @@ check-floorplan-bad: $(PART)/3_place.odb
 # ----------------------------------------------------------------------------
 # Partition clock tree, routing and final views
 # ----------------------------------------------------------------------------
-CTS_INPUTS        = $(FLOW_LIB) flow/lib/cts.tcl flow/lib/clock_tree.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
-                    constraints/$(1).sdc
+CTS_INPUTS        = $(FLOW_LIB) flow/lib/cts.tcl flow/lib/hold_shift.tcl flow/lib/clock_tree.tcl flow/$(1)/setup.tcl \
+                    flow/$(1)/clock.tcl constraints/$(1).sdc
 ROUTE_INPUTS      = $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc
 FINAL_INPUTS      = $(FLOW_LIB) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
                     flow/$(1)/clock.tcl constraints/$(1).sdc
@@ -199,7 +199,8 @@ final-part: $(PART)/6_final.gds
 $(PART)/4_cts.odb: $(PART)/3_place.odb $(PART)/hash/cts.sha256
 	@echo "cts sdu_part"
 	@$(call run_stage,sdu_part,4_cts,$(OPENROAD) flow/lib/cts.tcl)
-	@grep -h "^cts" $(PART)/logs/4_cts.log
+	@$(call run_stage,sdu_part,4_cts_shift,$(OPENROAD) flow/lib/hold_shift.tcl)
+	@grep -h "^cts" $(PART)/logs/4_cts.log $(PART)/logs/4_cts_shift.log
 
 $(PART)/5_route.odb: $(PART)/4_cts.odb $(PART)/hash/route.sha256
 	@echo "route sdu_part"
@@ -260,7 +261,8 @@ final-top: $(TOP)/6_final.gds
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(ABSTRACT_ROUTED)/sdu_part.lef $(TOP)/hash/cts.sha256
 	@echo "cts sdu_top"
 	@$(call run_stage,sdu_top,4_cts,$(top_views) $(OPENROAD) flow/lib/cts.tcl)
-	@grep -h "^cts" $(TOP)/logs/4_cts.log
+	@$(call run_stage,sdu_top,4_cts_shift,$(top_views) $(OPENROAD) flow/lib/hold_shift.tcl)
+	@grep -h "^cts" $(TOP)/logs/4_cts.log $(TOP)/logs/4_cts_shift.log
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/hash/route.sha256
 	@echo "route sdu_top"
@@ -279,3 +281,15 @@ $(TOP)/6_final.gds: $(TOP)/5_route.odb $(PART)/6_final.gds $(TOP)/hash/final.sha
 	  $(addprefix --gds ,$(KIT_GDS) $(PART)/6_final.gds) --allow-empty 'fakeregfile_.*' --out $(TOP)/6_final.gds.new)
 	@mv $(TOP)/6_final.gds.new $@
 	@cat $(TOP)/logs/6_gds.log
+
+# ----------------------------------------------------------------------------
+# Supply feed points for sign-off
+# ----------------------------------------------------------------------------
+# The partition is fed where the top's M7 straps cross its M6 straps, the top
+# at its bumps. Both files are committed and rewritten by this target when
+# either floorplan changes.
+.PHONY: feed-points
+feed-points: $(PART)/2_floorplan.odb $(TOP)/2_floorplan.odb
+	$(PYTHON_EXE) scripts/feed_points.py --top $(TOP)/2_floorplan.odb --part $(PART)/2_floorplan.odb \
+	  --instance u_part_0 --out signoff/sdu_part.feed.toml
+	$(PYTHON_EXE) scripts/feed_points.py --top $(TOP)/2_floorplan.odb --bumps --out signoff/sdu_top.bumps.toml

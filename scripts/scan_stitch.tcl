@@ -192,6 +192,32 @@ proc clear_segment_end {segment} {
   error "scan_stitch: a chain segment holds only first synchronizer stages"
 }
 
+# A group of first synchronizer stages alone, which placement can leave in
+# a small domain, takes one other cell from its neighbour so that it can end
+# on that cell.
+proc can_end_chain {cell} {
+  set name [$cell getName]
+  return [expr {![dict exists $::sync_stages $name] || [dict get $::sync_stages $name] ne "first"}]
+}
+
+proc lend_chain_ends {groups} {
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    if {[lsearch [lmap cell $group {can_end_chain $cell}] 1] >= 0} continue
+    foreach neighbour [list [expr {$index + 1}] [expr {$index - 1}]] {
+      if {$neighbour < 0 || $neighbour >= [llength $groups]} continue
+      set donor [lindex $groups $neighbour]
+      set ends [lmap cell $donor {can_end_chain $cell}]
+      if {[llength [lsearch -all $ends 1]] < 2} continue
+      set position [lsearch $ends 1]
+      lset groups $index [linsert $group end [lindex $donor $position]]
+      lset groups $neighbour [lreplace $donor $position $position]
+      break
+    }
+  }
+  return $groups
+}
+
 # A domain of fewer cells than two a chain stays in one chain, which can
 # then end on a cell other than a first stage. Small domains go to
 # different chains.
@@ -206,7 +232,7 @@ foreach root $scan_domain_order {
     lset groups [expr {$scan_chains - 1 - $small_domains % $scan_chains}] $cells
     incr small_domains
   } else {
-    set groups [split_even $cells $scan_chains]
+    set groups [lend_chain_ends [split_even $cells $scan_chains]]
   }
   dict set segments $root $groups
 }

@@ -1,7 +1,7 @@
 # ============================================================================
 # sdu_part.toml : sign-off configuration of the hardened partition
 # ============================================================================
-include = "signoff/sdu_part.limits.toml"
+include = ["signoff/sdu_part.limits.toml", "signoff/sdu_part.feed.toml"]
 design  = "designs/sdu_part.json"
 patience = 4
 

@@ -1,7 +1,7 @@
 # ============================================================================
 # sdu_top.toml : sign-off configuration of the top level
 # ============================================================================
-include = "signoff/sdu_top.limits.toml"
+include = ["signoff/sdu_top.limits.toml", "signoff/sdu_top.bumps.toml"]
 design  = "designs/sdu_top.json"
 patience = 6
 
@@ -82,9 +82,9 @@ model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "sdu_part"
-lef  = "build/sdu_part/abstract/sdu_part.lef"
+lef  = "build/sdu_part/abstract_routed/sdu_part.lef"
 gds  = "build/sdu_part/6_final.gds"
-lib  = { slow = "build/sdu_part/abstract/sdu_part_SS.lib", fast = "build/sdu_part/abstract/sdu_part_FF.lib", typical = "build/sdu_part/abstract/sdu_part_TT.lib" }
+lib  = { slow = "build/sdu_part/abstract_routed/sdu_part_SS.lib", fast = "build/sdu_part/abstract_routed/sdu_part_FF.lib", typical = "build/sdu_part/abstract_routed/sdu_part_TT.lib" }
 
 # ---------------------------------------------------------------------------
 # Scan, inserted after synthesis

@@ -6,6 +6,7 @@
 # which the top adds itself.
 
 source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/corridor.tcl
 
 set corner        [lindex $flow_corners 0]
 set abstract_dir  $build_dir/abstract
@@ -13,7 +14,7 @@ file mkdir $abstract_dir
 
 read_db $build_dir/3_place.odb
 set ::sdc_drivers 0
-read_constraints
+read_constraints func 0
 set_layer_parasitics
 estimate_parasitics -placement
 
@@ -46,11 +47,12 @@ close $handle
 if {$corner eq "SS"} {
   set lef $abstract_dir/$design_name.lef
   write_abstract_lef -bloat_occupied_layers $lef.body
+  set body [open $lef.body]
+  set text [open_corridors [read $body]]
+  close $body
   set handle [open $lef w]
   puts $handle "# $note"
-  set body [open $lef.body]
-  fcopy $body $handle
-  close $body
+  puts -nonewline $handle $text
   close $handle
   file delete $lef.body
 }

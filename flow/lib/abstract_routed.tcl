@@ -9,6 +9,7 @@
 # the model would replace.
 
 source $::env(FLOW_DIR)/lib/open.tcl
+source $::env(FLOW_DIR)/lib/corridor.tcl
 
 set corner        [lindex $flow_corners 0]
 set abstract_dir  $build_dir/abstract_routed
@@ -16,7 +17,7 @@ file mkdir $abstract_dir
 
 read_db $build_dir/6_final.odb
 set ::sdc_drivers 0
-read_constraints
+read_constraints func 0
 set_propagated_clock [all_clocks]
 read_spef $build_dir/6_final.spef
 
@@ -50,11 +51,12 @@ foreach {match side value} [regexp -all -inline -- $tree_path $model] {
 if {$corner eq "SS"} {
   set lef $abstract_dir/$design_name.lef
   write_abstract_lef -bloat_occupied_layers $lef.body
+  set body [open $lef.body]
+  set text [open_corridors [read $body]]
+  close $body
   set handle [open $lef w]
   puts $handle "# $note"
-  set body [open $lef.body]
-  fcopy $body $handle
-  close $body
+  puts -nonewline $handle $text
   close $handle
   file delete $lef.body
 }

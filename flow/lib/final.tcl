@@ -61,11 +61,15 @@ proc boxes_overlap {a b} {
 proc wires_in_obstructions {} {
   set block [ord::get_db_block]
   set blocked {}
+  set supply_blocked {}
   foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     set layer [$box getTechLayer]
     if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
     dict lappend blocked [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {![$obstruction isExceptPGNetsObstruction]} {
+      dict lappend supply_blocked [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
   if {![dict size $blocked]} {
     return
@@ -110,8 +114,8 @@ proc wires_in_obstructions {} {
       foreach box [$special getWires] {
         if {[$box isVia]} continue
         set layer [$box getTechLayer]
-        if {![dict exists $blocked [$layer getName]]} continue
-        foreach blocked_box [dict get $blocked [$layer getName]] {
+        if {![dict exists $supply_blocked [$layer getName]]} continue
+        foreach blocked_box [dict get $supply_blocked [$layer getName]] {
           if {[boxes_overlap [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $blocked_box]} {
             dict set crossings [$net getName] [$layer getName]
           }

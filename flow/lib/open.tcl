@@ -48,10 +48,13 @@ proc ::sta::sta_warn {id msg} {
   ::sta::flow_sta_warn $id $msg
 }
 
-proc read_constraints {} {
+# The flow times the functional mode with scan_en free; views for the next
+# level are written with it held, as sign-off does.
+proc read_constraints {{mode func} {free_scan_en 1}} {
   global sdc_file
   set ::flow_unmatched {}
-  set ::SIGNOFF_MODE func
+  set ::SIGNOFF_MODE $mode
+  set ::flow_free_scan_en $free_scan_en
   read_sdc $sdc_file
   if {[llength $::flow_unmatched]} {
     error "$sdc_file matches nothing for: [join $::flow_unmatched {; }]"

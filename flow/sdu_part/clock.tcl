@@ -33,6 +33,7 @@ set ::clock_skew_budget      {clk_core 50}
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
-# The top reads hold 4 to 6 ps worse than the partition alone.
-set ::cts_setup_margin      0
+# The top reads hold 4 to 6 ps worse than the partition alone, and the
+# flow's extraction read the head outputs 6 ps better than sign-off's.
+set ::cts_setup_margin      8
 set ::cts_hold_margin       10

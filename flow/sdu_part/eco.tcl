@@ -3,6 +3,13 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
+# Input buffers
+# ----------------------------------------------------------------------------
+# Every input meets one buffer beside its pin, scan_en included, whose tree
+# repair_design then builds.
+buffer_ports -inputs -buffer_cell $port_buffer_cell
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 repair_design -max_utilization $max_repair_util

@@ -164,7 +164,10 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # Power grid
 # ----------------------------------------------------------------------------
 # M1/M2 rails, M5 and M6 straps with the M6 straps as the supply pins. The
-# M5 straps run over the SRAMs and land on their M4 supply pins.
+# top feeds the M6 straps only where its M7 straps cross them, every 10.8 um
+# a rail. An SRAM draws up to 9.5 mA through its M4 pins, so the straps are
+# dense enough that at least six of each rail cross every SRAM and every
+# strap lands fully on the SRAM pins.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -173,8 +176,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core_grid -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core_grid -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300
-add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M5 -width 0.216 -spacing 0.120 -pitch 1.35 -offset 0.300
+add_pdn_stripe -grid core_grid -layer M6 -width 0.576 -spacing 0.192 -pitch 2.70 -offset 0.513
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
@@ -184,3 +187,23 @@ define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {fakeregfile
 add_pdn_connect -grid sram_grid -layers {M4 M5}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Top corridor
+# ----------------------------------------------------------------------------
+# The top's wires leave the spine on M6 over the partition's inner edge and
+# climb to M7 there, so the partition keeps its own signals off M6 in that
+# strip. A band at the clock pins stays open for the clock trunks. The
+# supply straps are exempt from the blockage.
+set corridor_west  [expr {$die_width - $corridor_width}]
+set band_south     [expr {$clock_y - $corridor_clock_band / 2}]
+set band_north     [expr {$clock_y + $corridor_clock_band / 2}]
+set m6             [[ord::get_db_tech] findLayer M6]
+foreach {south north} [list 0 $band_south $band_north $die_height] {
+  set blockage [odb::dbObstruction_create [ord::get_db_block] $m6 \
+    [expr {round($corridor_west * $dbu)}] [expr {round($south * $dbu)}] \
+    [expr {round($die_width * $dbu)}] [expr {round($north * $dbu)}]]
+  $blockage setExceptPGNetsObstruction
+}
+puts [format "floorplan: M6 corridor of %.1f um at the inner edge, clock band %.1f to %.1f um" \
+  $corridor_width $band_south $band_north]

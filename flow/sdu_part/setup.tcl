@@ -31,6 +31,8 @@ set signal_layers         {M1 M6}
 set clock_layers          {M5 M6}
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
+set corridor_width        20.0
+set corridor_clock_band   6.0
 
 # ----------------------------------------------------------------------------
 # Placement and repair
@@ -41,6 +43,7 @@ set padding_min_pins      5
 set padding_sites         1
 set setup_margin          0
 set max_repair_util       80
+set port_buffer_cell      BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Scan

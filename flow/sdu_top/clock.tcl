@@ -510,7 +510,15 @@ proc guard_partition_edges {} {
   set master [[ord::get_db] findMaster sdu_part]
   set placed {}
   foreach box [$master getObstructions] {
-    dict set placed [[$box getTechLayer] getName] [list [$box yMin] [$box yMax]]
+    set layer [[$box getTechLayer] getName]
+    set low   [$box yMin]
+    set high  [$box yMax]
+    if {[dict exists $placed $layer]} {
+      lassign [dict get $placed $layer] seen_low seen_high
+      set low  [expr {min($low, $seen_low)}]
+      set high [expr {max($high, $seen_high)}]
+    }
+    dict set placed $layer [list $low $high]
   }
 
   set handle [open [lindex $::block_lefs 0]]

@@ -206,18 +206,29 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -mi
 # M7 reserve
 # ----------------------------------------------------------------------------
 # A fifth of the M7 tracks stays empty for the chip, in even full-height
-# stripes over each column. The innermost stripe keeps clear of the spine,
-# whose wires climb to M7 over the inner part of each column.
+# stripes over each column. Each stripe sits in a gap between two M7 mesh
+# straps, so that the mesh keeps every strap and feeds the partitions'
+# M6 straps every 10.8 um a rail. The innermost stripe keeps clear of the
+# partitions' corridor, where the spine's wires climb to M7.
 set m7          [$tech findLayer M7]
 set m7_pitch    [micron [$m7 getPitch]]
-set stripe      [expr {floor($reserve_share * $die_width / (2 * $reserve_stripes) / $m7_pitch) * $m7_pitch}]
+set stripe      [expr {ceil($reserve_share * $die_width / (2 * $reserve_stripes) / $m7_pitch) * $m7_pitch}]
+set strap_gap   [expr {$mesh_m7_pitch / 2 - $mesh_m7_width}]
+if {$stripe > $strap_gap - 2 * $m7_pitch} {
+  error "floorplan: a reserve stripe of $stripe um does not fit between the M7 straps"
+}
+set gap_first   [expr {$mesh_m7_offset + $mesh_m7_width + $strap_gap / 2}]
 set usable      [expr {$partition_width - $reserve_spine_clear}]
 set stripe_step [expr {$usable / $reserve_stripes}]
-set reserve     {}
+proc reserve_left {centre} {
+  global gap_first mesh_m7_pitch stripe m7_pitch
+  set gap [expr {$gap_first + round(($centre - $gap_first) / ($mesh_m7_pitch / 2)) * $mesh_m7_pitch / 2}]
+  return [snap_to [expr {$gap - $stripe / 2}] $m7_pitch]
+}
+set reserve {}
 for {set index 0} {$index < $reserve_stripes} {incr index} {
-  set west_left [snap_to [expr {$strip + ($index + 0.5) * $stripe_step - $stripe / 2}] $m7_pitch]
-  set east_left [expr {$die_width - $west_left - $stripe}]
-  lappend reserve $west_left $east_left
+  set offset [expr {$strip + ($index + 0.5) * $stripe_step}]
+  lappend reserve [reserve_left $offset] [reserve_left [expr {$die_width - $offset}]]
 }
 foreach left [lsort -real $reserve] {
   odb::dbObstruction_create $block $m7 \
@@ -241,7 +252,7 @@ define_pdn_grid -name top_grid -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M7 -width $mesh_m7_width -spacing [expr {$mesh_m7_pitch / 2 - $mesh_m7_width}] \
-  -pitch $mesh_m7_pitch -offset 1.0
+  -pitch $mesh_m7_pitch -offset $mesh_m7_offset
 add_pdn_stripe -grid top_grid -layer M8 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
   -pitch $mesh_upper_pitch -offset 5.0
 add_pdn_stripe -grid top_grid -layer M9 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \

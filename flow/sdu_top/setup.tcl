@@ -42,10 +42,11 @@ set pin_layer_vertical    M5
 
 # M7 reserve and power mesh
 set reserve_share         0.20
-set reserve_stripes       5
+set reserve_stripes       10
 set reserve_spine_clear   20.0
 set mesh_m7_width         0.544
 set mesh_m7_pitch         10.8
+set mesh_m7_offset        1.0
 set mesh_upper_width      1.6
 set mesh_upper_pitch      25.0
 
