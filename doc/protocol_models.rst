@@ -428,9 +428,12 @@ Decision: the age rule is kept per region, because it protects the crossing
 window of every region. The specification states that a credit stall of one
 region can make every region discard until the stalled region's discard
 frees the aligners, and that each region counts its own discards.
-Testbench case: region 0's credits held past a short AGE_LIMIT while region 1
-returns every credit, with both regions resuming, region 1's discards
-counted and its markers in order.
+Testbench case (run credit): region 0's credits held past an AGE_LIMIT of 40
+while the other regions return every credit. At the bench's load the queues
+hold about 18 crossings at the stop level, so region 0 reaches discard before
+the aligners stop. The other regions pause, resume in order without a
+discard and lose no stub, and region 0's discards are counted. The model's
+two-entry queues stop the aligners first, which the RTL's queues do not.
 
 4.4 Pending marker written late
 -------------------------------
@@ -502,12 +505,10 @@ state.
 ======== ================================================================ ===================
 Finding  Case                                                             State
 ======== ================================================================ ===================
-4.1      link data one crossing ahead of the strobe, no discard           not in the bench
-4.2      one silent link with TIMEOUT = AGE_LIMIT - 1, no discard         not in the bench
-4.3      one region held while another returns every credit               not in the bench
+4.1      link data one crossing ahead of the strobe, no discard           bench run credit
+4.2      one silent link with TIMEOUT = AGE_LIMIT - 1, no discard         bench run fault
+4.3      one region held while another returns every credit               bench run credit
 4.4      held marker written as soon as an entry frees, with its count    bench run skew
 4.5      occupancy at the stop level under back-to-back stubs             bench run credit
 4.6      the same, at the RTL's limit of 64 entries in all                bench run credit
 ======== ================================================================ ===================
-
-The three cases that are not in the bench are open items of the testbench.

@@ -84,6 +84,14 @@ package sdu_bench_pkg;
   localparam int ORDER_LINK     = 14;
   localparam int GAP_LINK       = 20;
 
+  // phase sizes of the credit and fault runs
+  localparam int LEAD_LAG       = BLOCK_CROSSINGS + 1;
+  localparam int LEAD_CROSSINGS = 40;
+  localparam int HOLD_AGE_LIMIT = 40;
+  localparam int MARKER_PAUSE   = 5;
+  localparam int SILENT_PART    = 3;
+  localparam int FAULT_TIMEOUT  = 24;
+
   // ===========================================================================
   // Bench
   // ===========================================================================
@@ -148,6 +156,20 @@ package sdu_bench_pkg;
     longint fc_last_pulse;
     bit     fc_random;
     bit     wrap_by_strobe;
+    int     counter_lag;
+
+    // The counter is held counter_lag crossings behind the link timeline.
+    // Raising the lag holds the strobes until the timeline has moved on by
+    // that much, and lowering it brings catch-up strobes.
+    function int fc_target();
+      return xing_add(real_xing, -counter_lag);
+    endfunction
+
+    function bit fc_behind();
+      int ahead;
+      ahead = xing_distance(dut_lcc, fc_target());
+      return ahead != 0 && !(counter_lag > 0 && ahead <= counter_lag);
+    endfunction
 
     // The counter wraps from 3563 to 0 either by fc_orbit_reset or, with
     // wrap_by_strobe, by a plain strobe.
@@ -170,13 +192,13 @@ package sdu_bench_pkg;
         end else if (strobe_countdown == 0) begin
           strobe_countdown = strobe_long ? 27 : 26;
           strobe_long      = !strobe_long;
-          if (!fc_hold && dut_lcc == real_xing) pulse_counter();
+          if (!fc_hold && dut_lcc == fc_target()) pulse_counter();
           real_xing = xing_add(real_xing, 1);
           xing_count++;
         end else begin
           strobe_countdown--;
           // catch-up strobes, one in every other cycle, clear of the regular one
-          if (!fc_hold && dut_lcc != real_xing && core_cycle - fc_last_pulse >= 2 &&
+          if (!fc_hold && fc_behind() && core_cycle - fc_last_pulse >= 2 &&
               strobe_countdown > 1)
             pulse_counter();
         end
@@ -184,7 +206,7 @@ package sdu_bench_pkg;
     endtask
 
     function bit fc_in_step();
-      return !fc_hold && dut_lcc == real_xing;
+      return !fc_hold && dut_lcc == fc_target();
     endfunction
 
     // =========================================================================
@@ -532,6 +554,39 @@ package sdu_bench_pkg;
     longint stub_beats [REGIONS];
     longint pair_beats [REGIONS];
 
+    // end-of-crossing timing against the counter, since watch_markers
+    int     marker_count [REGIONS];
+    int     marker_age_max [REGIONS];
+    int     marker_at_counter [REGIONS];
+    longint marker_last_xing [REGIONS];
+    longint marker_longest_wait [REGIONS];
+    int     marker_resume_lcc [REGIONS];
+
+    function void watch_markers();
+      for (int r = 0; r < REGIONS; r++) begin
+        marker_count[r]        = 0;
+        marker_age_max[r]      = 0;
+        marker_at_counter[r]   = 0;
+        marker_last_xing[r]    = xing_count;
+        marker_longest_wait[r] = 0;
+        marker_resume_lcc[r]   = -1;
+      end
+    endfunction
+
+    // The age is taken from the bench's counter, which leads the block's
+    // copy by two cycles.
+    function void note_marker(int r, int crossing);
+      int age;
+      age = xing_distance(dut_lcc, crossing);
+      marker_count[r]++;
+      if (age > marker_age_max[r]) marker_age_max[r] = age;
+      if (age == 0) marker_at_counter[r]++;
+      if (xing_count - marker_last_xing[r] > marker_longest_wait[r])
+        marker_longest_wait[r] = xing_count - marker_last_xing[r];
+      if (xing_count - marker_last_xing[r] >= MARKER_PAUSE) marker_resume_lcc[r] = dut_lcc;
+      marker_last_xing[r] = xing_count;
+    endfunction
+
     task route_process();
       forever begin
         logic [3:0] credits;
@@ -567,6 +622,7 @@ package sdu_bench_pkg;
                            $realtime, r, e, v, lane0, lane1,
                            credit_limit[r] + returns_total[r] - beats_total[r]);
                 if (e) begin
+                  note_marker(r, int'(lane0[11:0]));
                   region_check[r].marker(int'(lane0[11:0]), lane0[12]);
                 end else begin
                   stub_beats[r]++;
@@ -1598,6 +1654,99 @@ package sdu_bench_pkg;
       end
     endtask
 
+    // Link data one crossing ahead of the counter. The strobes pause for
+    // nine crossings, so that each block's header arrives while the counter
+    // shows the crossing before it. Every crossing is then released as soon
+    // as the counter reaches it, so the current crossing of each region runs
+    // one ahead of the counter, and that must not count as an age.
+    task lead_phase();
+      counter_lag = LEAD_LAG;
+      wait_crossings(LEAD_LAG + 4);
+      watch_markers();
+      wait_crossings(LEAD_CROSSINGS);
+      for (int r = 0; r < REGIONS; r++) begin
+        if (marker_age_max[r] > 1)
+          fail($sformatf("region %0d: end-of-crossing beat %0d crossings from the counter with data ahead",
+                         r, marker_age_max[r]));
+        if (marker_at_counter[r] < LEAD_CROSSINGS * 3 / 4)
+          fail($sformatf("region %0d: %0d of %0d end-of-crossing beats at the counter's crossing",
+                         r, marker_at_counter[r], marker_count[r]));
+      end
+      $display("[%0.3f ns] data ahead: %0d %0d %0d %0d of %0d end-of-crossing beats at the counter's crossing",
+               $realtime, marker_at_counter[0], marker_at_counter[1], marker_at_counter[2],
+               marker_at_counter[3], LEAD_CROSSINGS);
+      counter_lag = 0;
+      wait_fc_in_step();
+      for (int r = 0; r < REGIONS; r++)
+        reg_expect(top_address(T_DISCARDED + r), 'hFFFF, 0, "DISCARDED with data ahead");
+    endtask
+
+    // Region 0 without credit past AGE_LIMIT while the others return every
+    // credit. Its queues reach the stop level long before its limit, so the
+    // aligners stop and the other regions age as well. Region 0 must hold
+    // until its age passes AGE_LIMIT and then discard, which frees the
+    // aligners. The others stay about 18 crossings younger, so they must
+    // deliver every stub with no crossing missing.
+    task held_region_phase();
+      int     value;
+      int     current;
+      int     age;
+      longint guard;
+      reg_wr(top_address(T_AGE_LIMIT), HOLD_AGE_LIMIT);
+      wait_crossings(10);
+      region_check[0].allow_gaps = 1'b1;
+      drain_mode[0] = DRAIN_HOLD;
+      guard = xing_count;
+      while (beats_total[0] < credit_limit[0] + returns_total[0] && xing_count - guard < 20)
+        @(posedge vif.clk_core);
+      repeat (10) @(posedge vif.clk_core);
+      if (beats_total[0] != credit_limit[0] + returns_total[0])
+        fail("region 0: credits not used up after its receiver stopped returning them");
+      current = xing_add(region_check[0].last_crossing, 1);
+      watch_markers();
+
+      // no discard while within AGE_LIMIT, discard one crossing past it
+      while (xing_distance(dut_lcc, current) < HOLD_AGE_LIMIT - 4) @(posedge vif.clk_core);
+      reg_rd(top_address(T_DISCARDED), value);
+      age = xing_distance(dut_lcc, current);
+      if (age > HOLD_AGE_LIMIT) fail($sformatf("bench: read within AGE_LIMIT ended at age %0d", age));
+      if (value != 0 && age <= HOLD_AGE_LIMIT)
+        fail($sformatf("region 0: DISCARDED %0d by age %0d, within AGE_LIMIT %0d", value, age,
+                       HOLD_AGE_LIMIT));
+      while (xing_distance(dut_lcc, current) < HOLD_AGE_LIMIT + 2) @(posedge vif.clk_core);
+      reg_rd(top_address(T_DISCARDED), value);
+      if (value == 0)
+        fail($sformatf("region 0: no discard at age %0d, AGE_LIMIT %0d", HOLD_AGE_LIMIT + 2,
+                       HOLD_AGE_LIMIT));
+      wait_crossings(10);
+      if (marker_count[0] != 0)
+        fail($sformatf("region 0: %0d end-of-crossing beats without credit", marker_count[0]));
+
+      // While region 0 holds, its queues keep every aligner stopped, so the
+      // others can resume only after its discard has begun.
+      for (int r = 1; r < REGIONS; r++) begin
+        age = xing_distance(marker_resume_lcc[r], current);
+        if (marker_longest_wait[r] < MARKER_PAUSE)
+          fail($sformatf("region %0d: end-of-crossing beats never paused for region 0's stall", r));
+        else if (age <= HOLD_AGE_LIMIT || age > HOLD_AGE_LIMIT + 3)
+          fail($sformatf("region %0d: end-of-crossing beats resumed at region 0's age %0d, AGE_LIMIT %0d",
+                         r, age, HOLD_AGE_LIMIT));
+      end
+
+      $display("[%0.3f ns] region 0 held: the others paused up to %0d %0d %0d crossings, resumed at its age %0d %0d %0d",
+               $realtime, marker_longest_wait[1], marker_longest_wait[2], marker_longest_wait[3],
+               xing_distance(marker_resume_lcc[1], current), xing_distance(marker_resume_lcc[2], current),
+               xing_distance(marker_resume_lcc[3], current));
+      drain_mode[0] = DRAIN_FULL;
+      begin
+        int resumed_from;
+        resumed_from = real_xing;
+        wait_crossing(xing_add(resumed_from, -10), 60);
+      end
+      for (int r = 1; r < REGIONS; r++)
+        reg_expect(top_address(T_DISCARDED + r), 'hFFFF, 0, "DISCARDED beside a held region");
+    endtask
+
     // Credit returns before run, a held region, a trickle, short AGE_LIMIT.
     task test_credit();
       int value;
@@ -1621,11 +1770,9 @@ package sdu_bench_pkg;
       credit_limit[2] = 5;
       set_run();
       wait_first_markers();
-      for (int r = 0; r < REGIONS; r++) begin
-        region_check[r].allow_gaps = 1'b1;
+      for (int r = 0; r < REGIONS; r++)
         reg_expect_range(top_address(T_CREDITS + r), credit_limit[r] - 3, credit_limit[r], "CREDITS");
-      end
-      stubs_for(2, 400);
+      stubs_for(2, 500);
 
       // region 2 held for 20 crossings: five beats, then nothing
       wait_crossings(20);
@@ -1650,21 +1797,12 @@ package sdu_bench_pkg;
           wait_crossings(30);
         end
 
-      // region 0 held past a short AGE_LIMIT
-      reg_wr(top_address(T_AGE_LIMIT), 24);
-      wait_crossings(10);
-      drain_mode[0] = DRAIN_HOLD;
-      wait_crossings(80);
-      reg_rd(top_address(T_DISCARDED), value);
-      if (value == 0) fail("region 0: no discard after 80 crossings without credit");
-      drain_mode[0] = DRAIN_FULL;
-      begin
-        int resumed_from;
-        resumed_from = real_xing;
-        wait_crossing(xing_add(resumed_from, -10), 60);
-      end
+      lead_phase();
+      held_region_phase();
 
       // region 1 on a trickle of one credit every two crossings
+      reg_wr(top_address(T_AGE_LIMIT), 24);
+      for (int r = 0; r < REGIONS; r++) region_check[r].allow_gaps = 1'b1;
       wait_crossings(20);
       reg_rd(top_address(T_DISCARDED + 1), value);
       trickle_period = 55;
@@ -1907,6 +2045,7 @@ package sdu_bench_pkg;
       int             last_passed [PARTITIONS];
       int             lcc_start;
       bit [LINKS-1:0] links;
+      int             silent;
       for (int p = 0; p < PARTITIONS; p++) begin
         want = new();
         random_constants(want, 1'b1);
@@ -1921,10 +2060,11 @@ package sdu_bench_pkg;
           // an empty region 3 window leaves its part of phi in no region
           want.phi_lo[3] = 250000; want.phi_hi[3] = 200000;
         end
-        want.timeout = 24;
+        want.timeout = FAULT_TIMEOUT;
         apply_config(p, want);
       end
       build_tables();
+      reg_wr(top_address(T_AGE_LIMIT), FAULT_TIMEOUT + 1);
       plan_mode = PLAN_FAULT;
       links = all_links;
       links[OFF_LINK] = 1'b0;
@@ -1933,15 +2073,53 @@ package sdu_bench_pkg;
       stubs_for(2, 160);
       wait_crossings(40);
 
-      // each dead link sends its block under way, then nothing
-      for (int p = 0; p < PARTITIONS; p++) source_on[dead_link(p)] = 1'b0;
-      for (int p = 0; p < PARTITIONS; p++) begin
-        while (link_queue[dead_link(p)].size() > 0) @(posedge vif.clk_link);
-        last_passed[p] = xing_add(last_block_header[dead_link(p)], 7);
+      // One silent link, with AGE_LIMIT at TIMEOUT + 1. Its partition
+      // releases every crossing on timeout when the crossing is AGE_LIMIT
+      // old, which must not count as aged.
+      silent = dead_link(SILENT_PART);
+      source_on[silent] = 1'b0;
+      while (link_queue[silent].size() > 0) @(posedge vif.clk_link);
+      last_passed[SILENT_PART] = xing_add(last_block_header[silent], 7);
+      wait_crossings(FAULT_TIMEOUT);
+      watch_markers();
+      wait_crossings(40);
+      $display("[%0.3f ns] silent link: end-of-crossing beats up to %0d %0d %0d %0d crossings old",
+               $realtime, marker_age_max[0], marker_age_max[1], marker_age_max[2], marker_age_max[3]);
+      for (int r = 0; r < REGIONS; r++) begin
+        if (marker_count[r] == 0)
+          fail($sformatf("region %0d: no end-of-crossing beat behind a silent link", r));
+        else if (marker_age_max[r] < FAULT_TIMEOUT + 1)
+          fail($sformatf("region %0d: end-of-crossing beats at most %0d crossings old behind a silent link",
+                         r, marker_age_max[r]));
+        reg_expect(top_address(T_DISCARDED + r), 'hFFFF, 0, "DISCARDED behind a silent link");
       end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int lo;
+        int hi;
+        lo = 0;
+        hi = 0;
+        if (p == SILENT_PART) lo = xing_distance(xing_add(dut_lcc, -FAULT_TIMEOUT - 2), last_passed[p]);
+        reg_rd(part_address(p, P_TO_COUNT), value);
+        if (p == SILENT_PART) hi = xing_distance(xing_add(dut_lcc, -FAULT_TIMEOUT - 1), last_passed[p]);
+        if (value < lo || value > hi)
+          fail($sformatf("partition %0d: TIMEOUT_COUNT %0d behind one silent link, expected %0d..%0d",
+                         p, value, lo, hi));
+      end
+
+      // each other dead link sends its block under way, then nothing
+      for (int p = 0; p < PARTITIONS; p++) source_on[dead_link(p)] = 1'b0;
+      for (int p = 0; p < PARTITIONS; p++)
+        if (p != SILENT_PART) begin
+          while (link_queue[dead_link(p)].size() > 0) @(posedge vif.clk_link);
+          last_passed[p] = xing_add(last_block_header[dead_link(p)], 7);
+        end
       wait_crossing(xing_add(stub_until, 4), 500);
 
-      // Crossing n is released by timeout once the counter is 25 past it.
+      // The strobes pause below, and their catch-up would age the regions
+      // past a limit this close to TIMEOUT.
+      reg_wr(top_address(T_AGE_LIMIT), 1000);
+
+      // Crossing n is released by timeout once the counter is TIMEOUT + 1 past it.
       // The strobes pause around the read, so that the count is exact.
       fc_hold = 1'b1;
       repeat (200) @(posedge vif.clk_core);
@@ -1949,7 +2127,7 @@ package sdu_bench_pkg;
       for (int p = 0; p < PARTITIONS; p++) begin
         int expected;
         reg_rd(part_address(p, P_TO_COUNT), value);
-        expected = xing_distance(xing_add(lcc_start, -25), last_passed[p]);
+        expected = xing_distance(xing_add(lcc_start, -FAULT_TIMEOUT - 1), last_passed[p]);
         if (value != expected)
           fail($sformatf("partition %0d: TIMEOUT_COUNT %0d, expected %0d (link %0d last crossing %0d, counter %0d)",
                          p, value, expected, dead_link(p), last_passed[p], lcc_start));
@@ -2110,6 +2288,12 @@ package sdu_bench_pkg;
         trickle_count[r]    = 0;
         stub_beats[r]       = 0;
         pair_beats[r]       = 0;
+        marker_count[r]        = 0;
+        marker_age_max[r]      = 0;
+        marker_at_counter[r]   = 0;
+        marker_last_xing[r]    = 0;
+        marker_longest_wait[r] = 0;
+        marker_resume_lcc[r]   = -1;
       end
       for (int l = 0; l < LINKS; l++) begin
         source_on[l]         = 1'b0;
@@ -2148,6 +2332,7 @@ package sdu_bench_pkg;
       fc_last_pulse      = 0;
       fc_random          = 1'b0;
       wrap_by_strobe     = 1'b0;
+      counter_lag        = 0;
       plan_mode          = PLAN_NONE;
       stubs_on           = 1'b0;
       stub_from          = 0;
