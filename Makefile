@@ -22,6 +22,7 @@ all: place-part
 # Own checks of what sign-off does not measure
 # ---------------------------------------------------------------------------
 include scripts/checks.mk
+include scripts/power_rules.mk
 
 .PHONY: check-vt-part check-vt-top check-vt-bad
 
