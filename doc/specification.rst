@@ -916,31 +916,43 @@ total                                                618
 
 The 12 um of the spine hold 250 vertical tracks on M5 and 187 on M7, 437 in
 all, with M3 left to the spine's cells. About 180 wires therefore climb to
-M7 over the inner part of the partitions. The inner 20 um of each column offer
-about 560 M7 tracks beside the power mesh, and no reserved stripe lies there
-(5.6). As a bound, with each of the 1,664 head signals and 384 lane bits on a
-vertical track of its own, the demand of 2,048 tracks is set against 437 in
-the spine and about 2,950 on M7 over the two columns. That is about 60% of the
-supply.
+M7 over the inner part of the partitions. To let them reach M7 there, each
+partition keeps its own signals off M6 over the inner 15 um of its outline,
+except for a 6 um band at its clock pins, and its abstract leaves M6 open in
+that corridor. A top wire leaves the spine on M6 in the corridor and climbs
+to M7. The two corridors add about 400 M7 tracks beside the mesh straps to
+the 437 of the spine, against the 618 wires of the busiest cut. Over the
+SRAMs M6 is the partition's only horizontal layer, so the corridor ends
+about 2 um east of the east queue stack, and the floorplan script stops if
+it would reach the stack. As a bound, with each of the 1,664 head signals
+and 384 lane bits on a vertical track of its own, the demand of 2,048 tracks
+is set against 437 in the spine and about 2,950 on M7 over the two columns.
 
 5.6 M7 reserve and power mesh
 -----------------------------
 
 20% of the 4,705 M7 tracks across the die, 941 tracks, stay empty for the
-chip's own routing (Oskaloosa-SDU requirements, section 5). They form ten
-full-height stripes of 95 tracks (6.08 um), 950 tracks in all, five over each
-column at a pitch of 23.9 um. In the west column their west edges lie at
-13.9, 37.8, 61.8, 85.7 and 109.6 um, and the east column mirrors them. The
-innermost stripe ends 29 um from the spine.
+chip's own routing (Oskaloosa-SDU requirements, section 5). They form twenty
+full-height stripes of 48 tracks (3.072 um), 960 tracks in all (20.4%), ten
+over each column. Each stripe lies in the 4.86 um gap between two mesh
+straps, so that the mesh keeps every strap. The stripes are spread over the
+column at steps of about 12 um and moved to the nearest gap, which gives
+pitches of 10.8 to 16.3 um. The innermost stripe keeps at least 20 um from
+the spine, clear of the partitions' corridors.
 
-Power comes from bumps on a 50 um grid for each rail, with the VDD and VSS
-grids offset by half a pitch. M9 and M8 carry it at no more than 30 um a rail.
-M7 straps of 0.54 um, one VDD and one VSS every 10.8 um, lie outside the
-reserved stripes and cross each M6 strap of the partitions below. Two straps
-in 10.8 um take about 10% of the M7 tracks. Beside a reserved stripe the gap
-between straps of one rail grows to about 17 um. The partition's grid has
-M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. Its M5
-straps cross the SRAMs' M4 supply pins.
+Power comes from bumps on a 50 um grid for each rail, with the VDD grid
+offset from the VSS grid by half a pitch. M9 and M8 carry it at 25 um a
+rail. M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, cross each M6
+strap of the partitions below, so every partition M6 strap is fed every
+10.8 um a rail. Two straps in 10.8 um take about 10% of the M7 tracks.
+
+The partition's grid has M1 and M2 rails, M5 straps of 0.216 um at a pitch
+of 1.35 um and M6 straps of 0.544 um at 2.7 um, each pitch holding one VDD
+and one VSS strap, with its supply pins on M6. Six M5 straps of each rail
+then land on the M4 supply pins of every SRAM. The first grid, with straps
+every 5.4 um, reached each SRAM with one or two straps of a rail, some of
+which only grazed its pins, and dropped 1.26% fed over all of its M6
+(run part-05).
 
 5.7 IR budget
 -------------
@@ -948,15 +960,18 @@ straps cross the SRAMs' M4 supply pins.
 The static drop may reach 2% of the supply on each rail through the hierarchy
 (Oskaloosa-SDU requirements, section 4). The drops of the two levels add, so
 the limit is shared out as 0.4% in the partition and 1.6% at the top, 2.8 mV
-and 11.2 mV at the 0.7 V of the typical corner. The top is fed at the bumps.
-The partition is fed at the via points where the top's M7 straps cross its M6
-straps, not over all of its M6 pins, so that the drop along its M6 straps is
-counted. With a feed every 17.5 um at the most, against 90 um for a sparse
-feed, the spreading drop along M6 falls by a factor of (17.5 / 90)\ :sup:`2`,
-from about 10 mV to about 0.4 mV. Most of the partition's 2.8 mV is then left
-for M1, M2 and M5. SRAM power is taken at 1.6 mW per 128x64 and 1.0 mW per
-64x64 at full load, 8.8 mW a partition. A project script adds the two drops
-of each rail.
+and 11.2 mV at the 0.7 V of the typical corner. The top is fed at the bumps,
+each bump as three points along its M9 strap under a 16 um pad. The
+partition is fed at the via points where the top's M7 straps cross its M6
+straps, not over all of its M6 pins, so that the drop along its straps is
+counted. Sign-off takes the 325 points of each rail over ``u_part_0``. The
+mirrored instances see other points, and a trial analysis on the placed
+tree read 0.29% for ``u_part_4`` against 0.36% for ``u_part_0``. SRAM power
+is taken at 1.6 mW per 128x64 and 1.0 mW per 64x64 at full load. Sign-off
+adds these figures to the SRAM models' own Liberty power, about 3.6 mW and
+5.7 mW in the workload window (run part-05), so the drop is judged at about
+five times the SRAM load of the requirements. A project script adds the two
+drops of each rail.
 
 5.8 Manufacturability rules
 ---------------------------
@@ -970,6 +985,9 @@ script and reported on the final layout:
   adders among them, gets one site of padding on each side at every
   legalization;
 * the M7 reserve of 5.6 holds no wire.
+
+The rule report allows a trunk wire off its layers within 0.5 um of one of
+its own pins, for the pin access, and counts every other piece.
 
 6 Capacity and margins
 ======================

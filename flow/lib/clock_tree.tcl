@@ -108,6 +108,49 @@ proc nearest_leaf_net {root_net iterm} {
   return $best
 }
 
+# A register that the tree builder leaves on a net which also drives tree
+# buffers is clocked a buffer level early (30 ps in the partition). Each
+# such pin moves to the nearest leaf net below that net.
+proc lower_stray_sinks {} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_tree_cell $inst]} {
+        incr buffers
+      } elseif {![is_clock_gate $inst] && ![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {!$buffers || ![llength $registers]} continue
+    set leaves [lmap leaf [lrange [tree_nets $net] 1 end] {
+      expr {[llength [net_sinks $leaf]] ? $leaf : [continue]}
+    }]
+    if {![llength $leaves]} continue
+    foreach iterm $registers {
+      set box [$iterm getBBox]
+      set best ""
+      set best_distance inf
+      foreach leaf $leaves {
+        set cell [[net_driver_inst $leaf] getBBox]
+        set distance [expr {abs([$cell xMin] - [$box xMin]) + abs([$cell yMin] - [$box yMin])}]
+        if {$distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+
 # ----------------------------------------------------------------------------
 # Branches
 # ----------------------------------------------------------------------------

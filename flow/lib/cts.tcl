@@ -94,6 +94,7 @@ foreach entry $macro_clocks {
   incr index
 }
 puts "cts: SRAM clock pins on $index buffers of their own"
+puts "cts: [lower_stray_sinks] registers moved from trunk nets to leaf nets"
 
 # ----------------------------------------------------------------------------
 # Clock port buffers

@@ -177,7 +177,7 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.216 -spacing 0.120 -pitch 1.35 -offset 0.300
-add_pdn_stripe -grid core_grid -layer M6 -width 0.576 -spacing 0.192 -pitch 2.70 -offset 0.513
+add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -spacing 0.224 -pitch 2.70 -offset 0.513
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
@@ -196,6 +196,12 @@ pdngen
 # strip. A band at the clock pins stays open for the clock trunks. The
 # supply straps are exempt from the blockage.
 set corridor_west  [expr {$die_width - $corridor_width}]
+# Over the SRAMs M6 is the only horizontal layer, so the corridor must
+# stay clear of the queue stack beside the head strip.
+set queue_clear    [expr {$queue_east + $sram_width + $macro_halo}]
+if {$corridor_west < $queue_clear} {
+  error "floorplan: the M6 corridor from $corridor_west um reaches over the queue SRAMs, which end at $queue_clear um"
+}
 set band_south     [expr {$clock_y - $corridor_clock_band / 2}]
 set band_north     [expr {$clock_y + $corridor_clock_band / 2}]
 set m6             [[ord::get_db_tech] findLayer M6]
