@@ -23,14 +23,15 @@ all: place-part
 # ---------------------------------------------------------------------------
 include scripts/checks.mk
 include scripts/power_rules.mk
+include scripts/hier_timing.mk
 
 .PHONY: check-vt-part check-vt-top check-vt-bad
 
 check-vt-part: build/sdu_part/3_place.odb
-	$(PYTHON) scripts/vt_share.py build/sdu_part/3_place.v
+	$(PYTHON) scripts/vt_share.py build/sdu_part/$(CHECK_STAGE).v
 
 check-vt-top: build/sdu_top/3_place.odb
-	$(PYTHON) scripts/vt_share.py build/sdu_top/3_place.v
+	$(PYTHON) scripts/vt_share.py build/sdu_top/$(CHECK_STAGE).v
 
 # The placed partition with every RVT cell turned SLVT: the check must fail.
 check-vt-bad: build/sdu_part/3_place.odb
@@ -53,13 +54,33 @@ model:
 # ---------------------------------------------------------------------------
 # Full sign-off of both levels (hours, outside CI)
 # ---------------------------------------------------------------------------
-signoff: signoff-part signoff-top
+# Both levels to GDS, the sign-off command on each, then every own check on
+# the final layouts. A failing step does not stop the others; the summary
+# lists each step and the target fails if any of them did.
+SIGNOFF_BUILD := build/signoff
+SIGNOFF_OWN   := check-scan-part check-scan-top check-reset-part check-reset-top check-vt-part check-vt-top \
+                 check-floorplan-part check-floorplan-top check-flat-timing check-clock-hier \
+                 check-power-ratio check-ir-sum check-rules
 
-signoff-part:
-	$(SIGNOFF) run signoff/sdu_part.toml -j $(SIGNOFF_JOBS) --out build/signoff/sdu_part
+signoff:
+	@mkdir -p $(SIGNOFF_BUILD)
+	@rm -f $(SIGNOFF_BUILD)/summary.txt
+	@failed=0; \
+	for step in signoff-part signoff-top $(SIGNOFF_OWN); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final > $(SIGNOFF_BUILD)/$$step.log 2>&1; then \
+	    verdict=pass; else verdict=FAIL; failed=1; fi; \
+	  tail -n 15 $(SIGNOFF_BUILD)/$$step.log; \
+	  printf "%-24s %s\n" $$step $$verdict >> $(SIGNOFF_BUILD)/summary.txt; \
+	done; \
+	echo "== summary ($(SIGNOFF_BUILD)/summary.txt)"; cat $(SIGNOFF_BUILD)/summary.txt; \
+	exit $$failed
 
-signoff-top: signoff-part
-	$(SIGNOFF) run signoff/sdu_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/sdu_top
+signoff-part: final-part abstract-routed-part
+	$(SIGNOFF) run signoff/sdu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/sdu_part
+
+signoff-top: final-top
+	$(SIGNOFF) run signoff/sdu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/sdu_top
 
 # ---------------------------------------------------------------------------
 # Documents

@@ -7,6 +7,9 @@ CHECK_BUILD      ?= build/checks
 CHECK_MODELS     := models/fakeregfile_128x64.v models/fakeregfile_64x64.v
 SCAN_SIM_PART    ?= icarus
 SCAN_SIM_TOP     ?= verilator
+# The netlists that the scan checks read: the placed ones in CI, the final
+# ones in make signoff.
+CHECK_STAGE      ?= 3_place
 
 .PHONY: check-scan-part check-scan-top check-scan-bad
 .PHONY: check-reset-part check-reset-top check-reset-bad
@@ -15,14 +18,14 @@ SCAN_SIM_TOP     ?= verilator
 # Scan shift through every chain of the placed netlists
 # ----------------------------------------------------------------------------
 check-scan-part: build/sdu_part/3_place.odb
-	$(PYTHON) scripts/scan_flush.py build/sdu_part/3_place.v build/sdu_part/sdu_part.scandef \
+	$(PYTHON) scripts/scan_flush.py build/sdu_part/$(CHECK_STAGE).v build/sdu_part/sdu_part.scandef \
 	  --models $(CHECK_MODELS) --simulator $(SCAN_SIM_PART) --build $(CHECK_BUILD)/scan_part
 
 # Every top chain runs through the placed partition netlist of all eight
 # instances, so its length is the top's own cells and eight partition chains.
 check-scan-top: build/sdu_top/3_place.odb build/sdu_part/3_place.odb
-	$(PYTHON) scripts/scan_flush.py build/sdu_top/3_place.v build/sdu_top/sdu_top.scandef \
-	  --part-netlist build/sdu_part/3_place.v --part-scandef build/sdu_part/sdu_part.scandef \
+	$(PYTHON) scripts/scan_flush.py build/sdu_top/$(CHECK_STAGE).v build/sdu_top/sdu_top.scandef \
+	  --part-netlist build/sdu_part/$(CHECK_STAGE).v --part-scandef build/sdu_part/sdu_part.scandef \
 	  --models $(CHECK_MODELS) --simulator $(SCAN_SIM_TOP) --build $(CHECK_BUILD)/scan_top
 
 # The placed partition with chain 3 cut at its 200th cell: the check must fail.
