@@ -167,3 +167,14 @@ if {$sdc_mode eq "func"} {
   set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_link]
   set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_link]
 }
+
+if {$sdc_mode eq "shift"} {
+  # The register clock's tree is about 330 ps shorter than the core clock's.
+  # The bridge's paths from clk_reg into the core domain end on D pins and
+  # on the partitions' cfg_ inputs, which capture nothing while scan_en is
+  # 1, so their hold check is removed in this mode. A chain that passes
+  # from clk_reg to clk_core does so from a lockup latch into an SI pin,
+  # which keeps its check.
+  set bridge_ends [concat [get_pins -hierarchical */D] [get_pins -quiet u_part_*/cfg_*]]
+  set_false_path -hold -from [get_clocks clk_reg] -to $bridge_ends
+}

@@ -14,6 +14,7 @@
   "rtl/sdu_route_queue.sv",
   "rtl/sdu_part_regs.sv",
   "rtl/sdu_part.sv",
+  "rtl/sdu_lane_row.sv",
   "rtl/sdu_merge.sv",
   "rtl/sdu_reg_port.sv",
   "rtl/sdu_top_regs.sv",

@@ -719,7 +719,11 @@ behind a closed gate. ``head_pop`` reaches no gate, because a queue that can
 be popped is not empty and keeps the output branch open. A root gate sees its
 clock about 200 ps before the registers that it feeds, so its enable has
 about 200 ps less than a register path. The enables are formed from
-registered state through little logic.
+registered state through little logic. The core reset opens both gates
+through a register of its own (``reset_open_q``), not from the pin, whose
+400 ps budget left the routed enable path 15 ps short (run part-06). The
+gated registers therefore take their first reset edge one cycle into the
+reset, well within the minimum length of 3.5.
 
 With all links sending empty blocks, the pipeline branch was open 25.6% of
 the cycles and the output branch 9.2% in simulation. Under the sustained load

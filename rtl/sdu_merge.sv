@@ -389,31 +389,42 @@ module sdu_merge (
   // ==========================================================================
 
   // Lane AND-OR
-  logic [47:0] lane0_data;
-  logic [47:0] lane1_data;
-  logic [11:0] marker_crossing;
+  // The chain runs from the south row of partitions to the north, one row
+  // module each, so that the lanes pass every row once on their way to the
+  // lane registers in the north band. Synthesis keeps the row modules, or it
+  // would balance the OR over all eight partitions into a tree whose inputs
+  // run the length of the spine.
+  logic [4:0][47:0] lane0_chain;
+  logic [4:0][47:0] lane1_chain;
+  logic [47:0]      lane0_data;
+  logic [47:0]      lane1_data;
+  logic [11:0]      marker_crossing;
+  logic [7:0]       crossing_differs;
+  logic             mismatch_q;
 
   assign marker_crossing = {12{stage2_eoc_q}} & stage2_crossing_q;
+  assign lane0_chain[0]  = {35'd0, stage2_truncated_q, marker_crossing};
+  assign lane1_chain[0]  = 48'd0;
 
-  always_comb begin
-    lane0_data = {35'd0, stage2_truncated_q, marker_crossing};
-    lane1_data = 48'd0;
-    for (int p = 0; p < 8; p++) begin
-      lane0_data = lane0_data | ({48{stage2_lane0_q[p]}} & head_data[48*p +: 48]);
-      lane1_data = lane1_data | ({48{stage2_lane1_q[p]}} & head_data[48*p +: 48]);
-    end
+  for (genvar row = 0; row < 4; row++) begin : g_row
+    sdu_lane_row u_row (
+      .west_data        (head_data[48*row +: 48]),
+      .east_data        (head_data[48*(row+4) +: 48]),
+      .west_pick        ({stage2_lane1_q[row], stage2_lane0_q[row]}),
+      .east_pick        ({stage2_lane1_q[row+4], stage2_lane0_q[row+4]}),
+      .check_crossing   (stage2_check_crossing_q),
+      .lane0_in         (lane0_chain[row]),
+      .lane1_in         (lane1_chain[row]),
+      .lane0_out        (lane0_chain[row+1]),
+      .lane1_out        (lane1_chain[row+1]),
+      .crossing_differs ({crossing_differs[row+4], crossing_differs[row]})
+    );
   end
+
+  assign lane0_data = lane0_chain[4];
+  assign lane1_data = lane1_chain[4];
 
   // Marker crossing check
-  logic [7:0] crossing_differs;
-  logic       mismatch_q;
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      crossing_differs[p] = head_data[48*p +: 12] != stage2_check_crossing_q;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mismatch_q <= 1'b0;

@@ -103,8 +103,18 @@ module sdu_part #(
     end
   end
 
-  assign pipe_enable   = !rst_core_n || pipe_request || pipe_trail_q;
-  assign output_enable = !rst_core_n || (|q_write) || (|queue_busy);
+  // The gates open for a reset from a register, not from the reset pin. The
+  // pin's budget left too little time to reach the root gates, whose clock
+  // arrives about 140 ps before the registers' (run part-06), so the gated
+  // registers see their first reset edge one cycle into the reset.
+  logic reset_open_q;
+
+  always_ff @(posedge clk_core) begin
+    reset_open_q <= !rst_core_n;
+  end
+
+  assign pipe_enable   = reset_open_q || pipe_request || pipe_trail_q;
+  assign output_enable = reset_open_q || (|q_write) || (|queue_busy);
 
   sdu_clock_gate u_pipe_gate (
     .clk     (clk_core),

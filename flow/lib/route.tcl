@@ -46,21 +46,35 @@ report_slack_summary route_global
 # legalized with the padding and its nets are routed again. Hold is
 # repaired a second time because the first round's buffers were timed on
 # estimated wires, and lost up to 9 ps of margin once routed.
-global_route -start_incremental
+# A block whose repairs land where the incremental router finds no room
+# (route_incremental 0) is routed again in full after each round.
+proc route_after_repair {} {
+  global report_dir route_incremental
+  if {$route_incremental} {
+    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+  } else {
+    global_route -congestion_report_file $report_dir/route_congestion_repair.rpt
+  }
+}
+if {$route_incremental} {
+  global_route -start_incremental
+}
 repair_design -max_utilization $max_repair_util
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_repair_util \
   -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_repair_util
 pad_wide_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+route_after_repair
 
 estimate_parasitics -global_routing
-global_route -start_incremental
+if {$route_incremental} {
+  global_route -start_incremental
+}
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_repair_util
 pad_wide_cells
 detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+route_after_repair
 global_connect
 
 estimate_parasitics -global_routing

@@ -30,9 +30,22 @@ foreach file $::env(FLOW_RTL_FILES) {
     lappend rtl_files $file
   }
 }
+# A block that keeps some modules whole reads its hierarchy as written, and
+# synthesis then flattens every other module.
+if {[info exists synth_keep_modules] && [llength $synth_keep_modules]} {
+  lappend slang_args --keep-hierarchy
+}
 yosys read_slang {*}$slang_args {*}$rtl_files
 yosys setattr -unset init
 yosys hierarchy -check -top $design_name
+# Modules that stay whole, so that ABC cannot restructure across them
+if {![info exists synth_keep_modules]} {
+  set synth_keep_modules {}
+}
+# slang names each instance's module apart (NAME$path), hence the pattern.
+foreach module $synth_keep_modules {
+  yosys setattr -mod -set keep_hierarchy 1 "${module}*"
+}
 
 # ----------------------------------------------------------------------------
 # Generic synthesis

@@ -193,8 +193,10 @@ pdngen
 # ----------------------------------------------------------------------------
 # The top's wires leave the spine on M6 over the partition's inner edge and
 # climb to M7 there, so the partition keeps its own signals off M6 in that
-# strip. A band at the clock pins stays open for the clock trunks. The
-# supply straps are exempt from the blockage.
+# strip. The band of the control and clock pins stays open to the partition,
+# for the clock trunks, the root gates and the pin buffers, which crowded
+# it when M6 was blocked there too. The supply straps are exempt from the
+# blockage.
 set corridor_west  [expr {$die_width - $corridor_width}]
 # Over the SRAMs M6 is the only horizontal layer, so the corridor must
 # stay clear of the queue stack beside the head strip.
@@ -202,8 +204,8 @@ set queue_clear    [expr {$queue_east + $sram_width + $macro_halo}]
 if {$corridor_west < $queue_clear} {
   error "floorplan: the M6 corridor from $corridor_west um reaches over the queue SRAMs, which end at $queue_clear um"
 }
-set band_south     [expr {$clock_y - $corridor_clock_band / 2}]
-set band_north     [expr {$clock_y + $corridor_clock_band / 2}]
+set band_south     [expr {$core_south + [lindex $corridor_open_band 0] * $core_height}]
+set band_north     [expr {$core_south + [lindex $corridor_open_band 1] * $core_height}]
 set m6             [[ord::get_db_tech] findLayer M6]
 foreach {south north} [list 0 $band_south $band_north $die_height] {
   set blockage [odb::dbObstruction_create [ord::get_db_block] $m6 \
@@ -211,5 +213,5 @@ foreach {south north} [list 0 $band_south $band_north $die_height] {
     [expr {round($die_width * $dbu)}] [expr {round($north * $dbu)}]]
   $blockage setExceptPGNetsObstruction
 }
-puts [format "floorplan: M6 corridor of %.1f um at the inner edge, clock band %.1f to %.1f um" \
+puts [format "floorplan: M6 corridor of %.1f um at the inner edge, open from %.1f to %.1f um" \
   $corridor_width $band_south $band_north]

@@ -32,7 +32,7 @@ set clock_layers          {M5 M6}
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
 set corridor_width        15.0
-set corridor_clock_band   6.0
+set corridor_open_band    {0.38 0.62}
 
 # ----------------------------------------------------------------------------
 # Placement and repair
@@ -43,6 +43,7 @@ set padding_min_pins      5
 set padding_sites         1
 set setup_margin          0
 set max_repair_util       80
+set route_incremental     0
 set port_buffer_cell      BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------

@@ -22,6 +22,7 @@ array set block_libs      [list \
 set synth_period          909
 set synth_black_boxes     {sdu_part}
 set synth_black_box_libs  [list $partition_dir/sdu_part_SS.lib]
+set synth_keep_modules    {sdu_lane_row}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -61,6 +62,7 @@ set padding_min_pins      5
 set padding_sites         1
 set setup_margin          0
 set max_repair_util       85
+set route_incremental     1
 set port_buffer_cell      BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
