@@ -10,7 +10,10 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the requirements and the plan. They worked concrete cases
 through it and reported only faults that they could show, each with its
 failing case (R1 to R7). A second review put six further cases to the
-refined design (C1 to C6).
+refined design (C1 to C6). A third review put the floorplan and grid
+changes of the first full pass (the partition's M6 corridor, the M7
+reserve between mesh straps and the denser partition grid) to a reader who
+had no part in them (F1 to F5).
 
 The findings are listed below with their fixes and the testbench run or
 check that covers each of them.
@@ -25,9 +28,9 @@ R1 deskew write rate   At 5 stubs a crossing a link a 2S block  high     An entr
                        stubs), and about a third of each
                        block's stubs were dropped.
 R2 stale heads         With head_pop registered, the select saw high     head_pop stays registered. The partition     bench run merge,
-                       a popped marker again one cycle later,            also drives the status of the entry behind   timing check through
-                       sent a second marker beat and popped              the head, which the select judges after a    the head\_ pins
-                       entries it had not seen. Masking the              pop. A three-entry output buffer and a lane  (planned)
+                       a popped marker again one cycle later,            also drives the status of the entry behind   partition slack check
+                       sent a second marker beat and popped              the head, which the select judges after a    (part-06); flat timing
+                       entries it had not seen. Masking the              pop. A three-entry output buffer and a lane  awaits the routed top
                        popped partition halved its rate, and a           select delayed two cycles complete it.
                        combinational pop did not fit 909 ps.
 R3 corrupted header    A locked link received header 1000 with  high     Each header is checked against the expected  bench run errors
@@ -51,9 +54,9 @@ R6 long credit stall   A region held without credit for 1,900   medium   A regio
                        than half an orbit old. Every stub was            discards and counts beats (made age-based by
                        dropped as late and nothing left for              C5).
                        about 1,680 more crossings.
-R7 IR split            The partition was signed off fed over    high     A mesh of M7 straps every 10.8 um a rail     planned, ir check
-                       all of its M6, while the chip feeds it            crosses each partition M6 strap, with M8 and
-                       at via stacks 90 um apart. The drop               M9 at 30 um and bumps at 50 um. The
+R7 IR split            The partition was signed off fed over    high     A mesh of M7 straps every 10.8 um a rail     ir check at the via
+                       all of its M6, while the chip feeds it            crosses each partition M6 strap, with M8 and points (part-06); the
+                       at via stacks 90 um apart. The drop               M9 at 30 um and bumps at 50 um. The          sum awaits the top
                        along M6, about 10 mV, was counted at             partition's drop is measured fed at those
                        neither level, and the top's 1.6% did             via points.
                        not close with feeds 64 to 90 um apart.
@@ -66,8 +69,8 @@ C1 stale deskew data   Entries written before run, or by a      high     Every d
 C2 port reference      With 595 ps of insertion counted from    high     Port budgets refer to the mean clock arrival port-budget
                        the clock pin, no route output could              at the port registers, and the receiver's    constraints
                        meet a 450 ps output delay in 909 ps.             clock is balanced to the block's tree. The   (at_mean_arrival),
-                                                                         insertion delay per corner is stated in the  timing check
-                                                                         hand-off.                                    (planned)
+                                                                         insertion delay per corner is stated in the  sign-off clocks
+                                                                         hand-off.                                    check (part-06)
 C3 wrong marker        After a credit stall, discard began in   high     Discard ends only at a crossing boundary.    bench run credit
                        the middle of a crossing. The stubs               The crossing that was cut is closed by its
                        already sent were followed by the marker          own marker with the truncated flag.
@@ -85,6 +88,22 @@ C6 credits after reset A core reset alone restored the full     medium   Credits
                        credit count while the receiver still             earlier returns are ignored. The integration bench run credit
                        held beats of the earlier run, so the             notes require the receiver to be empty with
                        receiver could be overrun.                        no credit in flight before run.
+F1 corridor over SRAMs A 20 um corridor reached 2.9 um over     high     The corridor is 15 um, and the floorplan     run part-06 (0
+                       the east queue SRAMs, where M6 is the             script stops if it would reach the queue     overflow)
+                       only horizontal layer, and the                    stack.
+                       partition's route overflowed there.
+F2 M6 strap width      0.576 um is not in the kit's M6 width    medium   The straps are 0.544 um.                     run part-06 (drc
+                       table.                                                                                         passes)
+F3 grazing strap       An M5 strap straddles the east edge of   low      None yet: six full straps of the rail still  run part-06 (ir
+                       the mirrored deskew SRAM and gets no              land on that SRAM, and the drop is within    passes)
+                       via there (88 PDN-0195 warnings).                 the share.
+F4 reserve spacing     Snapped into the gaps between mesh       low      Kept: the requirement asks for equal         floorplan check
+                       straps, the reserve stripes are 10.8 to           stripes of a fifth of the tracks, and every
+                       16.3 um apart.                                    strap of the mesh is worth more than equal
+                                                                         spacing.
+F5 stale feed points   The committed feed points do not follow  low      make feed-points writes them from both       none yet
+                       a later change of either floorplan.               floorplans; sign-off does not depend on it
+                                                                         yet.
 ====================== ======================================== ======== ============================================ ======================
 
 Later work that changes the architecture is reviewed in the same way.
