@@ -11,47 +11,51 @@ SRAMs and is hardened once and placed eight times. The top `sdu_top` holds the
 per-region merge, the register port and the clock, reset and fast-control
 distribution.
 
-![Placed top level, run top-03](doc/images/sdu_top_place.png)
+![Placed top level, run top-05](doc/images/sdu_top_place.png)
 
-*The placed top level (run top-03): two columns of four partitions, the east
+*The placed top level (run top-05): two columns of four partitions, the east
 column mirrored, the merge spine between them and the bands for the link
 buffers, the output stage and the register port. The routed partition (run
-part-04) is in `doc/images/sdu_part_routed.png`.*
+part-06) is in `doc/images/sdu_part_routed.png` and its placement in
+`doc/images/sdu_part_place.png`.*
 
-The design is **not signed off**. Both levels are placed at full size within
-the placement timing target. The partition is routed to GDS with no DRC or
-LVS error, and its latest whole sign-off fails on IR drop, 3.4 ps of setup
-on four outputs, shift-mode hold on one scan input and the unbuffered scan
-enable and input ports (run part-05). The top's clock tree is built, but
-its global routing overflows over the partitions and in the spine (run
-top-04), so the top has no GDS yet (see Status).
+The design is **not signed off**. Both levels are placed at full size and
+the partition is routed to GDS with no DRC or LVS error. Its latest whole
+sign-off (run part-06) passes 25 checks, the IR drop among them at the top's
+via points, and fails on setup and shift-mode hold on a few crossing and
+scan paths and on two slew pins and seven unbuffered scan outputs. The
+top's clock tree is built, but its global routing still overflows around
+the spine (run top-05), so the top has no GDS and no sign-off yet (see
+Status). RTL freeze is not declared, because the top's routing and the idle
+power ratio both call for RTL changes.
 
 ## Targets and measured figures
 
 The table gives each target of the requirements against the latest measured
 figure, with the run that produced it. Each run is recorded in `runs/`,
-with its inputs and the tool lines behind its figures.
+with its inputs and the tool lines behind its figures. Figures marked
+*estimate* rest on the top's placement parasitics or the SRAMs'
+typical-only models.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 909 ps at SS and FF, every mode | placed: WNS -0.1 ps (ideal clocks); routed, sign-off: setup -3.4 ps at SS on 4 head_data outputs, hold -7.0 ps at FF in shift on one scan input (+4.5 ps and -6.8 ps in part-04) | part-03, part-05 |
-| Core clock, top | 909 ps at SS, WNS >= -45 ps when placed | WNS +0.9 ps, TNS 0 (placed, ideal clocks); select and pop paths across the boundary +118.6 and +208.3 ps | top-03 |
-| Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | bench-02 (workload) |
+| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup -85.2 ps at SS on the crossing bound from rst_link_n (7 endpoints), -2.7 ps on one head output; hold -38.8 ps at FF in shift on one scan input; every other path met | part-06 |
+| Core clock, top | 909 ps at SS | after the tree: setup +2.8 ps at SS, hold +29.7 / +15.1 ps at SS / FF (*estimate*, placement parasitics) | top-05 |
+| Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-06 (bench) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
-| Partition cells | about 21,000 | 20,584 at synthesis (LINKS = 3) | part-03, size-01 |
-| Top cells | about 16,000 | 11,783 at synthesis, 14,521 placed | top-03 |
-| Partition utilization | 50% at RTL freeze | 50.0% at floorplan, 50.2% placed | part-03 |
-| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um | top-03 |
-| SLVT share | <= 28% at each level | partition 11.6%, top 8.4% (placed) | part-03, top-03 |
-| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition, 8 x 253 to 256 at the top | part-03, top-03 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.3% / 99.6%, branches 98.5% / 98.9% (top / partition); mutants 28 and 29 of 30, 19 of 20 in control logic | mut-01 |
-| Scan shift | every chain flushes | 8 chains a partition and 8 through the top shift with the right length and inversion (placed netlists) | checks-01 |
+| Partition cells | about 21,000 | 20,487 at synthesis, 21,916 placed and routed (LINKS = 3) | part-06 |
+| Top cells | about 16,000 | 11,856 at synthesis, 14,783 after the tree | top-05 |
+| Partition utilization | 50% at RTL freeze | 50.0% at floorplan, 52.8% routed | part-06 |
+| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) | top-05 |
+| SLVT share | <= 28% at each level | partition 14.3% (routed), top 8.4% (placed) | part-06, top-03 |
+| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition; the final partition netlist flushes every chain | part-06 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.3% / 99.6%, branches 98.5% / 98.9% (top / partition); mutants 28 and 29 of 30, 19 of 20 in control logic | part-06 and the top's own run |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
-| Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; early sign-off's sdc check passes on both levels | CI (early) |
-| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 62.2 ps and 396.9 ps at SS after the top's tree (placement parasitics); partition alone 37 ps and 194 ps (sign-off) | top-04, part-04 |
-| Idle power | <= 15% of sustained load | not measured | -- |
-| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 1.26% VDD, 1.12% VSS, fed at its M6 pins: over its share | part-04, part-05 |
-| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | padding set at every legalization (0 of 5,134 wide cells unpadded at the top); M7 reserve of 10 stripes, 20.0%, as blockages; routed partition: 9 of 44 clock trunk nets leave M5-M6 for 1.3 to 13.3 um near their pins; top not routed | part-03, top-03, part-05 |
+| Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; the partition's sdc, clocks and constrained checks pass | part-06 |
+| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 57.4 ps and 405.3 ps at SS over 21,208 sinks (*estimate*: routed partition, top after its tree) | part-06, top-05 |
+| Idle power | <= 15% of sustained load | 35.7% (*estimate*, placed top, earlier partition) | development run |
+| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 0.34% VDD, 0.30% VSS fed at the top's M7 via points; top not routed | part-06 |
+| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | partition: 0 of 5,897 wide cells unpadded, 21 of 44 clock trunk nets off M5-M6 beyond 0.5 um of a pin (411 um on M4); top: M7 reserve of 20 stripes, 20.0%, as blockages | part-06, top-05 |
 
 ## Status
 
@@ -59,34 +63,37 @@ Closed:
 
 * RTL of both levels at full size, lint-clean, with SRAM, clock-gate and
   synchronizer wrappers.
-* Self-checking testbench of twelve runs against a reference model. Sign-off's
-  lock, design, bench, coverage and mutant checks pass on both levels.
-* Partition and top placed on designed floorplans with scan chains, at SS
-  with derates and uncertainty. The partition routed to GDS, clean in the
-  router's check, DRC and LVS.
-* Early sign-off (constraints, exceptions, taps) passes on both levels.
-* Two rumur models of the crossing-order protocol (message level and the
-  aligner-to-queue pipeline) pass with every cover point reached; their six
-  findings are decided in the documents.
+* Self-checking testbench of twelve runs against a reference model, with
+  the three cases that the protocol models asked for. Sign-off's lock,
+  design, bench, coverage and mutant checks pass on both levels.
+* Partition routed to GDS: DRC, LVS, router check, equivalence, gate-level
+  simulation, crossings, structure, clocks, power and IR drop pass in
+  sign-off (run part-06).
+* Own checks: scan shift through every chain, four-state reset, flat timing
+  and the clock tree through the hierarchy, idle-to-load power ratio, IR
+  sum per rail, the manufacturability rule report, Vt share and floorplan
+  targets, each seen to fail on a bad input. `make signoff` builds both
+  levels and runs the command and all of them.
 
 Open, with the reason:
 
-* Partition sign-off (run part-05): IR drop 1.26% against its 0.4% share,
-  setup -3.4 ps on four head_data outputs, hold in shift mode (-7.0 ps at
-  FF, one scan input), the scan enable's missing buffer tree and 21
-  unbuffered input ports, and the first row of runs/signoff.csv. Nine clock
-  trunk nets leave M5-M6 for 1 to 13 um near their pins.
-* The top's routing: the partition abstract blocks M1-M6 over its whole
-  outline and the 12 um spine cannot carry the vertical wires alone (run
-  top-04). GDS and sign-off of the top follow it.
-* Idle power ratio, IR drop, skew and insertion through the hierarchy, flat
-  timing and the manufacturability rule report need routed layouts.
+* The top's routing: 1,184 nets cross the busiest cut against about 837
+  tracks in the spine and the partitions' corridors (run top-05). The
+  register bus is broadcast on one net to six partitions and the scan exits
+  run the height of the die. The top's GDS, sign-off, flat timing, IR sum
+  and idle power on final netlists follow it.
+* Partition sign-off: the crossing bound from `rst_link_n`, one head
+  output, the shift-mode hold on one scan input, two slew pins and the
+  scan_out port buffers; 21 clock trunk nets leave M5-M6 since the grid
+  was made denser (run part-06).
+* Idle power: 35.7% of load against 15%, because most flip-flops keep their
+  clock at idle. Gating the register blocks and the top's ungated branches
+  needs RTL changes.
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
   stack of two 128x64 SRAMs fixes its height at 67.8 um and 50% utilization
   fixes its area.
 * Five mutants survive; the testbench's documentation gives the reason for
-  each (run mut-01). Three testbench cases that the protocol models asked
-  for are not in the bench yet (protocol models, section 6).
+  each (run mut-01).
 
 ## Building and testing
 
@@ -100,7 +107,8 @@ sign-off. Debian's `rumur` is needed for the protocol models.
 | `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement, early sign-off on both levels, the floorplan and scan-target check, the Vt-mix check, the scan shift and reset checks, and each own check seen to fail on a bad input (about 10 minutes) |
 | `make place-part`, `make place-top` | the flow of each level through placement, a database after each stage under `build/` |
 | `make model` | the two rumur models of the crossing-order protocol (outside CI) |
-| `make signoff` | the whole sign-off of both levels (hours, outside CI) |
+| `make signoff` | both levels to GDS, the sign-off command on each and every own check on the final layouts, with a summary in `build/signoff/summary.txt` (hours, outside CI) |
+| `make feed-points` | the supply feed points of both levels' IR checks, from their floorplans |
 | `make docs` | the documents as HTML |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
