@@ -153,46 +153,6 @@ puts [format "floorplan: %d select registers in the spine between y %.1f and %.1
   [llength $select_registers] [expr {$select_y - $select_height / 2}] [expr {$select_y + $select_height / 2}]]
 
 # ----------------------------------------------------------------------------
-# Lane chain rows
-# ----------------------------------------------------------------------------
-# Each merge's lane chain passes the rows of partitions from south to north.
-# The step of row r stays in the spine beside row r, outside the select
-# region, so that every lane wire passes each row once.
-set select_south [expr {$select_y - $select_height / 2}]
-set select_north [expr {$select_y + $select_height / 2}]
-for {set row 0} {$row < 4} {incr row} {
-  set low  [expr {$south + $row * $row_pitch}]
-  set high [expr {$low + $partition_height}]
-  set boxes {}
-  foreach {from to} [list $low [expr {min($high, $select_south)}] [expr {max($low, $select_north)}] $high] {
-    if {$to > $from} {
-      lappend boxes [list $from $to]
-    }
-  }
-  set members {}
-  foreach inst [$block getInsts] {
-    set plain [string map {\\ {}} [$inst getName]]
-    if {[string first "g_row\[$row\].u_row" $plain] >= 0} {
-      lappend members $inst
-    }
-  }
-  if {![llength $members]} {
-    error "floorplan: no cell of lane chain row $row"
-  }
-  set region [odb::dbRegion_create $block lane_row_$row]
-  foreach box $boxes {
-    lassign $box from to
-    odb::dbBox_create $region [expr {round($spine_west * $dbu)}] [expr {round($from * $dbu)}] \
-      [expr {round($spine_east * $dbu)}] [expr {round($to * $dbu)}]
-  }
-  set group [odb::dbGroup_create $region lane_row_$row]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  puts [format "floorplan: %d cells of lane chain row %d in the spine beside it" [llength $members] $row]
-}
-
-# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Each link pin faces the partition pin that it feeds, on the same M4 track,
