@@ -150,4 +150,10 @@ if {$sdc_mode eq "func"} {
   set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link]
   set_false_path -hold -from [get_clocks clk_link] -to [get_clocks clk_core]
   set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
+
+  # The link reset reaches the core clock only as a level into the first
+  # stage of each deskew FIFO's reset synchronizer, and no Gray code rides
+  # on it, so two core periods bound it. With one, its 500 ps outside the
+  # partition left 409 ps to reach the farthest link (run part-06).
+  set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_link_n] -to [get_clocks clk_core]
 }

@@ -18,7 +18,11 @@ set_dont_use [get_lib_cells $repair_dont_use]
 estimate_parasitics -placement
 report_slack_summary cts_shift
 
-repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_repair_util
+# The routing stage repairs hold under the functional constraints only, and
+# a shift path lost up to 49 ps there (run part-06), so this pass leaves a
+# margin of its own.
+set shift_hold_margin [expr {[info exists ::shift_hold_margin] ? $::shift_hold_margin : $cts_hold_margin}]
+repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_repair_util
 global_connect
 
 pad_wide_cells

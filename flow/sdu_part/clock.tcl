@@ -34,6 +34,8 @@ set ::clock_skew_budget      {clk_core 50}
 # Repair after the tree
 # ----------------------------------------------------------------------------
 # The top reads hold 4 to 6 ps worse than the partition alone, and the
-# flow's extraction read the head outputs 6 ps better than sign-off's.
-set ::cts_setup_margin      8
+# flow's extraction read the head outputs up to 11 ps better than
+# sign-off's.
+set ::cts_setup_margin      15
 set ::cts_hold_margin       10
+set ::shift_hold_margin     50
