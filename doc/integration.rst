@@ -151,8 +151,10 @@ grid for each rail over the whole die, with the VDD and VSS grids offset by
 half a pitch, feeding M9 and M8. The chip's bump grid must be at least as
 dense over the block. The static drop of 2% a rail is shared as 0.4% in the
 partition and 1.6% at the top (Oskaloosa-SDU specification, section 5.7). The
-chip may route over the block only in the ten reserved M7 stripes of the
-Oskaloosa-SDU specification, section 5.6.
+partition's share holds only while its M6 straps are fed every 10.8 um a
+rail by the top's M7 straps, so the partition is not placed in another
+design without such a mesh. The chip may route over the block only in the
+twenty reserved M7 stripes of the Oskaloosa-SDU specification, section 5.6.
 
 The power figures are listed below.
 

@@ -53,7 +53,7 @@ typical-only models.
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; the partition's sdc, clocks and constrained checks pass | part-06 |
 | Core skew and insertion | 100 ps and 595 ps through the hierarchy | 57.4 ps and 405.3 ps at SS over 21,208 sinks (*estimate*: routed partition, top after its tree) | part-06, top-05 |
-| Idle power | <= 15% of sustained load | 35.7% (*estimate*, placed top, earlier partition) | development run |
+| Idle power | <= 15% of sustained load | 35.4%: idle 24.8 mW, load 70.0 mW, standard cells at TT (*estimate*: routed partition, top after its tree) | part-06, top-05 |
 | Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 0.34% VDD, 0.30% VSS fed at the top's M7 via points; top not routed | part-06 |
 | Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | partition: 0 of 5,897 wide cells unpadded, 21 of 44 clock trunk nets off M5-M6 beyond 0.5 um of a pin (411 um on M4); top: M7 reserve of 20 stripes, 20.0%, as blockages | part-06, top-05 |
 
@@ -86,7 +86,7 @@ Open, with the reason:
   output, the shift-mode hold on one scan input, two slew pins and the
   scan_out port buffers; 21 clock trunk nets leave M5-M6 since the grid
   was made denser (run part-06).
-* Idle power: 35.7% of load against 15%, because most flip-flops keep their
+* Idle power: 35.4% of load against 15%, because most flip-flops keep their
   clock at idle. Gating the register blocks and the top's ungated branches
   needs RTL changes.
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
