@@ -175,6 +175,7 @@ if {$sdc_mode eq "shift"} {
   # 1, so their hold check is removed in this mode. A chain that passes
   # from clk_reg to clk_core does so from a lockup latch into an SI pin,
   # which keeps its check.
-  set bridge_ends [concat [get_pins -hierarchical */D] [get_pins -quiet u_part_*/cfg_*]]
+  set core_data [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
+  set bridge_ends [concat $core_data [get_pins -quiet u_part_*/cfg_*]]
   set_false_path -hold -from [get_clocks clk_reg] -to $bridge_ends
 }
