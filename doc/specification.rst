@@ -448,6 +448,8 @@ Unit              Count       Clock      Function
 ================= =========== ========== ======================================================
 sdu_merge         4           core       select, head_pop registers, AND-OR lane chain, marker
                                          beats, credits, discard, lane and output registers
+sdu_lane_row      4 a merge   none       one row's step of the lane chain and the crossing
+                                         check of that row's two partitions
 sdu_reg_port      1           reg, core  four-phase handshake, crossing into the core clock,
                                          cfg\_ bus master
 sdu_top_regs      1           core       run bit, age and credit limits, counters
@@ -497,7 +499,12 @@ t+4    no action                          beat on route_valid, route_eoc and
 ====== ================================== ============================================
 
 The select and the ``head_pop`` registers sit at the vertical centre of the
-spine, so that the loops to all eight partitions are about equally long. The
+spine, so that the loops to all eight partitions are about equally long.
+The lane chain runs from the south row of partitions to the north band, one
+``sdu_lane_row`` a row, each of which ORs the picked ``head_data`` of its
+row's two partitions into the two lanes. Synthesis keeps these modules
+whole, and their cells are placed in the spine beside their row, so that
+the 384 lane bits pass each row once. The
 lane and output data registers of each merge are clocked through an
 ``sdu_clock_gate`` only while a beat enters or is held, and during reset, so
 they read 0 between beats as if ungated.
