@@ -34,6 +34,7 @@ top-04    CTS, global route     14,521     +7.7     0.0      +38.7       333,091
 part-05   routed, sign-off      20,584     -3.4     -5.0     -7.0 shift  0        0   3,004      part_05_signoff.rst
 part-06   routed, sign-off      20,487     -85.2    -156.3   -38.8 shift 0        0   3,052      part_06_signoff.rst
 top-05    CTS, global route     14,783     +2.8     0.0      +29.7       237,714  --  --         top_05_route.rst
+part-07   routed, sign-off      20,487     -13.1    -20.5    -17.1 shift 0        0   3,347      part_07_signoff.rst
 ========= ===================== ========== ======== ======== =========== ======== === ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

@@ -5,16 +5,16 @@ sdu_part,bench_idle_to_ns,14522.6
 sdu_part,bench_load_from_ns,11716.6
 sdu_part,bench_load_to_ns,16691.5
 sdu_part,bench_stubs_per_crossing,20
-sdu_part,cell_area_um2,3052.47
+sdu_part,cell_area_um2,3347.15
 sdu_part,core_area_um2,9280.69
 sdu_part,die_area_um2,9727.54
-sdu_part,excepted_endpoints,144
-sdu_part,exceptions,6
-sdu_part,hold_slack_ns,-0.038823
-sdu_part,max_delays_ns,0.909
+sdu_part,excepted_endpoints,145
+sdu_part,exceptions,7
+sdu_part,hold_slack_ns,-0.017114
+sdu_part,max_delays_ns,2.727
 sdu_part,period_ns,0.909
-sdu_part,power_mw,49.9551
-sdu_part,setup_slack_ns,-0.085179
+sdu_part,power_mw,50.0488
+sdu_part,setup_slack_ns,-0.013091
 sdu_part,synth_cells,20487
 sdu_part,timed_endpoints,14560
-sdu_part,wire_length_um,128839
+sdu_part,wire_length_um,135930
