@@ -15,6 +15,7 @@
   "rtl/sdu_part_regs.sv",
   "rtl/sdu_part.sv",
   "rtl/sdu_lane_row.sv",
+  "rtl/sdu_cfg_row.sv",
   "rtl/sdu_merge.sv",
   "rtl/sdu_reg_port.sv",
   "rtl/sdu_top_regs.sv",

@@ -146,6 +146,55 @@ module sdu_top (
   );
 
   // ==========================================================================
+  // Register bus rows
+  // ==========================================================================
+
+  // The bus is registered once a row of partitions on its way north, and the
+  // answer once a row on its way back, so that one copy of it crosses each
+  // row boundary of the spine (run top-05). The reg port waits for the
+  // answer, so the added stages change only the access time.
+  logic [4:0][7:0]  row_valid;
+  logic [4:0]       row_write;
+  logic [4:0][11:0] row_addr;
+  logic [4:0][31:0] row_wdata;
+  logic [4:0]       row_done;
+  logic [4:0][31:0] row_rdata;
+  logic [7:0]       part_cfg_done;
+  logic [7:0][31:0] part_cfg_rdata;
+
+  assign row_valid[0] = cfg_valid[7:0];
+  assign row_write[0] = cfg_write;
+  assign row_addr[0]  = cfg_addr;
+  assign row_wdata[0] = cfg_wdata;
+  assign row_done[4]  = 1'b0;
+  assign row_rdata[4] = 32'd0;
+
+  for (genvar row = 0; row < 4; row++) begin : g_bus_row
+    sdu_cfg_row u_bus_row (
+      .clk         (clk_core),
+      .rst_n       (core_reset_n),
+      .valid_in    (row_valid[row]),
+      .write_in    (row_write[row]),
+      .addr_in     (row_addr[row]),
+      .wdata_in    (row_wdata[row]),
+      .valid_out   (row_valid[row+1]),
+      .write_out   (row_write[row+1]),
+      .addr_out    (row_addr[row+1]),
+      .wdata_out   (row_wdata[row+1]),
+      .done_north  (row_done[row+1]),
+      .rdata_north (row_rdata[row+1]),
+      .done_row    ({part_cfg_done[row+4], part_cfg_done[row]}),
+      .rdata_row   ({part_cfg_rdata[row+4], part_cfg_rdata[row]}),
+      .done_out    (row_done[row]),
+      .rdata_out   (row_rdata[row])
+    );
+  end
+
+  // Every partition's answer arrives on the one from the rows
+  assign cfg_done[7:0]    = {8{row_done[0]}};
+  assign cfg_rdata[255:0] = {8{row_rdata[0]}};
+
+  // ==========================================================================
   // Partitions
   // ==========================================================================
 
@@ -174,12 +223,12 @@ module sdu_top (
     .fc_xing_strobe  (xing_strobe),
     .fc_orbit_reset  (orbit_reset),
     .fc_run          (run),
-    .cfg_valid       (cfg_valid[0]),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_done        (cfg_done[0]),
-    .cfg_rdata       (cfg_rdata[31:0]),
+    .cfg_valid       (row_valid[1][0]),
+    .cfg_write       (row_write[1]),
+    .cfg_addr        (row_addr[1]),
+    .cfg_wdata       (row_wdata[1]),
+    .cfg_done        (part_cfg_done[0]),
+    .cfg_rdata       (part_cfg_rdata[0]),
     .head_valid      (part_head_valid[0]),
     .head_eoc        (part_head_eoc[0]),
     .head_next_valid (part_head_next_valid[0]),
@@ -201,12 +250,12 @@ module sdu_top (
     .fc_xing_strobe  (xing_strobe),
     .fc_orbit_reset  (orbit_reset),
     .fc_run          (run),
-    .cfg_valid       (cfg_valid[1]),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_done        (cfg_done[1]),
-    .cfg_rdata       (cfg_rdata[63:32]),
+    .cfg_valid       (row_valid[2][1]),
+    .cfg_write       (row_write[2]),
+    .cfg_addr        (row_addr[2]),
+    .cfg_wdata       (row_wdata[2]),
+    .cfg_done        (part_cfg_done[1]),
+    .cfg_rdata       (part_cfg_rdata[1]),
     .head_valid      (part_head_valid[1]),
     .head_eoc        (part_head_eoc[1]),
     .head_next_valid (part_head_next_valid[1]),
@@ -228,12 +277,12 @@ module sdu_top (
     .fc_xing_strobe  (xing_strobe),
     .fc_orbit_reset  (orbit_reset),
     .fc_run          (run),
-    .cfg_valid       (cfg_valid[2]),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_done        (cfg_done[2]),
-    .cfg_rdata       (cfg_rdata[95:64]),
+    .cfg_valid       (row_valid[3][2]),
+    .cfg_write       (row_write[3]),
+    .cfg_addr        (row_addr[3]),
+    .cfg_wdata       (row_wdata[3]),
+    .cfg_done        (part_cfg_done[2]),
+    .cfg_rdata       (part_cfg_rdata[2]),
     .head_valid      (part_head_valid[2]),
     .head_eoc        (part_head_eoc[2]),
     .head_next_valid (part_head_next_valid[2]),
@@ -255,12 +304,12 @@ module sdu_top (
     .fc_xing_strobe  (xing_strobe),
     .fc_orbit_reset  (orbit_reset),
     .fc_run          (run),
-    .cfg_valid       (cfg_valid[3]),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_done        (cfg_done[3]),
-    .cfg_rdata       (cfg_rdata[127:96]),
+    .cfg_valid       (row_valid[4][3]),
+    .cfg_write       (row_write[4]),
+    .cfg_addr        (row_addr[4]),
+    .cfg_wdata       (row_wdata[4]),
+    .cfg_done        (part_cfg_done[3]),
+    .cfg_rdata       (part_cfg_rdata[3]),
     .head_valid      (part_head_valid[3]),
     .head_eoc        (part_head_eoc[3]),
     .head_next_valid (part_head_next_valid[3]),
@@ -282,12 +331,12 @@ module sdu_top (
     .fc_xing_strobe  (xing_strobe),
     .fc_orbit_reset  (orbit_reset),
     .fc_run          (run),
-    .cfg_valid       (cfg_valid[4]),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_done        (cfg_done[4]),
-    .cfg_rdata       (cfg_rdata[159:128]),
+    .cfg_valid       (row_valid[1][4]),
+    .cfg_write       (row_write[1]),
+    .cfg_addr        (row_addr[1]),
+    .cfg_wdata       (row_wdata[1]),
+    .cfg_done        (part_cfg_done[4]),
+    .cfg_rdata       (part_cfg_rdata[4]),
     .head_valid      (part_head_valid[4]),
     .head_eoc        (part_head_eoc[4]),
     .head_next_valid (part_head_next_valid[4]),
@@ -309,12 +358,12 @@ module sdu_top (
     .fc_xing_strobe  (xing_strobe),
     .fc_orbit_reset  (orbit_reset),
     .fc_run          (run),
-    .cfg_valid       (cfg_valid[5]),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_done        (cfg_done[5]),
-    .cfg_rdata       (cfg_rdata[191:160]),
+    .cfg_valid       (row_valid[2][5]),
+    .cfg_write       (row_write[2]),
+    .cfg_addr        (row_addr[2]),
+    .cfg_wdata       (row_wdata[2]),
+    .cfg_done        (part_cfg_done[5]),
+    .cfg_rdata       (part_cfg_rdata[5]),
     .head_valid      (part_head_valid[5]),
     .head_eoc        (part_head_eoc[5]),
     .head_next_valid (part_head_next_valid[5]),
@@ -336,12 +385,12 @@ module sdu_top (
     .fc_xing_strobe  (xing_strobe),
     .fc_orbit_reset  (orbit_reset),
     .fc_run          (run),
-    .cfg_valid       (cfg_valid[6]),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_done        (cfg_done[6]),
-    .cfg_rdata       (cfg_rdata[223:192]),
+    .cfg_valid       (row_valid[3][6]),
+    .cfg_write       (row_write[3]),
+    .cfg_addr        (row_addr[3]),
+    .cfg_wdata       (row_wdata[3]),
+    .cfg_done        (part_cfg_done[6]),
+    .cfg_rdata       (part_cfg_rdata[6]),
     .head_valid      (part_head_valid[6]),
     .head_eoc        (part_head_eoc[6]),
     .head_next_valid (part_head_next_valid[6]),
@@ -363,12 +412,12 @@ module sdu_top (
     .fc_xing_strobe  (xing_strobe),
     .fc_orbit_reset  (orbit_reset),
     .fc_run          (run),
-    .cfg_valid       (cfg_valid[7]),
-    .cfg_write       (cfg_write),
-    .cfg_addr        (cfg_addr),
-    .cfg_wdata       (cfg_wdata),
-    .cfg_done        (cfg_done[7]),
-    .cfg_rdata       (cfg_rdata[255:224]),
+    .cfg_valid       (row_valid[4][7]),
+    .cfg_write       (row_write[4]),
+    .cfg_addr        (row_addr[4]),
+    .cfg_wdata       (row_wdata[4]),
+    .cfg_done        (part_cfg_done[7]),
+    .cfg_rdata       (part_cfg_rdata[7]),
     .head_valid      (part_head_valid[7]),
     .head_eoc        (part_head_eoc[7]),
     .head_next_valid (part_head_next_valid[7]),

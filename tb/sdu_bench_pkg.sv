@@ -92,6 +92,9 @@ package sdu_bench_pkg;
   localparam int SILENT_PART    = 3;
   localparam int FAULT_TIMEOUT  = 24;
 
+  // counter target of the STATUS crossing check, in the upper half of the orbit
+  localparam int STATUS_CROSSING = 3100;
+
   // ===========================================================================
   // Bench
   // ===========================================================================
@@ -2260,6 +2263,30 @@ package sdu_bench_pkg;
         reg_rd(part_address(p, P_STATUS), value);
         if ((value & 'h100) == 0) fail($sformatf("partition %0d: STATUS run seen is 0", p));
       end
+
+      // STATUS crossing n at or above 2048
+      // Catch-up strobes take the counter to STATUS_CROSSING. From anywhere in
+      // the orbit they end at most about 310 crossings past it, short of the
+      // wrap. With every link disabled, each partition releases the counter's
+      // crossing and then waits at the next one, so n is exact while the
+      // strobes pause.
+      real_xing = STATUS_CROSSING;
+      wait_fc_in_step();
+      fc_hold = 1'b1;
+      repeat (40) @(posedge vif.clk_core);
+      begin
+        int expected;
+        expected = xing_add(dut_lcc, 1);
+        $display("[%0.3f ns] STATUS crossing check at %0d", $realtime, expected);
+        if (expected < 2048) fail($sformatf("bench: STATUS crossing check at %0d, below 2048", expected));
+        for (int p = 0; p < PARTITIONS; p++) begin
+          reg_rd(part_address(p, P_STATUS), value);
+          if (((value >> 16) & 'hFFF) != expected)
+            fail($sformatf("partition %0d: STATUS crossing %0d, expected %0d (counter %0d)", p,
+                           (value >> 16) & 'hFFF, expected, dut_lcc));
+        end
+      end
+      fc_hold = 1'b0;
       check_crossing_register("after the wrap");
       wait_crossings(20);
       check_counters(1'b0);
