@@ -170,12 +170,10 @@ if {$sdc_mode eq "func"} {
 
 if {$sdc_mode eq "shift"} {
   # The register clock's tree is about 330 ps shorter than the core clock's.
-  # The bridge's paths from clk_reg into the core domain end on D pins and
-  # on the partitions' cfg_ inputs, which capture nothing while scan_en is
-  # 1, so their hold check is removed in this mode. A chain that passes
-  # from clk_reg to clk_core does so from a lockup latch into an SI pin,
-  # which keeps its check.
+  # The bridge's paths from clk_reg into the core domain end on D pins,
+  # which capture nothing while scan_en is 1, so their hold check is removed
+  # in this mode. A chain that passes from clk_reg to clk_core does so from
+  # a lockup latch into an SI pin, which keeps its check.
   set core_data [get_pins -of_objects [all_registers -clock clk_core -cells] -filter "lib_pin_name == D"]
-  set bridge_ends [concat $core_data [get_pins -quiet u_part_*/cfg_*]]
-  set_false_path -hold -from [get_clocks clk_reg] -to $bridge_ends
+  set_false_path -hold -from [get_clocks clk_reg] -to $core_data
 }

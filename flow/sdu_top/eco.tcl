@@ -3,13 +3,31 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Lane chain rows
+# Select region
+# ----------------------------------------------------------------------------
+# The region has held the select at the middle of the die through global
+# placement. The detailed placer crashed on its group once repair had
+# changed the group's cells, so the group and its region go here and the
+# select's cells are legalized like any other.
+foreach group [[ord::get_db_block] getGroups] {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  if {$region ne "NULL"} {
+    odb::dbRegion_destroy $region
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Row modules
 # ----------------------------------------------------------------------------
 # Each merge's lane chain passes the rows of partitions from south to north,
-# one row module (g_row[r].u_row) a row. Global placement gathers a merge's
-# rows in one place, so each row's cells move into the spine beside their
-# own row of partitions, and legalization settles them. Fences for them
-# left the rest of the spine too little room, and global placement diverged.
+# one row module (g_row[r].u_row) a row, and so does the register bus
+# (g_bus_row[r].u_bus_row). Global placement gathers a chain's rows in one
+# place, so each row's cells move into the spine beside their own row of
+# partitions, and legalization settles them. The last lane select register
+# of each partition goes with the row that it drives, where its 48 loads
+# are. Fences for them left the rest of the spine too little room, and
+# global placement diverged.
 set block        [ord::get_db_block]
 set dbu          [[ord::get_db_tech] getDbUnitsPerMicron]
 set partitions   {}
@@ -28,7 +46,11 @@ set spine_east   [tcl::mathfunc::min {*}[lmap inst $partitions {
 set moved 0
 foreach inst [$block getInsts] {
   set plain [string map {\\ {}} [$inst getName]]
-  if {![regexp {g_row\[(\d)\]\.u_row} $plain -> row]} continue
+  if {[regexp {\.stage2_lane[01]_q\[(\d)\]} $plain -> partition]} {
+    set row [expr {$partition % 4}]
+  } elseif {![regexp {g_(?:bus_)?row\[(\d)\]\.u_(?:bus_)?row} $plain -> row]} {
+    continue
+  }
   set box  [[lindex $west_column $row 0] getBBox]
   lassign [$inst getLocation] x y
   set x [expr {min(max($x, $spine_west), $spine_east - [[$inst getMaster] getWidth])}]
@@ -36,7 +58,7 @@ foreach inst [$block getInsts] {
   $inst setLocation $x $y
   incr moved
 }
-puts "eco: $moved lane chain cells moved beside their rows"
+puts "eco: $moved lane chain, lane select and register bus cells moved beside their rows"
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

@@ -36,7 +36,8 @@ set row_pitch        [expr {ceil(($partition_height + $partition_channel) / $par
 set channel          [expr {$row_pitch - $partition_height}]
 
 set die_width        [expr {2 * $strip + 2 * $partition_width + $spine}]
-set die_height       [expr {$south + 3 * $row_pitch + $partition_height + $north}]
+set band             [expr {round($select_band / $partition_grid) * $partition_grid}]
+set die_height       [expr {$south + 3 * $row_pitch + $band + $partition_height + $north}]
 
 # The core stops one row short of the north and south die edges, because
 # pdngen drops the vias of a rail that lies on the die edge.
@@ -46,8 +47,8 @@ initialize_floorplan \
   -site      $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, spine %.3f um, channel %.3f um" \
-  $die_width $die_height $partition_width $partition_height $spine $channel]
+puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, spine %.3f um, channels %.3f and %.3f um" \
+  $die_width $die_height $partition_width $partition_height $spine $channel [expr {$channel + $band}]]
 
 # ----------------------------------------------------------------------------
 # Partitions
@@ -66,7 +67,8 @@ if {[llength $partitions] != 8} {
 set west_x  $strip
 set east_x  [expr {$strip + $partition_width + $spine}]
 foreach name $partitions index {0 1 2 3 4 5 6 7} {
-  set y [expr {$south + ($index % 4) * $row_pitch}]
+  set row [expr {$index % 4}]
+  set y [expr {$south + $row * $row_pitch + ($row >= 2 ? $band : 0)}]
   if {$index < 4} {
     place_macro -macro_name $name -location [list $west_x $y] -orientation R0
   } else {
@@ -78,7 +80,8 @@ foreach name $partitions index {0 1 2 3 4 5 6 7} {
 set spine_west   [expr {$strip + $partition_width}]
 set spine_east   [expr {$spine_west + $spine}]
 set spine_centre [expr {($spine_west + $spine_east) / 2}]
-set select_y     [expr {$south + 2 * $row_pitch - $channel / 2}]
+set band_south   [expr {$south + $row_pitch + $partition_height}]
+set band_north   [expr {$band_south + $channel + $band}]
 
 # ----------------------------------------------------------------------------
 # Rows and taps
@@ -88,7 +91,9 @@ set select_y     [expr {$south + 2 * $row_pitch - $channel / 2}]
 # of them is tapped within its own length.
 # The 1.35 um channels between the partitions of a column keep no rows. A
 # cell there can reach its loads only through the partitions, where M7 is
-# the one free layer, and 773 such cells overflowed the first routes.
+# the one free layer, and 773 such cells overflowed the first routes. The
+# select band between the second and third rows of partitions keeps the
+# rows that lie clear of the same halo.
 set channel_halo [expr {ceil($channel / 2 / $row_height) * $row_height}]
 cut_rows -halo_width_x $macro_halo -halo_width_y $channel_halo
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -99,8 +104,12 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # ----------------------------------------------------------------------------
 # The registers that the partitions' head status reaches within one cycle
 # (pop, priority, credit and first beat stage of every merge) sit at the
-# middle of the spine, so that every partition's status and pop wires are
-# about equally long. The lane and output registers are left to the placer.
+# middle of the die, so that every partition's status and pop wires are
+# about equally long. They lie in the select band across the spine rather
+# than in the spine itself: placed in the 12 um spine, the merges' logic
+# spread along its height, every net between its cells ran vertically, and
+# the spine's global route overflowed (run top-05). The lane and output
+# registers are left to the placer.
 proc is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }
@@ -114,6 +123,7 @@ foreach name $partitions {
   }
 }
 set select_registers {}
+set select_logic {}
 set seen {}
 while {[llength $frontier]} {
   set next {}
@@ -128,6 +138,10 @@ while {[llength $frontier]} {
         lappend select_registers $inst
         continue
       }
+      # Repair may remove a buffer, which must then not be left in a group
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        lappend select_logic $inst
+      }
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
@@ -140,17 +154,97 @@ while {[llength $frontier]} {
 if {![llength $select_registers]} {
   error "floorplan: the head status reaches no register"
 }
+# The select's logic goes into the region with its registers, because the
+# placer keeps every other cell out of a region: left outside, the logic
+# piled up at both ends of it (run top-05). The region is sized for the
+# cells at the placement density.
+set select_area 0.0
+foreach inst [concat $select_registers $select_logic] {
+  set master [$inst getMaster]
+  set select_area [expr {$select_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+set select_south [expr {$band_south + $channel_halo}]
+set select_north [expr {$band_north - $channel_halo}]
+set select_width [expr {max($spine, $select_area / ($place_density * ($select_north - $select_south)))}]
 set select_box [list \
-  [expr {round($spine_west * $dbu)}] [expr {round(($select_y - $select_height / 2) * $dbu)}] \
-  [expr {round($spine_east * $dbu)}] [expr {round(($select_y + $select_height / 2) * $dbu)}]]
+  [expr {round(($spine_centre - $select_width / 2) * $dbu)}] [expr {round($select_south * $dbu)}] \
+  [expr {round(($spine_centre + $select_width / 2) * $dbu)}] [expr {round($select_north * $dbu)}]]
 set region [odb::dbRegion_create $block merge_select]
 odb::dbBox_create $region {*}$select_box
 set group [odb::dbGroup_create $region merge_select]
-foreach inst $select_registers {
+foreach inst [concat $select_registers $select_logic] {
   $group addInst $inst
 }
-puts [format "floorplan: %d select registers in the spine between y %.1f and %.1f um" \
-  [llength $select_registers] [expr {$select_y - $select_height / 2}] [expr {$select_y + $select_height / 2}]]
+puts [format "floorplan: %d select registers and %d cells of their logic (%.0f um2) in a %.1f um wide region of the select band, y %.1f to %.1f um" \
+  [llength $select_registers] [llength $select_logic] $select_area $select_width $select_south $select_north]
+
+# ----------------------------------------------------------------------------
+# Control region
+# ----------------------------------------------------------------------------
+# The register port, the top registers, the fast control, the crossing
+# counter and the reset synchronizers go to the south band with the logic
+# in front of their registers. Left to the placer, the top registers' 280
+# flip-flops and their read logic filled the spine beside the lower rows,
+# where the spine's global route overflowed (run top-06).
+proc is_control_register {inst} {
+  set plain [string map {\\ {}} [$inst getName]]
+  set units {u_(top_regs|reg_port|reset_core|reset_link|reset_reg|fast_control|crossing_counter)[./]}
+  set ports {(reg_rdata|reg_ack|cfg_valid|cfg_write|cfg_addr|cfg_wdata|cfg_rdata|cfg_done|credit_limit|age_limit|crossing|run_bit|xing_strobe|orbit_reset|run|core_reset_n|link_reset_n|reg_reset_n)[\[$]}
+  return [expr {[is_register $inst] && ([regexp "^$units" $plain] || [regexp "^$ports" $plain])}]
+}
+
+set control_registers {}
+set control_logic {}
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[is_control_register $inst]} {
+    lappend control_registers $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+}
+set select_members {}
+foreach inst [concat $select_registers $select_logic] {
+  dict set select_members [$inst getName] 1
+}
+set seen {}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || [dict exists $select_members $name]} continue
+      if {[[$inst getMaster] isBlock] || [is_register $inst] || [string match *row* $name]} continue
+      dict set seen $name 1
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        lappend control_logic $inst
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend next [$input getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+if {![llength $control_registers]} {
+  error "floorplan: no register of the control units found"
+}
+set region [odb::dbRegion_create $block control_units]
+odb::dbBox_create $region [expr {round($strip * $dbu)}] [expr {round($row_height * $dbu)}] \
+  [expr {round(($die_width - $strip) * $dbu)}] [expr {round(($south - $channel_halo) * $dbu)}]
+set group [odb::dbGroup_create $region control_units]
+foreach inst [concat $control_registers $control_logic] {
+  $group addInst $inst
+}
+puts [format "floorplan: %d control registers and %d cells of their logic in the south band" \
+  [llength $control_registers] [llength $control_logic]]
 
 # ----------------------------------------------------------------------------
 # Pins

@@ -22,7 +22,7 @@ array set block_libs      [list \
 set synth_period          909
 set synth_black_boxes     {sdu_part}
 set synth_black_box_libs  [list $partition_dir/sdu_part_SS.lib]
-set synth_keep_modules    {sdu_lane_row}
+set synth_keep_modules    {sdu_lane_row sdu_cfg_row}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -33,7 +33,9 @@ set spine_width           12.0
 set partition_channel     0.0
 set north_band            20.0
 set south_band            12.0
-set select_height         40.0
+# The select band widens the channel between the second and third rows
+# of partitions to 10 um, within the 12 um limit, for the merges' select.
+set select_band           8.64
 set macro_halo            0.0
 set tap_distance          25.0
 set signal_layers         {M1 M7}
@@ -44,7 +46,7 @@ set pin_layer_vertical    M5
 # M7 reserve and power mesh
 set reserve_share         0.20
 set reserve_stripes       10
-set reserve_spine_clear   20.0
+set reserve_spine_clear   28.0
 set mesh_m7_width         0.544
 set mesh_m7_pitch         10.8
 set mesh_m7_offset        1.0
@@ -63,6 +65,9 @@ set padding_sites         1
 set setup_margin          0
 set max_repair_util       85
 set route_incremental     1
+# M7 holds no pins at the top, only the long wires of the spine, so the
+# router keeps a smaller share of its tracks in reserve.
+set top_layer_adjust      0.05
 set port_buffer_cell      BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
