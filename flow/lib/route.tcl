@@ -22,6 +22,9 @@ set layer_adjust   0.25
 
 set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
 set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjust
+if {[info exists top_layer_adjust]} {
+  set_global_routing_layer_adjustment $top_layer $top_layer_adjust
+}
 puts "route: signals on $bottom_layer-$top_layer, clock trunks on [join $clock_layers -]"
 
 # A block whose hardened blocks route closer to their edges than their

@@ -38,4 +38,4 @@ set ::clock_skew_budget      {clk_core 50}
 # sign-off's.
 set ::cts_setup_margin      15
 set ::cts_hold_margin       10
-set ::shift_hold_margin     50
+set ::shift_hold_margin     15

@@ -9,6 +9,16 @@
 # repair_design then builds.
 buffer_ports -inputs -buffer_cell $port_buffer_cell
 
+# The scan outputs leave straight from a chain cell, and sign-off wants a
+# buffer at each output port. The head outputs keep their direct drive for
+# their 150 ps budget.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain]} {
+    insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [[$bterm getNet] getName]] \
+      -buffer_name scan_out_buffer_$chain -net_name scan_out_drive_$chain
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------

@@ -41,7 +41,9 @@ set core_height  [expr {$core_north - $core_south}]
 set unpacker_width   [expr {0.20 * $core_width}]
 set deskew_channel   18.0
 set queue_channel    17.0
-set east_strip       16.0
+# The head strip east of the queue stack carries the top's M6 corridor,
+# with 1 um to spare beside the stack.
+set east_strip       [expr {$corridor_width + 1.0}]
 
 proc snap {value} {
   global site_width

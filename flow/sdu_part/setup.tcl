@@ -31,7 +31,7 @@ set signal_layers         {M1 M6}
 set clock_layers          {M5 M6}
 set pin_layer_horizontal  M4
 set pin_layer_vertical    M5
-set corridor_width        15.0
+set corridor_width        23.0
 set corridor_open_band    {0.38 0.62}
 
 # ----------------------------------------------------------------------------
