@@ -37,7 +37,8 @@ FLOORPLAN_INPUTS  = $(FLOW_LIB) flow/lib/floorplan.tcl flow/$(1)/setup.tcl flow/
                     constraints/$(1).sdc scripts/scan_insert.tcl
 PLACE_INPUTS      = $(FLOW_LIB) flow/lib/place.tcl flow/lib/repair.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl \
                     flow/$(1)/eco.tcl constraints/$(1).sdc scripts/scan_stitch.tcl
-ABSTRACT_INPUTS   = $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/corridor.tcl flow/sdu_part/setup.tcl constraints/sdu_part.sdc
+ABSTRACT_INPUTS   = $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/abstract_routed.tcl flow/lib/corridor.tcl flow/sdu_part/setup.tcl \
+                    constraints/sdu_part.sdc
 
 flow_env = FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) FLOW_KIT_DIR=$(FLOW_KIT_DIR) \
            FLOW_THREADS=$(FLOW_THREADS) FLOW_BLOCK=$(1) FLOW_BUILD=$(FLOW_BUILD_ROOT)/$(1) \
@@ -232,7 +233,7 @@ ABSTRACT_ROUTED  := $(PART)/abstract_routed
 .PHONY: abstract-routed-part
 abstract-routed-part: $(ABSTRACT_ROUTED)/sdu_part.lef
 
-$(ABSTRACT_ROUTED)/sdu_part.lef: $(PART)/6_final.odb
+$(ABSTRACT_ROUTED)/sdu_part.lef: $(PART)/6_final.odb $(PART)/hash/abstract.sha256
 	@echo "abstract_routed sdu_part"
 	@mkdir -p $(ABSTRACT_ROUTED)
 	@for corner in SS FF TT; do \

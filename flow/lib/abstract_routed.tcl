@@ -49,15 +49,6 @@ foreach {match side value} [regexp -all -inline -- $tree_path $model] {
 # Physical view
 # ----------------------------------------------------------------------------
 if {$corner eq "SS"} {
-  set lef $abstract_dir/$design_name.lef
-  write_abstract_lef -bloat_occupied_layers $lef.body
-  set body [open $lef.body]
-  set text [open_corridors [read $body]]
-  close $body
-  set handle [open $lef w]
-  puts $handle "# $note"
-  puts -nonewline $handle $text
-  close $handle
-  file delete $lef.body
+  write_abstract $abstract_dir/$design_name.lef
 }
 puts "abstract_routed: $design_name views written for $corner"

@@ -36,8 +36,17 @@ if {[llength [info procs guard_partition_edges]]} {
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# Overflow stops the stage; the congestion report shows where.
-global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose
+# Overflow stops the stage, and the congestion report shows where, unless
+# the block leaves the rest to the detailed router (route_allow_congestion)
+# after a number of overflow iterations of its own.
+set global_route_options {}
+if {[info exists ::route_congestion_iterations]} {
+  lappend global_route_options -congestion_iterations $::route_congestion_iterations
+}
+if {[info exists ::route_allow_congestion] && $::route_allow_congestion} {
+  lappend global_route_options -allow_congestion
+}
+global_route -congestion_report_file $report_dir/route_congestion.rpt -verbose {*}$global_route_options
 
 estimate_parasitics -global_routing
 report_slack_summary route_global
@@ -52,11 +61,11 @@ report_slack_summary route_global
 # A block whose repairs land where the incremental router finds no room
 # (route_incremental 0) is routed again in full after each round.
 proc route_after_repair {} {
-  global report_dir route_incremental
+  global report_dir route_incremental global_route_options
   if {$route_incremental} {
-    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+    global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt {*}$global_route_options
   } else {
-    global_route -congestion_report_file $report_dir/route_congestion_repair.rpt
+    global_route -congestion_report_file $report_dir/route_congestion_repair.rpt {*}$global_route_options
   }
 }
 if {$route_incremental} {

@@ -51,6 +51,15 @@ set ::partition_skew_budget      30
 set ::cts_setup_margin      0
 set ::cts_hold_margin       16
 
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The global router's overflow grew with each iteration past the fourth
+# (8,804 after four and 50,447 after twenty in run top-06), so the top stops
+# after four and leaves the rest to the detailed router.
+set ::route_congestion_iterations 4
+set ::route_allow_congestion      1
+
 # ============================================================================
 # Spine trunks
 # ============================================================================
@@ -502,7 +511,9 @@ proc report_clock_hierarchy {stage {file ""}} {
 # The floorplan holds the placed partition's LEF, whose obstructions stop
 # about 0.85 um short of the outline's north and south edges. The routed
 # partition has wires there, so the strips by which its abstract's
-# obstructions outgrow the placed ones are blocked on every instance.
+# obstructions outgrow the placed ones are blocked on every instance, and
+# so are the keep-outs that its abstract lists beside the LEF (the band of
+# its corridor that it routes itself).
 proc guard_partition_edges {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -540,6 +551,17 @@ proc guard_partition_edges {} {
     }
   }
 
+  set keepout_file "[lindex $::block_lefs 0].keepout"
+  set handle [open $keepout_file]
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^(M[1-6]) (\S+) (\S+) (\S+) (\S+)$} $line -> layer x1 y1 x2 y2]} {
+      error "route: unreadable keep-out in $keepout_file: $line"
+    }
+    lappend strips [concat $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]]
+  }
+  close $handle
+
   set count 0
   foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $master} continue
@@ -559,5 +581,5 @@ proc guard_partition_edges {} {
       incr count
     }
   }
-  puts "route: $count routing blockages on the partitions' edge strips"
+  puts "route: $count routing blockages on the partitions' edge strips and keep-outs"
 }
