@@ -321,8 +321,9 @@ def check_partition(report, design, masters, settings):
             facing = all(orient in ("FN", "FS") for orient in west) and all(orient in ("N", "S") for orient in east)
             report.figure(f"{master} pin edges face each other", f"west {west} east {east}", "west FN, east N", facing)
             if columns_east:
-                near = xs[0] > core[0] + 0.6 * width
-                report.figure(f"{master} stacks near the east edge", f"x {xs[0]:.1f} um", f"> {0.6 * width:.1f} um", near)
+                # The head strip under the top's corridor lies east of the stacks
+                near = xs[0] > core[0] + 0.5 * width
+                report.figure(f"{master} stacks in the east half", f"x {xs[0]:.1f} um", f"> {core[0] + 0.5 * width:.1f} um", near)
 
     wrong = []
     clock_offsets = []
@@ -408,13 +409,14 @@ def check_top(report, design, masters, settings):
         report.figure("south band", f"{south:.2f} um", "10..14 um", 10.0 <= south <= 14.0)
         report.figure("north band", f"{north:.2f} um", "18..22 um", 18.0 <= north <= 22.0)
 
-        # Select region in the spine at mid-height of the columns
+        # Select band between the second and third rows, holding the pops
         spine_west = max(part[0] + size[0] for part in west)
-        middle = (min(part[1] for part in west) + max(part[1] + size[1] for part in west)) / 2
-        boxes = design["regions"].get("merge_select", [])
-        inside = bool(boxes) and all(spine_west - 1e-3 <= box[0] / units and box[2] / units <= spine_west + spine + 1e-3
-                                     and box[1] / units < middle < box[3] / units for box in boxes)
-        report.figure("merge select region in the spine at mid-height", inside, True, inside)
+        band = (parts["u_part_1"][1] + size[1], parts["u_part_2"][1])
+        pops = [(x / units, y / units) for name, (master, x, y, orient) in design["components"].items()
+                if re.match(r"\\?part_head_pop\\?\[\d+\\?\]", name)]
+        inside = len(pops) == 32 and all(band[0] <= y <= band[1] for x, y in pops)
+        report.figure("head_pop registers in the select band", f"{len(pops)} registers, band y {band[0]:.1f}..{band[1]:.1f} um",
+                      "32 in the band", inside)
 
         # M7 reserve: even full-height stripes, clear of the spine
         stripes = sorted((box[0] / units, box[2] / units) for layer, box in design["blockages"]

@@ -22,20 +22,21 @@ array set block_libs      [list \
 set synth_period          909
 set synth_black_boxes     {sdu_part}
 set synth_black_box_libs  [list $partition_dir/sdu_part_SS.lib]
-set synth_keep_modules    {sdu_lane_row sdu_cfg_row}
+set synth_keep_modules    {sdu_lane_row}
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 # Bands and channels around the two columns of partitions
-set link_strip            5.0
+set link_strip            6.0
 set spine_width           12.0
 set partition_channel     0.0
-set north_band            20.0
-set south_band            12.0
+set north_band            18.09
+set south_band            10.8
 # The select band widens the channel between the second and third rows
-# of partitions to 10 um, within the 12 um limit, for the merges' select.
-set select_band           8.64
+# of partitions to 7.83 um for the merges' select. The bands are as narrow
+# as their cells allow, so that the die stays within 6% of square.
+set select_band           6.48
 set macro_halo            0.0
 set tap_distance          25.0
 set signal_layers         {M1 M7}
