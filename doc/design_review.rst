@@ -13,7 +13,9 @@ failing case (R1 to R7). A second review put six further cases to the
 refined design (C1 to C6). A third review put the floorplan and grid
 changes of the first full pass (the partition's M6 corridor, the M7
 reserve between mesh straps and the denser partition grid) to a reader who
-had no part in them (F1 to F5).
+had no part in them (F1 to F5). A fourth review put the register bus rows,
+the select band, the wider corridor and its keep-out file to a reader who
+had no part in them (G1 to G7).
 
 The findings are listed below with their fixes and the testbench run or
 check that covers each of them.
@@ -88,10 +90,10 @@ C6 credits after reset A core reset alone restored the full     medium   Credits
                        credit count while the receiver still             earlier returns are ignored. The integration bench run credit
                        held beats of the earlier run, so the             notes require the receiver to be empty with
                        receiver could be overrun.                        no credit in flight before run.
-F1 corridor over SRAMs A 20 um corridor reached 2.9 um over     high     The corridor is 15 um, and the floorplan     run part-06 (0
-                       the east queue SRAMs, where M6 is the             script stops if it would reach the queue     overflow)
-                       only horizontal layer, and the                    stack.
-                       partition's route overflowed there.
+F1 corridor over SRAMs A 20 um corridor reached 2.9 um over     high     The corridor ends 1 um east of the queue     run part-06 (0
+                       the east queue SRAMs, where M6 is the             stack, whose head strip was widened to 24    overflow), run
+                       only horizontal layer, and the                    um for a 23 um corridor, and the floorplan   part-08
+                       partition's route overflowed there.               script stops if it would reach the stack.
 F2 M6 strap width      0.576 um is not in the kit's M6 width    medium   The straps are 0.544 um.                     run part-06 (drc
                        table.                                                                                         passes)
 F3 grazing strap       An M5 strap straddles the east edge of   low      None yet: six full straps of the rail still  run part-06 (ir
@@ -104,6 +106,29 @@ F4 reserve spacing     Snapped into the gaps between mesh       low      Kept: t
 F5 stale feed points   The committed feed points do not follow  low      make feed-points writes them from both       none yet
                        a later change of either floorplan.               floorplans; sign-off does not depend on it
                                                                          yet.
+G1 die aspect          The select band made the die 300.2 x     high     Link strips of 6.0 um, south band 10.8 um,   floorplan check
+                       325.4 um, 0.923 against the floorplan             north band 18.1 um and a select band of
+                       check's 1 +- 0.06.                                6.48 um give about 302.2 x 319.1 um, 0.947.
+G2 select region check The floorplan check looked for the       medium   The check now finds the 32 head_pop          floorplan check
+                       select region in the placed DEF, but the          registers between the second and third
+                       region is dissolved after global                  rows of partitions.
+                       placement, so the check could not pass.
+G3 queue stack check   The 24 um head strip moved the west      medium   The stacks must lie in the east half, since  floorplan check
+                       queue stack to x 80.3 um, under the               the head strip under the corridor lies east
+                       check's 82.2 um.                                  of them.
+G4 scan after moves    Chains are stitched before the row cells medium   None yet: the moves belong ahead of the      none yet
+                       move, so 471 chain links follow moved             stitching, which is a flow library change
+                       cells and 64 cross the band's cut.                left for the next round.
+G5 control region      Held in the south band, the top           medium   The control region was dropped; it had       run top-06 (x7),
+                       registers and crossing counter stretched          brought no routing gain (40,571 to 40,663    run top-07
+                       the discard counters and the age check            in the trials).
+                       over half the die (23 ps at placement).
+G6 stale documents     Access time "about five" clk_reg cycles  low      Five or six cycles, and the cfg budget's     review of the text
+                       is six for the northern rows, and the             reason now names the row stage.
+                       cfg budget named a wire to the bridge.
+G7 dead bus stages     Kept whole, each bus row registered all  low      The bus rows are no longer kept whole, so    synthesis of run
+                       eight request bits, 12 of them without            synthesis removes the unused stages.         top-07
+                       a load.
 ====================== ======================================== ======== ============================================ ======================
 
 Later work that changes the architecture is reviewed in the same way.

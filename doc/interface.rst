@@ -336,7 +336,7 @@ The register port uses a four-phase handshake on ``clk_reg``.
 read 0 and ignore writes. Unmapped addresses read 0 and ignore writes, and so
 do the unused bits of every register. For a write ``reg_rdata`` is 0 while
 ``reg_ack`` is 1. Between accesses ``reg_rdata`` keeps its last value, and it
-is not reset. An access takes about five ``clk_reg`` cycles. Register
+is not reset. An access takes five or six ``clk_reg`` cycles. Register
 accesses and the traffic they observe are not ordered: a counter read while
 traffic flows returns some value it held during the access.
 

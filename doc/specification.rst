@@ -452,6 +452,8 @@ sdu_lane_row      4 a merge   none       one row's step of the lane chain and th
                                          check of that row's two partitions
 sdu_reg_port      1           reg, core  four-phase handshake, crossing into the core clock,
                                          cfg\_ bus master
+sdu_cfg_row       4           core       one row's register stage of the cfg\_ bus and of
+                                         the answer of that row's two partitions
 sdu_top_regs      1           core       run bit, age and credit limits, counters
 sdu_fast_control  1           core       fast-control input registers and equal-depth
                                          distribution
@@ -498,13 +500,15 @@ t+4    no action                          beat on route_valid, route_eoc and
                                           route_data
 ====== ================================== ============================================
 
-The select and the ``head_pop`` registers sit at the vertical centre of the
-spine, so that the loops to all eight partitions are about equally long.
-The lane chain runs from the south row of partitions to the north band, one
-``sdu_lane_row`` a row, each of which ORs the picked ``head_data`` of its
-row's two partitions into the two lanes. Synthesis keeps these modules
-whole, and their cells are placed in the spine beside their row, so that
-the 384 lane bits pass each row once. The
+The select and the ``head_pop`` registers sit in the select band at the
+vertical centre of the die (5.4), so that the loops to all eight partitions
+are about equally long. The lane chain runs from the south row of
+partitions to the north band, one ``sdu_lane_row`` a row, each of which ORs
+the picked ``head_data`` of its row's two partitions into the two lanes.
+Synthesis keeps these modules whole, and their cells are placed in the
+spine beside their row, so that the 384 lane bits pass each row once. The
+last lane select register of each partition is placed beside the row that
+it drives. The
 lane and output data registers of each merge are clocked through an
 ``sdu_clock_gate`` only while a beat enters or is held, and during reset, so
 they read 0 between beats as if ungated.
@@ -561,7 +565,21 @@ for its ``cfg_done`` and selects the read data of that block into a register.
 A write answers 0. The core side then raises an answer level, which is
 synchronized into ``clk_reg``. ``reg_rdata`` is loaded one ``clk_reg`` cycle
 before ``reg_ack`` rises and holds its value between accesses. It is not
-reset. An access takes about five ``clk_reg`` cycles.
+reset. An access takes five or six ``clk_reg`` cycles, six for the northern
+rows of partitions.
+
+The bus reaches the partitions through one ``sdu_cfg_row`` a row of
+partitions, which registers ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` on their way north and the answer on its way south. A row ORs
+the ``cfg_done`` of its two partitions, and their read data each qualified
+by its own ``cfg_done``, into the answer from the rows north of it. Only the
+addressed partition answers, so the OR is the answer of that partition. A
+partition in row *r* (0 at the south) sees a request *r* + 1 cycles after
+the bridge issues it, and its answer reaches the bridge *r* + 1 cycles after
+it leaves the partition, which adds at most eight core cycles (7.3 ns) to an
+access. One copy of the bus then crosses each row boundary of the spine,
+where the broadcast to eight partitions and the 256 read-data wires back to
+the bridge had crowded the spine's global route (run top-05).
 
 The core side of the bridge is held in reset with the partitions and while it
 sees ``rst_reg_n`` through ``sdu_sync``, so no ``cfg_valid`` is given to a
@@ -807,8 +825,9 @@ No.  Column
 7    shared channel with the queue control and output buffers
 8    east stack of 64x64 macros, regions 1 (south) and 3 (north), in R0 with pins
      to the west
-9    strip of at least 14 um along the inner edge with the head and popped-data
-     registers, the cfg\_ boundary registers and the pin buffers
+9    strip of 24 um along the inner edge with the head and popped-data
+     registers, the cfg\_ boundary registers and the pin buffers, under the
+     top's M6 corridor of 5.5
 ==== ============================================================================
 
 The macros are placed in R0 or MY only. Their M4 supply pins then run east to
@@ -849,10 +868,10 @@ current netlist (5.1), as given below.
 ======== ================================================================== ========
 Size     Parts                                                              Total
 ======== ================================================================== ========
-width    5.0 um link strip, 139.5 um partition, 12.0 um spine, 139.5 um     301.1 um
-         partition, 5.0 um link strip
-height   13.0 um south band, 4 x 69.9 um partitions, 3 x 1.35 um channels,  316.7 um
-         20.0 um north band
+width    6.0 um link strip, 139.1 um partition, 12.0 um spine, 139.1 um     302.2 um
+         partition, 6.0 um link strip
+height   10.8 um south band, 4 x 69.9 um partitions, 2 x 1.35 um channels,  319.1 um
+         7.83 um select band, 18.1 um north band
 ======== ================================================================== ========
 
 The west column holds ``u_part_0`` to ``u_part_3`` in R0 from south to north.
@@ -861,30 +880,37 @@ axis (MY), so that all outer edges lie on the die edge and all inner edges
 face the spine. The partitions sit on a 2.16 um grid, the common multiple of
 the row height and the M4 pitch, so that their rows and pin tracks match the
 top's. The channel between two partitions is what rounds the partition height
-up to that grid, and the spine is 12 um, within the limit of 12 um
-(Oskaloosa-SDU requirements, section 4). The link strips hold the link input
-buffers. The north band holds the lane and output registers and the credit
-input registers. Its 20 um give 728 horizontal tracks on M4 and M6 for the 400
+up to that grid, except between the second and third rows, where the select
+band adds 6.48 um for a channel of 7.83 um. The spine is 12 um, and every
+channel is within the limit of 12 um (Oskaloosa-SDU requirements, section
+4). The bands are as narrow as their cells allow, so that the die, 302.2 x
+319.1 um, stays within 6% of square. The select band holds the merges' select, ``head_pop`` and credit
+registers across the spine, where the rows give the select's logic room in
+both directions. The link strips hold the link input buffers. The north
+band holds the lane and output registers and the credit input registers.
+Its 18.1 um give about 660 horizontal tracks on M4 and M6 for the 400
 wires that fan out from the top of the spine to their pins. The south band
 holds the register port, the fast control, the reset synchronizers and the
 clock entry. The floorplan is shown in figure 2.
 
 .. code-block:: text
 
-   Figure 2. Top floorplan (301 x 317 um)
+   Figure 2. Top floorplan (302 x 319 um)
 
    +--------------------------------------------------------------+
-   |        north band (20 um): lane and output registers         |
+   |       north band (18 um): lane and output registers          |
    +--+-----------------------+--------+-----------------------+--+
    |  | u_part_3          R0  |        | u_part_7          MY  |  |
    |  +-----------------------+        +-----------------------+  |
    |L | u_part_2              | spine  | u_part_6              |L |
    |i +-----------------------+ 12 um  +-----------------------+i |
-   |n | u_part_1              |-select-| u_part_5              |n |
+   |n |   select band (7.8 um): select, pops, credits          |n |
    |k +-----------------------+        +-----------------------+k |
+   |  | u_part_1              |        | u_part_5              |  |
+   |  +-----------------------+        +-----------------------+  |
    |  | u_part_0              |        | u_part_4              |  |
    +--+-----------------------+--------+-----------------------+--+
-   |   south band (13 um): register port, fast control, resets    |
+   |   south band (11 um): register port, fast control, resets    |
    +--------------------------------------------------------------+
 
 The top's pins are listed below.
@@ -910,8 +936,8 @@ The 1,664 head signals enter the spine from the partitions' inner edges at
 their own rows, on horizontal layers. The vertical load is the AND-OR chain,
 which carries the 384 lane bits past each row to the north band, and the
 status, pop and lane-select wires between each row and the select at the
-centre. The busiest cut lies just north of the select. Its demand is listed
-below.
+centre. The busiest cut lies just north of the select. Its demand as first
+planned is listed below.
 
 ==================================================== ========
 Signals crossing the cut                             Count
@@ -928,16 +954,32 @@ total                                                618
 The 12 um of the spine hold 250 vertical tracks on M5 and 187 on M7, 437 in
 all, with M3 left to the spine's cells. About 180 wires therefore climb to
 M7 over the inner part of the partitions. To let them reach M7 there, each
-partition keeps its own signals off M6 over the inner 15 um of its outline,
-except for a 6 um band at its clock pins, and its abstract leaves M6 open in
-that corridor. A top wire leaves the spine on M6 in the corridor and climbs
-to M7. The two corridors add about 400 M7 tracks beside the mesh straps to
-the 437 of the spine, against the 618 wires of the busiest cut. Over the
-SRAMs M6 is the partition's only horizontal layer, so the corridor ends
-about 2 um east of the east queue stack, and the floorplan script stops if
-it would reach the stack. As a bound, with each of the 1,664 head signals
-and 384 lane bits on a vertical track of its own, the demand of 2,048 tracks
-is set against 437 in the spine and about 2,950 on M7 over the two columns.
+partition keeps its own signals off M6 over the inner 23 um of its outline,
+except for a band of 16 um at its clock and control pins, and its abstract
+leaves M6 open in that corridor. The band is not an obstruction of the
+abstract. It is listed in a keep-out file beside the LEF, which the top's
+route stage turns into routing blockages on each instance, because as a
+macro obstruction it left the top's global router no M7 track through the
+corridor beside it. A top wire leaves the spine on M6 in the corridor and
+climbs to M7. The two corridors add about 650 M7 tracks beside
+the mesh straps to the 437 of the spine. Over the SRAMs M6 is the
+partition's only horizontal layer, so the corridor ends 1 um east of the
+east queue stack, and the floorplan script stops if it would reach the
+stack. The head strip east of that stack is 24 um wide for this reason.
+
+The corridor was 15 um wide at first (runs part-06 to part-07). The placed
+top then had about 1,200 wires at its busiest cut, because the spine's own
+cells spread along its height and every net between them runs vertically,
+and its global route overflowed (run top-05). The register bus now crosses
+each row boundary once (3.2), the select sits in the select band (5.4), the
+last lane select register of each partition sits beside the row that it
+drives, the corridor is 23 um and its band is a keep-out. In the trial
+global routes of run top-06 these took the overflow from 237,714 to about
+11,000 after four iterations. More iterations made it worse, so the top's
+route stage stops after four and leaves the rest to the detailed router.
+As a bound, with each of the 1,664 head signals and 384 lane bits on a
+vertical track of its own, the demand of 2,048 tracks is set against 437 in
+the spine and about 2,950 on M7 over the two columns.
 
 5.6 M7 reserve and power mesh
 -----------------------------
@@ -948,8 +990,8 @@ full-height stripes of 48 tracks (3.072 um), 960 tracks in all (20.4%), ten
 over each column. Each stripe lies in the 4.86 um gap between two mesh
 straps, so that the mesh keeps every strap. The stripes are spread over the
 column at steps of about 12 um and moved to the nearest gap, which gives
-pitches of 10.8 to 16.3 um. The innermost stripe keeps at least 20 um from
-the spine, clear of the partitions' corridors.
+pitches of 10.8 to 16.3 um. The innermost stripe keeps at least 28 um from
+the spine, clear of the partitions' 23 um corridors.
 
 Power comes from bumps on a 50 um grid for each rail, with the VDD grid
 offset from the VSS grid by half a pitch. M9 and M8 carry it at 25 um a
@@ -1127,10 +1169,11 @@ pop         head_pop                       input   250 ps   the top's share of t
 fast        fc_xing_strobe,                input   400 ps   from the top's distribution register
             fc_orbit_reset, fc_run                          over up to about 300 um of buffered
                                                             wire, registered at the partition input
-cfg request cfg_valid, cfg_write,          input   400 ps   the same distance as the fast control
-            cfg_addr, cfg_wdata
+cfg request cfg_valid, cfg_write,          input   400 ps   from the register stage of the
+            cfg_addr, cfg_wdata                             partition's own row (3.2), well within
+                                                            the budget kept from the first plan
 cfg answer  cfg_done, cfg_rdata            output  500 ps   registered in the partition, with the
-                                                            wire back to the bridge at the top
+                                                            wire to its row's register stage
 core reset  rst_core_n                     input   400 ps   from the top's distribution register
                                                             like the fast control. It drives the
                                                             synchronous resets directly
