@@ -11,24 +11,24 @@ SRAMs and is hardened once and placed eight times. The top `sdu_top` holds the
 per-region merge, the register port and the clock, reset and fast-control
 distribution.
 
-![Placed top level, run top-05](doc/images/sdu_top_place.png)
+![Placed top level, run top-07](doc/images/sdu_top_place.png)
 
-*The placed top level (run top-05): two columns of four partitions, the east
-column mirrored, the merge spine between them and the bands for the link
-buffers, the output stage and the register port. The routed partition (run
-part-07) is in `doc/images/sdu_part_routed.png` and its placement in
+*The placed top level (run top-07): two columns of four partitions, the east
+column mirrored, the merge spine between them, the select band across the
+middle and the bands for the link buffers, the output stage and the
+register port. The routed partition (run part-08) is in
+`doc/images/sdu_part_routed.png` and its placement in
 `doc/images/sdu_part_place.png`.*
 
 The design is **not signed off**. Both levels are placed at full size and
 the partition is routed to GDS with no DRC or LVS error. Its latest whole
-sign-off (run part-07) is OPEN: 26 checks pass, the IR drop among them at
-the top's via points, and three stay on the pending list: 13 ps of setup
-from the core reset and 3 ps on one output, 17 ps of shift-mode hold from
-one scan input, and seven unbuffered scan outputs. The
-top's clock tree is built, but its global routing still overflows around
-the spine (run top-05), so the top has no GDS and no sign-off yet (see
-Status). RTL freeze is not declared, because the top's routing and the idle
-power ratio both call for RTL changes.
+sign-off (run part-08) meets timing in both modes at every corner (setup
++11.0 ps, hold +2.4 ps) and passes 27 checks. Three scan-path pins over the
+slew limit keep its electrical check open. The top's floorplan was
+reworked so that its global route overflows about 16,000 instead of
+237,714 (runs top-06 and top-07). Its detailed route, GDS and sign-off are
+not done (see Status). RTL freeze is not declared, because the idle power
+ratio calls for RTL changes.
 
 ## Targets and measured figures
 
@@ -40,23 +40,23 @@ typical-only models.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup -13.1 ps at SS from rst_core_n (2 endpoints), -2.7 ps on one head output; hold -17.1 ps at FF in shift from scan_in[7] (10 endpoints); every other path met | part-07 |
-| Core clock, top | 909 ps at SS | after the tree: setup +2.8 ps at SS, hold +29.7 / +15.1 ps at SS / FF (*estimate*, placement parasitics) | top-05 |
-| Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-07 (bench) |
+| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup +11.0 ps at SS, hold +2.4 ps at FF, both modes | part-08 |
+| Core clock, top | 909 ps at SS | after the tree: setup +1.5 ps at SS, hold +33.3 / +14.8 ps at SS / FF (*estimate*, placement parasitics); -228 ps at SS on the global route before repair | top-07 |
+| Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-08 (bench) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
-| Partition cells | about 21,000 | 20,487 at synthesis, 25,979 placed and routed, 5,600 of them hold buffers (LINKS = 3) | part-07 |
+| Partition cells | about 21,000 | 20,487 at synthesis, 21,906 placed and routed (LINKS = 3) | part-08 |
 | Top cells | about 16,000 | 11,856 at synthesis, 14,783 after the tree | top-05 |
-| Partition utilization | 50% at RTL freeze | 50.0% at floorplan, 56.0% routed | part-07 |
-| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) | top-05 |
-| SLVT share | <= 28% at each level | partition 11.8% (routed), top 8.4% (placed) | part-07, top-03 |
-| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition; the final partition netlist flushes every chain | part-07 |
+| Partition utilization | 50% at RTL freeze | 50.0% at floorplan, 52.5% routed | part-08 |
+| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 7.83 um (select band) | top-07 |
+| SLVT share | <= 28% at each level | partition 14.0% (routed), top 8.4% (placed) | part-08, top-03 |
+| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition; the final partition netlist of part-07 flushes every chain | part-07 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.3% / 99.6%, branches 98.5% / 98.9% (top / partition); mutants 28 and 29 of 30, 19 of 20 in control logic | part-07 and CI's function checks of the top |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; the partition's sdc, clocks and constrained checks pass | part-07 |
 | Core skew and insertion | 100 ps and 595 ps through the hierarchy | 57.4 ps and 405.3 ps at SS over 21,208 sinks (*estimate*: routed partition, top after its tree) | part-06, top-05 |
 | Idle power | <= 15% of sustained load | 35.4%: idle 24.8 mW, load 70.0 mW, standard cells at TT (*estimate*: routed partition, top after its tree) | part-06, top-05 |
-| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 0.34% VDD, 0.30% VSS fed at the top's M7 via points; top not routed | part-06, part-07 |
-| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | partition: no wide cell unpadded, 23 of 44 clock trunk nets off M5-M6 beyond 0.5 um of a pin (262 um on M4); top: M7 reserve of 20 stripes, 20.0%, as blockages | part-07, top-05 |
+| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 0.28% VDD, 0.33% VSS fed at the top's M7 via points of the current die; top not routed | part-08 |
+| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | partition: no wide cell unpadded, 25 of 43 clock trunk nets off M5-M6 beyond 0.5 um of a pin (382 um on M4); top: M7 reserve of 20 stripes, 20.3%, as blockages | part-08, top-07 |
 
 ## Status
 
@@ -68,8 +68,8 @@ Closed:
   the three cases that the protocol models asked for. Sign-off's lock,
   design, bench, coverage and mutant checks pass on both levels.
 * Partition routed to GDS: DRC, LVS, router check, equivalence, gate-level
-  simulation, crossings, structure, clocks, power and IR drop pass in
-  sign-off (runs part-06 and part-07).
+  simulation, crossings, structure, clocks, slack in both modes, power and
+  IR drop pass in sign-off (run part-08).
 * Own checks: scan shift through every chain, four-state reset, flat timing
   and the clock tree through the hierarchy, idle-to-load power ratio, IR
   sum per rail, the manufacturability rule report, Vt share and floorplan
@@ -78,15 +78,15 @@ Closed:
 
 Open, with the reason:
 
-* The top's routing: 1,184 nets cross the busiest cut against about 837
-  tracks in the spine and the partitions' corridors (run top-05). The
-  register bus is broadcast on one net to six partitions and the scan exits
-  run the height of the die. The top's GDS, sign-off, flat timing, IR sum
-  and idle power on final netlists follow it.
-* Partition sign-off: the core reset into two head registers, one head
-  output, the shift-mode hold from one scan input and the scan_out port
-  buffers. 23 clock trunk nets leave M5-M6 since the grid was made denser,
-  and the shift-mode hold margin added 3,930 buffers (run part-07).
+* The top's routing: the register bus rows, the select band and the
+  corridor keep-out took the global route's overflow from 237,714 to about
+  16,000 (runs top-06 and top-07). The detailed route, GDS, sign-off, flat
+  timing, IR sum and idle power on final netlists follow it. The top's
+  scan chains are stitched before the row cells move, so 64 chain links
+  cross the select band's cut (review finding G4).
+* Partition sign-off: three scan-path pins over the 0.32 ns slew limit
+  after routing (run part-08), left for an ECO on the routed database. 25
+  clock trunk nets leave M5-M6 since the grid was made denser.
 * Idle power: 35.4% of load against 15%, because most flip-flops keep their
   clock at idle. Gating the register blocks and the top's ungated branches
   needs RTL changes.
