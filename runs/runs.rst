@@ -38,7 +38,7 @@ part-07   routed, sign-off      20,487     -13.1    -20.5    -17.1 shift 0      
 part-08   routed, sign-off      21,906     +11.0    0.0      +2.4 FF     0        0   3,023      part_08_signoff.rst
 part-09   routed, flow only     --         -67.3    -108.0   --          0        0   --         part_08_signoff.rst
 top-06    placement, trial GR   --         +6.4     0.0      +33.1       8,804    --  --         top_06_floorplan.rst
-top-07    global route          15,000     -228.0   -21,440  +3.3        16,071   --  --         top_07_route.rst
+top-07    global route          13,628     -228.0   -21,440  +3.3        16,071   --  --         top_07_route.rst
 ========= ===================== ========== ======== ======== =========== ======== === ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

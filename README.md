@@ -53,7 +53,7 @@ typical-only models.
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.3% / 99.6%, branches 98.5% / 98.9% (top / partition); mutants 28 and 29 of 30, 19 of 20 in control logic | part-07 and CI's function checks of the top |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; the partition's sdc, clocks and constrained checks pass | part-07 |
-| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 57.4 ps and 405.3 ps at SS over 21,208 sinks (*estimate*: routed partition, top after its tree) | part-06, top-05 |
+| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 42.7 ps and 405.2 ps at SS over 28,540 sinks (*estimate*: routed partition, top after its tree) | part-08, top-07 |
 | Idle power | <= 15% of sustained load | 35.4%: idle 24.8 mW, load 70.0 mW, standard cells at TT (*estimate*: routed partition, top after its tree) | part-06, top-05 |
 | Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | partition 0.28% VDD, 0.33% VSS fed at the top's M7 via points of the current die; top not routed | part-08 |
 | Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | partition: no wide cell unpadded, 25 of 43 clock trunk nets off M5-M6 beyond 0.5 um of a pin (382 um on M4); top: M7 reserve of 20 stripes, 20.3%, as blockages | part-08, top-07 |
