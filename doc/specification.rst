@@ -1250,3 +1250,10 @@ scan insertion and repair, which add cells at both levels, against about
 The RTL is not yet frozen. At the freeze the partition outline of 5.1, sized
 from the netlist of that RTL, joins the specification's limits. Coverage is
 already held to 90% of lines and branches in continuous integration.
+
+The latest RTL changes came from layout runs: the partition's root clock
+gates open in reset from a register (4.4), the lane chain is one row module
+a row (3.1), and the register bus is registered once a row (3.2). The idle
+power ratio, estimated at 35.4% against 15%, still calls for clock gating
+of the register blocks and of the top's ungated branches before the
+freeze.
