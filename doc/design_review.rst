@@ -119,7 +119,7 @@ G3 queue stack check   The 24 um head strip moved the west      medium   The sta
 G4 scan after moves    Chains are stitched before the row cells medium   None yet: the moves belong ahead of the      none yet
                        move, so 471 chain links follow moved             stitching, which is a flow library change
                        cells and 64 cross the band's cut.                left for the next round.
-G5 control region      Held in the south band, the top           medium   The control region was dropped; it had       run top-06 (x7),
+G5 control region      Held in the south band, the top          medium   The control region was dropped; it had       run top-06 (x7),
                        registers and crossing counter stretched          brought no routing gain (40,571 to 40,663    run top-07
                        the discard counters and the age check            in the trials).
                        over half the die (23 ps at placement).

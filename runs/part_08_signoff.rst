@@ -2,9 +2,9 @@
 .. part_08_signoff.rst : partition with port margins and a 23 um corridor
 .. ===========================================================================
 
-######################################################
+#########################################################
 part-08: port margins, scan_out buffers, wider corridor
-######################################################
+#########################################################
 
 1 What was run
 ==============

@@ -23,25 +23,25 @@ two partition trials with a 34 um corridor that were not kept.
 
 The trial global routes are listed below, newest last.
 
-===== ============================================== =================== ==============
-Trial Change                                         Overflow, 4 iter.   20 iter.
-===== ============================================== =================== ==============
-top-05 select in the spine, 15 um corridor          237,714 (adj. 0.25) --
-x1    register bus registered once a row             116,624 (adj. 0.25) --
-x2    select logic held with the select registers    117,667 (adj. 0.25) --
-x2    M7 layer adjustment 0.05                       90,121              --
-x3    23 um corridor (part-08)                       90,527              404,754
-x4    select band, lane selects beside their rows    40,977              220,075
-x5    two lane chains meeting in the band            73,810              --
-x5    the same, lane registers held in the band      122,024             --
-x6    one M6 strap pair in four in the corridor      40,571              --
-x7    control units in the south band                40,663              --
-x8    34 um corridor (trial partition)               37,921              --
-x10   34 um corridor, corridor band 8 um             23,165              --
-x9    34 um corridor, no band in the abstract        7,644               --
-x11   23 um corridor, no band in the abstract        8,804               50,447
-x11   the same, band as top-level blockages          11,105              --
-===== ============================================== =================== ==============
+====== ============================================= =================== ========
+Trial  Change                                        Overflow, 4 iter.   20 iter.
+====== ============================================= =================== ========
+top-05 select in the spine, 15 um corridor           237,714 (adj. 0.25) --
+x1     register bus registered once a row            116,624 (adj. 0.25) --
+x2     select logic held with the select registers   117,667 (adj. 0.25) --
+x2     M7 layer adjustment 0.05                      90,121              --
+x3     23 um corridor (part-08)                      90,527              404,754
+x4     select band, lane selects beside their rows   40,977              220,075
+x5     two lane chains meeting in the band           73,810              --
+x5     the same, lane registers held in the band     122,024             --
+x6     one M6 strap pair in four in the corridor     40,571              --
+x7     control units in the south band               40,663              --
+x8     34 um corridor (trial partition)              37,921              --
+x10    34 um corridor, corridor band 8 um            23,165              --
+x9     34 um corridor, no band in the abstract       7,644               --
+x11    23 um corridor, no band in the abstract       8,804               50,447
+x11    the same, band as top-level blockages         11,105              --
+====== ============================================= =================== ========
 
 The changes of x1, x2, x4, x7 and x11 with its band as top-level blockages
 were kept. x5 and x6 were dropped, and the 34 um corridor of x8 to x10 was a
