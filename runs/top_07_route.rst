@@ -49,8 +49,15 @@ clock arrives at 405.2 ps with 42.7 ps of skew at SS, and flat timing reads
 ===========
 
 * Setup fell from +1.5 ps after the tree to -228 ps on the global route's
-  wires, so the overflow of 16,071 forces long detours. The failing paths
-  and the overflow's location were not read in this run.
+  wires. A second session on the same database, global route repeated,
+  read the failing paths: every one of the 40 worst clk_core endpoints is a
+  lane register at the end of the lane chain (-228 ps at
+  ``u_merge_0.lane1_q[25]``). On the worst path the lane select register
+  beside row 0 drives its row's AND-OR gates through one INVx1, which takes
+  249 ps on the global route's wires, before the chain adds its own delay
+  up the spine. Upsizing that driver is the work of the repair pass that
+  did not finish. A register-bridge group of eight scan-in pins misses by
+  up to 47 ps under its 909 ps bound.
 * The first repair on global-route wires took longer than the session
   allowed, and the detailed router converges slowly from 40,325
   violations. Both point at the same cause: the remaining overflow and the
