@@ -37,7 +37,8 @@ clock tree                      setup +1.5 ps, hold +33.3 ps (FF +14.8 ps);
 global route, 4 iterations      overflow 16,071; setup -228.0 ps (TNS
                                 -21,440 ps), hold +3.3 ps (FF -17.8 ps)
 detailed route, scratch         40,325 violations after the first pass,
-                                27,688 at 80% of the first optimization pass
+                                23,837 and 23,052 after the next two, then
+                                stopped
 =============================== ================================================
 
 The top's floorplan check passes with no miss. Through the hierarchy, with
@@ -59,9 +60,10 @@ clock arrives at 405.2 ps with 42.7 ps of skew at SS, and flat timing reads
   did not finish. A register-bridge group of eight scan-in pins misses by
   up to 47 ps under its 909 ps bound.
 * The first repair on global-route wires took longer than the session
-  allowed, and the detailed router converges slowly from 40,325
-  violations. Both point at the same cause: the remaining overflow and the
-  long detours it forces.
+  allowed, and the detailed router, given the unrepaired database, stalled
+  at about 23,000 violations. The violations were not read by type or
+  place, so whether they follow the remaining overflow of 16,071 is not
+  known.
 * Next: move the row cells ahead of the scan stitching (G4), so that chain
   links stop crossing the band's cut, and give the partition's band
   keep-out only the partition's own M6 wires in it rather than the whole
