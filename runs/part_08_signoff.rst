@@ -57,5 +57,9 @@ misses are scan-path nets that the flow's repair saw under the limit on
 global-route parasitics. A second run (part-09) repaired slew on the global
 route with a 30% margin and thinned the partition's M6 straps in the
 corridor. Its setup after routing fell to -68 ps in the flow on the register
-read path, so it was dropped and neither change was kept. The slew misses
-stay listed, for an ECO on the routed database.
+read path, so it was dropped and neither change was kept. An ECO script on a copy of
+the routed database then found the same three pins on extracted wires and
+put a BUFx4 after each driver, with every other cell locked. Its
+incremental detailed route stopped on a net whose connectivity the edit had
+broken (DRT checkConnectivity), twice, so it was not kept either. The slew
+misses stay listed, for an ECO stage that routes only the edited nets.
