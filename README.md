@@ -45,10 +45,10 @@ typical-only models.
 | Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-08 (bench) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
 | Partition cells | about 21,000 | 20,487 at synthesis, 21,906 placed and routed (LINKS = 3) | part-08 |
-| Top cells | about 16,000 | 11,856 at synthesis, 14,783 after the tree | top-05 |
+| Top cells | about 16,000 | 13,628 placed, 15,856 after the tree | top-07 |
 | Partition utilization | 50% at RTL freeze | 50.0% at floorplan, 52.5% routed | part-08 |
 | Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 7.83 um (select band) | top-07 |
-| SLVT share | <= 28% at each level | partition 14.0% (routed), top 8.4% (placed) | part-08, top-03 |
+| SLVT share | <= 28% at each level | partition 14.0% (routed), top 22.1% (placed) | part-08, top-07 |
 | Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition; the final partition netlist of part-07 flushes every chain | part-07 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.3% / 99.6%, branches 98.5% / 98.9% (top / partition); mutants 28 and 29 of 30, 19 of 20 in control logic | part-07 and CI's function checks of the top |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
