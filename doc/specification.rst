@@ -760,7 +760,10 @@ workload runs of the testbench.
 
 Each partition has 8 scan chains (``scan_in[7:0]``, ``scan_out[7:0]``,
 ``scan_en``), declared as ports in the RTL, where ``scan_out`` is tied low.
-The chains are stitched into the placed netlist. The top has 8 chains of its
+The chains are stitched into the placed netlist. At the top the row cells
+of the lane chain and the register bus are moved beside their rows before
+the stitch, so that the chains are ordered by the cells' final places. The
+top has 8 chains of its
 own flip-flops, and top chain *k* runs from ``scan_in[k]`` through the top's
 segment *k* and then chain *k* of ``u_part_0`` to ``u_part_3`` and of
 ``u_part_7`` to ``u_part_4``, to ``scan_out[k]``. Chain lengths are balanced
@@ -960,7 +963,10 @@ leaves M6 open in that corridor. The band is not an obstruction of the
 abstract. It is listed in a keep-out file beside the LEF, which the top's
 route stage turns into routing blockages on each instance, because as a
 macro obstruction it left the top's global router no M7 track through the
-corridor beside it. A top wire leaves the spine on M6 in the corridor and
+corridor beside it. The placed abstract keeps out the whole band. The
+routed abstract keeps out only the partition's own M6 wires in it (44 in
+run part-08), each widened by one M6 pitch on every side, so the rest of
+the band is open to the top. A top wire leaves the spine on M6 in the corridor and
 climbs to M7. The two corridors add about 650 M7 tracks beside
 the mesh straps to the 437 of the spine. Over the SRAMs M6 is the
 partition's only horizontal layer, so the corridor ends 1 um east of the

@@ -25,6 +25,11 @@ if {$place_routability} {
 }
 global_placement {*}$place_modes -density $place_density
 
+# A block that moves cells of its own after global placement does so ahead
+# of the stitch, which orders the chains by place.
+if {[llength [info procs arrange_placement]]} {
+  arrange_placement
+}
 source scripts/scan_stitch.tcl
 global_connect
 

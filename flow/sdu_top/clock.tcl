@@ -1,5 +1,5 @@
 # ============================================================================
-# clock.tcl : sdu_top spine clock trunks and tree settings
+# clock.tcl : sdu_top clock trunks, row moves and route settings
 # ============================================================================
 
 # The trunk runs up the spine on M6 and M7, far below the platform's clock
@@ -59,6 +59,121 @@ set ::cts_hold_margin       16
 # after four and leaves the rest to the detailed router.
 set ::route_congestion_iterations 4
 set ::route_allow_congestion      1
+
+# The detailed router stalled at about 23,000 violations after its third
+# pass on the overflow that the global route leaves (run top-07). It stops
+# after a fixed number of passes, so that the stage ends within a session,
+# and the top goes on to its final views with what is left, which its
+# sign-off counts.
+set ::route_drc_iterations        10
+set ::route_keep_violations       1
+
+# ============================================================================
+# Row modules
+# ============================================================================
+# Each merge's lane chain passes the rows of partitions from south to north,
+# one row module (g_row[r].u_row) a row, and so does the register bus
+# (g_bus_row[r].u_bus_row). Global placement gathers a chain's rows in one
+# place, so each row's cells move into the spine beside their own row of
+# partitions, and legalization settles them. The last lane select register
+# of each partition goes with the row that it drives, where its 48 loads
+# are. Fences for them left the rest of the spine too little room, and
+# global placement diverged. The moves come ahead of the scan stitch, so
+# that the chains are ordered by the cells' final places.
+#
+# A cell goes to the height of the partition pins on its nets, or failing
+# those, to that of the moved cells on its nets, through nets of up to 12
+# and 64 pins, which leaves out the clock and reset nets. Held only inside
+# its row, every row-0 cell had piled up at the top of the row, where 600
+# cells in 25 um of spine drew the head data of the whole row up to them
+# and left 12,000 of the 26,000 violations of a trial detailed route.
+proc pin_height {iterm} {
+  set box [$iterm getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc arrange_placement {} {
+  set block        [ord::get_db_block]
+  set partitions   {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sdu_part"} {
+      lappend partitions $inst
+    }
+  }
+  set west_column  [lsort -integer -index 1 [lmap inst $partitions {
+    expr {[$inst getOrient] eq "R0" ? [list $inst [[$inst getBBox] yMin]] : [continue]}
+  }]]
+  set spine_west   [tcl::mathfunc::max {*}[lmap item $west_column {[[lindex $item 0] getBBox] xMax}]]
+  set spine_east   [tcl::mathfunc::min {*}[lmap inst $partitions {
+    expr {[$inst getOrient] eq "MY" ? [[$inst getBBox] xMin] : [continue]}
+  }]]
+
+  # cells of each row
+  set rows {}
+  foreach inst [$block getInsts] {
+    set plain [string map {\\ {}} [$inst getName]]
+    if {[regexp {\.stage2_lane[01]_q\[(\d)\]} $plain -> partition]} {
+      set row [expr {$partition % 4}]
+    } elseif {![regexp {g_(?:bus_)?row\[(\d)\]\.u_(?:bus_)?row} $plain -> row]} {
+      continue
+    }
+    dict set rows [$inst getName] [list $inst $row]
+  }
+
+  # heights from the partition pins, then from moved neighbours
+  set height {}
+  dict for {name entry} $rows {
+    set pins {}
+    foreach iterm [[lindex $entry 0] getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] > 12} continue
+      foreach other [$net getITerms] {
+        if {[[[$other getInst] getMaster] isBlock]} {
+          lappend pins [pin_height $other]
+        }
+      }
+    }
+    if {[llength $pins]} {
+      dict set height $name [expr {[tcl::mathop::+ {*}$pins] / [llength $pins]}]
+    }
+  }
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set found {}
+    dict for {name entry} $rows {
+      if {[dict exists $height $name]} continue
+      set near {}
+      foreach iterm [[lindex $entry 0] getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL" || [llength [$net getITerms]] > 64} continue
+        foreach other [$net getITerms] {
+          set other_name [[$other getInst] getName]
+          if {$other_name ne $name && [dict exists $height $other_name]} {
+            lappend near [dict get $height $other_name]
+          }
+        }
+      }
+      if {[llength $near]} {
+        dict set found $name [expr {[tcl::mathop::+ {*}$near] / [llength $near]}]
+      }
+    }
+    set height [dict merge $height $found]
+  }
+
+  set aligned 0
+  dict for {name entry} $rows {
+    lassign $entry inst row
+    set box [[lindex $west_column $row 0] getBBox]
+    lassign [$inst getLocation] x y
+    if {[dict exists $height $name]} {
+      set y [expr {[dict get $height $name] - [[$inst getMaster] getHeight] / 2}]
+      incr aligned
+    }
+    set x [expr {min(max($x, $spine_west), $spine_east - [[$inst getMaster] getWidth])}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
+    $inst setLocation $x $y
+  }
+  puts "place: [dict size $rows] lane chain, lane select and register bus cells moved beside their rows, $aligned to the height of their pins"
+}
 
 # ============================================================================
 # Spine trunks
