@@ -225,15 +225,15 @@ $(PART)/6_final.gds: $(PART)/5_route.odb $(PART)/hash/final.sha256
 # ----------------------------------------------------------------------------
 # Routed partition abstract
 # ----------------------------------------------------------------------------
-# Written from the routed database as it stands, so that the top can be
-# built without the partition's stages being run again. The logs stay
-# beside the views.
+# Written from the final database, after the partition's final stage, so
+# that a change to its route or final stage reaches the top's views. The
+# logs stay beside the views.
 ABSTRACT_ROUTED  := $(PART)/abstract_routed
 
 .PHONY: abstract-routed-part
 abstract-routed-part: $(ABSTRACT_ROUTED)/sdu_part.lef
 
-$(ABSTRACT_ROUTED)/sdu_part.lef: $(PART)/6_final.odb $(PART)/hash/abstract.sha256
+$(ABSTRACT_ROUTED)/sdu_part.lef: $(PART)/6_final.gds $(PART)/hash/abstract.sha256
 	@echo "abstract_routed sdu_part"
 	@mkdir -p $(ABSTRACT_ROUTED)
 	@for corner in SS FF TT; do \

@@ -125,7 +125,19 @@ proc wires_in_obstructions {} {
   }
   set counts [lmap layer [dict keys $blocked] {format "%s %d" $layer [llength [dict get $blocked $layer]]}]
   if {[dict size $crossings]} {
-    error "final: [dict size $crossings] nets cross a routing blockage, first [lrange [dict keys $crossings] 0 9]"
+    set message "[dict size $crossings] nets cross a routing blockage, first [lrange [dict keys $crossings] 0 9]"
+    # A block routed with violations kept (route_keep_violations) lists them
+    # and goes on to its views, since its sign-off fails on them anyway.
+    if {![info exists ::route_keep_violations] || !$::route_keep_violations} {
+      error "final: $message"
+    }
+    set handle [open $::report_dir/final_blockage_crossings.txt w]
+    dict for {net layer} $crossings {
+      puts $handle "$net $layer"
+    }
+    close $handle
+    puts "final: $message, listed in final_blockage_crossings.txt"
+    return
   }
   puts "final: no wire in the routing blockages ([join $counts {, }])"
 }

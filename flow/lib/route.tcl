@@ -101,16 +101,26 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The layer range is the one set above, with M1 for pin access
+# The layer range is the one set above, with M1 for pin access. A block
+# that the router cannot finish clean stops after route_drc_iterations and,
+# with route_keep_violations, goes on to its final views, where sign-off
+# counts what is left.
+set detailed_route_options {}
+if {[info exists ::route_drc_iterations]} {
+  lappend detailed_route_options -droute_end_iter $::route_drc_iterations
+}
 detailed_route \
   -output_drc $report_dir/route_drc.rpt \
   -drc_report_iter_step 10 \
-  -verbose 1
+  -verbose 1 {*}$detailed_route_options
 
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
   write_db $build_dir/5_route_failed.odb
-  error "route: detailed routing ended with $violations violations (see $report_dir/route_drc.rpt)"
+  if {![info exists ::route_keep_violations] || !$::route_keep_violations} {
+    error "route: detailed routing ended with $violations violations (see $report_dir/route_drc.rpt)"
+  }
+  puts "route: detailed routing ended with $violations violations, kept for sign-off (see $report_dir/route_drc.rpt)"
 }
 
 check_antennas -report_file $report_dir/route_antennas.txt

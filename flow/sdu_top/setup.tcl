@@ -65,7 +65,10 @@ set padding_min_pins      5
 set padding_sites         1
 set setup_margin          0
 set max_repair_util       85
-set route_incremental     1
+# The incremental global router took the first repair on routed wires past
+# 55 minutes without a move (run top-07), so the top is routed again in
+# full after each round of repairs, which takes about two minutes.
+set route_incremental     0
 # M7 holds no pins at the top, only the long wires of the spine, so the
 # router keeps a smaller share of its tracks in reserve.
 set top_layer_adjust      0.05
