@@ -6,8 +6,6 @@ SHELL        := /bin/bash
 PYTHON       ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
-FLOW_THREADS ?= 4
-export FLOW_THREADS
 
 .PHONY: all test ci model signoff signoff-part signoff-top docs clean
 

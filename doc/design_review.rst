@@ -116,9 +116,9 @@ G2 select region check The floorplan check looked for the       medium   The che
 G3 queue stack check   The 24 um head strip moved the west      medium   The stacks must lie in the east half, since  floorplan check
                        queue stack to x 80.3 um, under the               the head strip under the corridor lies east
                        check's 82.2 um.                                  of them.
-G4 scan after moves    Chains are stitched before the row cells medium   None yet: the moves belong ahead of the      none yet
-                       move, so 471 chain links follow moved             stitching, which is a flow library change
-                       cells and 64 cross the band's cut.                left for the next round.
+G4 scan after moves    Chains are stitched before the row cells medium   The placement stage now moves the row cells  run top-08 (scan
+                       move, so 471 chain links follow moved             through a block's hook ahead of the stitch,  stitch, floorplan
+                       cells and 64 cross the band's cut.                each to the height of its partition pins.    check)
 G5 control region      Held in the south band, the top          medium   The control region was dropped; it had       run top-06 (x7),
                        registers and crossing counter stretched          brought no routing gain (40,571 to 40,663    run top-07
                        the discard counters and the age check            in the trials).

@@ -6,7 +6,10 @@
 # when the content of its committed inputs changes: each stage depends on a
 # hash file that is rewritten only when the hashes of its inputs differ.
 
-FLOW_THREADS     ?= 4
+# The routers' results depend on the thread count, so each level keeps the
+# count of its recorded runs. FLOW_THREADS overrides both.
+FLOW_THREADS_sdu_part ?= $(or $(FLOW_THREADS),6)
+FLOW_THREADS_sdu_top  ?= $(or $(FLOW_THREADS),8)
 FLOW_HOME        ?= /opt/orfs/flow
 PYTHON_EXE       ?= python3
 FLOW_BUILD_ROOT  ?= build
@@ -41,7 +44,7 @@ ABSTRACT_INPUTS   = $(FLOW_LIB) flow/lib/abstract.tcl flow/lib/abstract_routed.t
                     constraints/sdu_part.sdc
 
 flow_env = FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) FLOW_KIT_DIR=$(FLOW_KIT_DIR) \
-           FLOW_THREADS=$(FLOW_THREADS) FLOW_BLOCK=$(1) FLOW_BUILD=$(FLOW_BUILD_ROOT)/$(1) \
+           FLOW_THREADS=$(FLOW_THREADS_$(1)) FLOW_BLOCK=$(1) FLOW_BUILD=$(FLOW_BUILD_ROOT)/$(1) \
            FLOW_RTL_FILES="$(RTL_FILES_$(1))" TMPDIR=/tmp
 
 # run_stage BLOCK, LOG, COMMAND: the log is kept, its tail shown on failure

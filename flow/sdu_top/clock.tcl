@@ -47,8 +47,11 @@ set ::partition_skew_budget      30
 # ----------------------------------------------------------------------------
 # Hold inside the partition reads 4 to 6 ps worse in flat timing than at the
 # top, whose views hide it, so the top keeps that much more than the
-# partition's margin.
-set ::cts_setup_margin      0
+# partition's margin. The global route that follows the route stage's
+# repair took about 100 ps from the lane chain (-101 ps against about 0),
+# so setup is repaired to 120 ps, which left no clk_core path failing
+# after that route in a trial on the same database (run top-08).
+set ::cts_setup_margin      120
 set ::cts_hold_margin       16
 
 # ----------------------------------------------------------------------------
@@ -65,7 +68,7 @@ set ::route_allow_congestion      1
 # after a fixed number of passes, so that the stage ends within a session,
 # and the top goes on to its final views with what is left, which its
 # sign-off counts.
-set ::route_drc_iterations        10
+set ::route_drc_iterations        20
 set ::route_keep_violations       1
 
 # ============================================================================
