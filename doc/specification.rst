@@ -983,6 +983,10 @@ drives, the corridor is 23 um and its band is a keep-out. In the trial
 global routes of run top-06 these took the overflow from 237,714 to about
 11,000 after four iterations. More iterations made it worse, so the top's
 route stage stops after four and leaves the rest to the detailed router.
+The cells of each row module are placed at the height of the partition
+pins that they serve, and the routed abstract keeps out only the
+partition's own wires in the band. With these the flow's global route
+overflows 7,939 and its detailed route converges (run top-08).
 As a bound, with each of the 1,664 head signals and 384 lane bits on a
 vertical track of its own, the demand of 2,048 tracks is set against 437 in
 the spine and about 2,950 on M7 over the two columns.
