@@ -141,7 +141,10 @@ partition pins up to 21.5 ps earlier than clk_core. The clock reaches the
 core sinks in 457.9 to 504.3 ps at SS, a skew of 46.4 ps over 21,540 sinks
 (targets 595 ps and 100 ps). The rule report finds no missing padding and
 no wire in the M7 reserve, and 27 top clock trunk nets with wire off M6-M7
-beyond pin access.
+beyond pin access. The IR sum per rail is 2.87% (VDD) and 2.03% (VSS)
+against 2%, almost all of it the top's. On the final netlists of both
+levels the standard cells draw 25.7 mW in the idle run and 72.8 mW in the
+workload run at TT, a ratio of 35.4% against 15%.
 
 6 Not done
 ==========
