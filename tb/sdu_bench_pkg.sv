@@ -65,6 +65,7 @@ package sdu_bench_pkg;
 
   typedef struct {
     bit    valid;
+    bit    header;
     word_t data;
   } link_word_t;
 
@@ -91,6 +92,12 @@ package sdu_bench_pkg;
   localparam int MARKER_PAUSE   = 5;
   localparam int SILENT_PART    = 3;
   localparam int FAULT_TIMEOUT  = 24;
+
+  // release checks of the idle run
+  localparam int RELEASE_LATENCY   = 14;
+  localparam int LATENCY_CROSSINGS = 24;
+  localparam int QUIET_GAP         = 6;
+  localparam int QUIET_WAIT        = 100;
 
   // counter target of the STATUS crossing check, in the upper half of the orbit
   localparam int STATUS_CROSSING = 3100;
@@ -160,6 +167,7 @@ package sdu_bench_pkg;
     bit     fc_random;
     bit     wrap_by_strobe;
     int     counter_lag;
+    real    strobe_time [int];
 
     // The counter is held counter_lag crossings behind the link timeline.
     // Raising the lag holds the strobes until the timeline has moved on by
@@ -181,6 +189,7 @@ package sdu_bench_pkg;
       else                                         vif.fc_xing_strobe <= 1'b1;
       dut_lcc       = xing_add(dut_lcc, 1);
       fc_last_pulse = core_cycle;
+      strobe_time[dut_lcc] = $realtime;
     endtask
 
     task fc_process();
@@ -417,6 +426,8 @@ package sdu_bench_pkg;
     bit         dense_link [LINKS];
     longint     blocks_sent [LINKS];
     int         last_block_header [LINKS];
+    longint     headers_sent [LINKS];
+    int         header_crossing [LINKS];
 
     // Dense blocks: 40 and 63 stubs back to back with an empty block after,
     // offsets spread over the eight crossings.
@@ -478,8 +489,9 @@ package sdu_bench_pkg;
         words[0][flip_bit[l]] = !words[0][flip_bit[l]];
         flip_bit[l]           = -1;
       end
-      w.valid = 1'b0;
-      w.data  = '0;
+      w.valid  = 1'b0;
+      w.header = 1'b0;
+      w.data   = '0;
       for (int i = 0; i < pause_words[l]; i++) link_queue[l].push_back(w);
       pause_words[l] = 0;
       for (int i = 0; i < BLOCK_WORDS; i++) begin
@@ -489,8 +501,9 @@ package sdu_bench_pkg;
           link_queue[l].push_back(w);
           gap_word[l] = -1;
         end
-        w.valid = 1'b1;
-        w.data  = words[i];
+        w.valid  = 1'b1;
+        w.header = (i == 0);
+        w.data   = words[i];
         link_queue[l].push_back(w);
       end
       blocks_sent[l]++;
@@ -509,8 +522,13 @@ package sdu_bench_pkg;
           if (link_queue[l].size() > 0) begin
             w = link_queue[l].pop_front();
           end else begin
-            w.valid = 1'b0;
-            w.data  = '0;
+            w.valid  = 1'b0;
+            w.header = 1'b0;
+            w.data   = '0;
+          end
+          if (w.header && !link_random) begin
+            headers_sent[l]++;
+            header_crossing[l] = int'(w.data[17:6]);
           end
           if (link_random) begin
             w.valid = 1'($urandom);
@@ -590,6 +608,28 @@ package sdu_bench_pkg;
       marker_last_xing[r] = xing_count;
     endfunction
 
+    // Cycles from the strobe at the pin to the end-of-crossing beat that it
+    // released. The strobe is driven just after the edge that opens its cycle
+    // and the beat is read at the edge that closes its own, so one cycle is
+    // taken off the edge count.
+    bit     latency_watch;
+    int     latency_count [REGIONS];
+    int     latency_max [REGIONS];
+
+    function void note_release_latency(int r, int crossing);
+      int cycles;
+      if (!strobe_time.exists(crossing)) begin
+        fail($sformatf("region %0d: end-of-crossing beat %0d with data ahead before its strobe", r, crossing));
+        return;
+      end
+      cycles = $rtoi(($realtime - strobe_time[crossing]) / period_core_ns + 0.5) - 1;
+      latency_count[r]++;
+      if (cycles > latency_max[r]) latency_max[r] = cycles;
+      if (cycles > RELEASE_LATENCY)
+        fail($sformatf("region %0d: end-of-crossing beat %0d came %0d cycles after its strobe, expected %0d",
+                       r, crossing, cycles, RELEASE_LATENCY));
+    endfunction
+
     task route_process();
       forever begin
         logic [3:0] credits;
@@ -626,6 +666,7 @@ package sdu_bench_pkg;
                            credit_limit[r] + returns_total[r] - beats_total[r]);
                 if (e) begin
                   note_marker(r, int'(lane0[11:0]));
+                  if (latency_watch) note_release_latency(r, int'(lane0[11:0]));
                   region_check[r].marker(int'(lane0[11:0]), lane0[12]);
                 end else begin
                   stub_beats[r]++;
@@ -988,8 +1029,9 @@ package sdu_bench_pkg;
       if (!resume)
         for (int l = 0; l < LINKS; l++) begin
           link_word_t w;
-          w.valid = 1'b1;
-          w.data  = 32'hF000_0000 | ($urandom & 32'h0FFF_FFFF);
+          w.valid  = 1'b1;
+          w.header = 1'b0;
+          w.data   = 32'hF000_0000 | ($urandom & 32'h0FFF_FFFF);
           link_queue[l].push_back(w);
         end
       @(posedge vif.clk_link);
@@ -1423,6 +1465,82 @@ package sdu_bench_pkg;
       $display("FIGURE load_to_ns %0.1f", to_ns);
     endtask
 
+    // Link data more than a crossing ahead of the counter and nothing else
+    // in flight. Every crossing has passed before the strobe that lets it
+    // go, so its end-of-crossing beat follows that strobe by the fixed depth
+    // of the fast-control registers, the release flags, the converter, the
+    // queue bypass and the merge.
+    task release_latency_phase();
+      counter_lag = LEAD_LAG + 1;
+      wait_crossings(LEAD_LAG + 6);
+      for (int r = 0; r < REGIONS; r++) begin
+        latency_count[r] = 0;
+        latency_max[r]   = 0;
+      end
+      latency_watch = 1'b1;
+      wait_crossings(LATENCY_CROSSINGS);
+      latency_watch = 1'b0;
+      for (int r = 0; r < REGIONS; r++)
+        if (latency_count[r] < LATENCY_CROSSINGS - 2)
+          fail($sformatf("region %0d: %0d end-of-crossing beats in %0d crossings with data ahead", r,
+                         latency_count[r], LATENCY_CROSSINGS));
+      $display("[%0.3f ns] data ahead: end-of-crossing beats at most %0d %0d %0d %0d cycles after their strobes",
+               $realtime, latency_max[0], latency_max[1], latency_max[2], latency_max[3]);
+      counter_lag = 0;
+      wait_fc_in_step();
+    endtask
+
+    function bit all_regions_closed(int c);
+      for (int r = 0; r < REGIONS; r++)
+        if (!region_check[r].started || xing_later(c, region_check[r].last_crossing)) return 1'b0;
+      return 1'b1;
+    endfunction
+
+    // Link k of every partition falls QUIET_GAP words behind the latest of
+    // the others, so that its marker alone completes each block. The strobes
+    // pause from the header before it, and the block's eight crossings must
+    // still be released, although nothing but that marker wakes the pipeline.
+    task quiet_release_phase();
+      for (int k = 0; k < LINKS_PER_PART; k++) begin
+        int     leader;
+        int     late;
+        int     target;
+        longint seen;
+        real    sent_ns;
+        int     waited;
+        for (int p = 0; p < PARTITIONS; p++) pause_words[p * LINKS_PER_PART + k] = QUIET_GAP * (k + 1);
+        late   = k;
+        leader = (k == 0) ? 1 : k - 1;
+        seen   = headers_sent[late];
+        while (headers_sent[late] < seen + 2) @(posedge vif.clk_core);
+
+        seen = headers_sent[leader];
+        while (headers_sent[leader] == seen) @(posedge vif.clk_core);
+        fc_hold = 1'b1;
+        seen    = headers_sent[late];
+        while (headers_sent[late] == seen) @(posedge vif.clk_core);
+        sent_ns = $realtime;
+        target  = xing_add(header_crossing[late], BLOCK_CROSSINGS - 1);
+        if (xing_later(target, dut_lcc))
+          fail($sformatf("bench: block ending at %0d is ahead of the counter at %0d", target, dut_lcc));
+
+        waited = 0;
+        while (!all_regions_closed(target) && waited < QUIET_WAIT) begin
+          @(posedge vif.clk_core);
+          waited++;
+        end
+        if (!all_regions_closed(target))
+          fail($sformatf("link %0d of each partition last: crossing %0d not closed %0d cycles after its header while the strobes pause (last %0d %0d %0d %0d)",
+                         k, target, QUIET_WAIT, region_check[0].last_crossing, region_check[1].last_crossing,
+                         region_check[2].last_crossing, region_check[3].last_crossing));
+        else
+          $display("[%0.3f ns] link %0d of each partition last: crossing %0d closed %0.1f ns after its header, strobes paused",
+                   $realtime, k, target, $realtime - sent_ns);
+        fc_hold = 1'b0;
+        wait_fc_in_step();
+      end
+    endtask
+
     // Empty blocks on every link; markers keep flowing.
     task test_idle();
       real from_ns;
@@ -1442,6 +1560,8 @@ package sdu_bench_pkg;
         if (xing_distance(region_check[r].last_crossing, start) < 140)
           fail($sformatf("region %0d: only %0d end-of-crossing beats in 150 crossings", r,
                          xing_distance(region_check[r].last_crossing, start)));
+      release_latency_phase();
+      quiet_release_phase();
       check_crossing_register("after a wrap by strobe");
       check_counters(1'b0);
       $display("FIGURE idle_from_ns %0.1f", from_ns);
@@ -2321,6 +2441,8 @@ package sdu_bench_pkg;
         marker_last_xing[r]    = 0;
         marker_longest_wait[r] = 0;
         marker_resume_lcc[r]   = -1;
+        latency_count[r]       = 0;
+        latency_max[r]         = 0;
       end
       for (int l = 0; l < LINKS; l++) begin
         source_on[l]         = 1'b0;
@@ -2337,6 +2459,8 @@ package sdu_bench_pkg;
         dense_link[l]        = 1'b0;
         blocks_sent[l]       = 0;
         last_block_header[l] = 0;
+        headers_sent[l]      = 0;
+        header_crossing[l]   = 0;
         no_lag[l]            = 0;
         final_dropped[l]     = 0;
         final_late[l]        = 0;
@@ -2360,6 +2484,7 @@ package sdu_bench_pkg;
       fc_random          = 1'b0;
       wrap_by_strobe     = 1'b0;
       counter_lag        = 0;
+      latency_watch      = 1'b0;
       plan_mode          = PLAN_NONE;
       stubs_on           = 1'b0;
       stub_from          = 0;

@@ -98,8 +98,10 @@ Open, with the reason:
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
   stack of two 128x64 SRAMs fixes its height at 67.8 um and 50% utilization
   fixes its area.
-* Five mutants survive; the testbench's documentation gives the reason for
-  each (run mut-01).
+* One mutant of the top's draw survives: the output root clock gate's test
+  pin inverted, which changes only power and no port (run top-08). The
+  testbench's documentation gives the reason. Two other survivors of that
+  draw are now caught by two release-timing checks of the idle run.
 
 ## Building and testing
 
