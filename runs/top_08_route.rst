@@ -116,7 +116,7 @@ ir           fail    VDD 2.59%, VSS 1.69% against 1.6% at the top, worst in
                      the spine (18.1 mV)
 drc          fail    11 rules on 199 of 992 windows: 17,280 V6 spacing
                      markers in the via stacks of the top's grid, 3,726 M4
-                     width markers inside the partitions' outlines, and
+                     width markers on the register files' supply pins, and
                      spacing markers of the route's violations at the select
                      band
 levels       fail    no run of the partition had judged this partition GDS
@@ -154,6 +154,9 @@ in this run. The spine's rows are fed only where the two M7 straps in the
 spine cross their M2 rails (the grid script connects M2 to M7 and has no
 M5 straps), which leaves up to 10 um of rail to each cell. The sign-off
 names a wider cut pitch for the grid's via arrays as the fix of the V6
-markers. The cause of the M4 width markers, which the partition's own runs
-did not show in their windows, was not found. The top's clk_link tree is
+markers. The M4 width markers lie on the M4 supply pins of the kit's
+register files (0.096 um tall, four times the minimum width), which the
+check takes as the layout of the black boxes inside each partition. The
+partition's own runs did not report them, and why the two levels judge
+the same shapes differently was not found. The top's clk_link tree is
 not balanced to clk_core at the partition pins.
