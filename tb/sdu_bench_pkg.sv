@@ -799,6 +799,21 @@ package sdu_bench_pkg;
       end
     endtask
 
+    // Counters, lock and run flags, then the writable registers
+    task expect_part_clear(int p, string when);
+      reg_expect(part_address(p, P_TO_COUNT), 'hFFFF, 0, {"TO_COUNT", when});
+      reg_expect(part_address(p, P_STATUS), STATUS_MASK, 0, {"STATUS", when});
+      reg_expect(part_address(p, P_TAG_ERR), 'hFFFF, 0, {"TAG_ERR", when});
+      reg_expect(part_address(p, P_UNTAGGED), 'hFFFF, 0, {"UNTAGGED", when});
+      expect_part_defaults(p, when);
+      for (int k = 0; k < LINKS_PER_PART; k++) begin
+        reg_expect(part_address(p, P_DROPPED + 4 * k), 'hFFFF, 0, {"DROPPED", when});
+        reg_expect(part_address(p, P_HDR_ERR + 4 * k), 'hFFFF, 0, {"HDR_ERR", when});
+        reg_expect(part_address(p, P_FMT_ERR + 4 * k), 'hFFFF, 0, {"FMT_ERR", when});
+        reg_expect(part_address(p, P_LATE + 4 * k), 'hFFFF, 0, {"LATE", when});
+      end
+    endtask
+
     // The strobes pause around the read, so that the counter holds still
     task check_crossing_register(string when);
       int value;
@@ -2081,7 +2096,10 @@ package sdu_bench_pkg;
       repeat (40) @(posedge vif.clk_reg);
       reg_expect(top_address(T_ID), 'hFFFFF, ID_VALUE, "ID");
       reg_expect(top_address(T_CONTROL), 1, 0, "CONTROL after reset");
-      reg_expect(part_address(4, P_TIMEOUT), 'h3FF, 100, "TIMEOUT after reset");
+
+      // every partition register at its reset value before any write, with
+      // the flip-flops started from random contents
+      for (int p = 0; p < PARTITIONS; p++) expect_part_clear(p, " after reset");
 
       // vif.rst_core_n started in each core cycle of a write
       for (int offset = 0; offset < 70; offset += 1) begin
@@ -2275,19 +2293,7 @@ package sdu_bench_pkg;
         reg_expect(top_address(T_TRUNCATED + r), 'hFFFF, 0, "TRUNCATED");
         reg_expect(top_address(T_MISMATCH + r), 'hFFFF, 0, "MISMATCH");
       end
-      for (int p = 0; p < PARTITIONS; p++) begin
-        reg_expect(part_address(p, P_TO_COUNT), 'hFFFF, 0, "TO_COUNT");
-        reg_expect(part_address(p, P_STATUS), STATUS_MASK, 0, "STATUS");
-        reg_expect(part_address(p, P_TAG_ERR), 'hFFFF, 0, "TAG_ERR");
-        reg_expect(part_address(p, P_UNTAGGED), 'hFFFF, 0, "UNTAGGED");
-        expect_part_defaults(p, "");
-        for (int k = 0; k < LINKS_PER_PART; k++) begin
-          reg_expect(part_address(p, P_DROPPED + 4 * k), 'hFFFF, 0, "DROPPED");
-          reg_expect(part_address(p, P_HDR_ERR + 4 * k), 'hFFFF, 0, "HDR_ERR");
-          reg_expect(part_address(p, P_FMT_ERR + 4 * k), 'hFFFF, 0, "FMT_ERR");
-          reg_expect(part_address(p, P_LATE + 4 * k), 'hFFFF, 0, "LATE");
-        end
-      end
+      for (int p = 0; p < PARTITIONS; p++) expect_part_clear(p, "");
 
       // reads carry random write data, so a second pass finds any read that wrote
       for (int p = 0; p < PARTITIONS; p++) expect_part_defaults(p, " on the second read");
@@ -2535,7 +2541,7 @@ package sdu_bench_pkg;
       join_none
 
       case (test_name)
-        "reset_all": watchdog_us = 120.0;
+        "reset_all": watchdog_us = 160.0;
         "run":       watchdog_us = 120.0;
         "registers": watchdog_us = 200.0;
         "reset_each": watchdog_us = 160.0;
