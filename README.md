@@ -98,10 +98,12 @@ Open, with the reason:
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
   stack of two 128x64 SRAMs fixes its height at 67.8 um and 50% utilization
   fixes its area.
-* One mutant of the top's draw survives: the output root clock gate's test
-  pin inverted, which changes only power and no port (run top-08). The
-  testbench's documentation gives the reason. Two other survivors of that
-  draw are now caught by two release-timing checks of the idle run.
+* Two mutants survive, one in each level's draw: the output root clock
+  gate's test pin inverted, which changes only power, and a Z_PITCH write
+  let through in the first cycle of a core reset, which the register port
+  repeats after the reset. The testbench's documentation gives the
+  reasons. Two other survivors of the top's draw in run top-08 are now
+  caught by release-timing checks of the idle run.
 
 ## Building and testing
 
