@@ -122,7 +122,9 @@ sign-off. Debian's `rumur` is needed for the protocol models.
 | `make docs` | the documents as HTML |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
-committed files.
+committed files. The flow runs the partition on 6 threads and the top on 8,
+the counts of the recorded runs, because the routers' results depend on
+them. `FLOW_THREADS` overrides both.
 
 ## Repository
 
