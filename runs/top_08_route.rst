@@ -80,6 +80,12 @@ final, extracted                setup -225.9 ps (TNS -25,600 ps), hold
                                 blockage
 =============================== ================================================
 
+Of the 1,124 violations that the detailed route left, 828 lie between
+y = 150 and 160 um, in the select region (288 registers and 1,322 cells of
+logic in about 68 x 6 um), where the lane chains and the head status cross
+the band. Most are shorts and end-of-line keep-outs on M2 to M4 and on M6
+and M7 beside the spine.
+
 Every clk_core path that fails is a lane chain path into a lane register.
 The worst starts at the lane select register of row 0, whose inverter
 (INVx1) drives 32 fF of wire in 208 ps with a 501 ps slew, and then passes
