@@ -181,7 +181,10 @@ View               Levels                   Content
 GDS                sdu_top, sdu_part        final layout, the top with the partitions
                                             placed
 LEF                sdu_top, sdu_part        abstracts, the partition's being the one used
-                                            at the top
+                                            at the top, with a keep-out file beside it
+                                            that lists the partition's own M6 wires in
+                                            its corridor, which the next level must
+                                            turn into routing blockages
 Liberty            sdu_top, sdu_part        timing models at SS, TT and FF, each written
                                             in a session of its own corner
 netlist            sdu_top, sdu_part        final netlists with scan
