@@ -73,7 +73,7 @@ global route                    overflow 7,939 (run top-07: 16,071); setup
                                 -265.2 ps
 repair and full reroute         setup -101.0 ps (TNS -1,853 ps), hold
                                 +24.7 ps (FF +10.2 ps)
-detailed route, 10 passes       21,064, 7,648, 7,813, 3,400, 2,359, 1,820,
+detailed route, 11 passes       21,064, 7,648, 7,813, 3,400, 2,359, 1,820,
                                 1,578, 1,490, 1,389, 1,302, 1,124 violations
 final, extracted                setup -225.9 ps (TNS -25,600 ps), hold
                                 +34.6 ps (FF +8.7 ps); no wire in a routing
