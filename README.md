@@ -11,9 +11,9 @@ SRAMs and is hardened once and placed eight times. The top `sdu_top` holds the
 per-region merge, the register port and the clock, reset and fast-control
 distribution.
 
-![Routed top level, run top-08](doc/images/sdu_top_routed.png)
+![Routed top level, run top-09](doc/images/sdu_top_routed.png)
 
-*The routed top level (run top-08): two columns of four partitions, the
+*The routed top level (run top-09): two columns of four partitions, the
 east column mirrored, the merge spine between them with its wires on M7
 over the partitions' inner corridors, the select band across the middle
 and the bands for the link buffers, the output stage and the register
@@ -25,8 +25,9 @@ the partition is routed to GDS with no DRC or LVS error. Its latest whole
 sign-off (run part-08) meets timing in both modes at every corner (setup
 +11.0 ps, hold +2.4 ps) and passes 27 checks. Three scan-path pins over the
 slew limit keep its electrical check open. The top is routed to GDS and
-has had its first whole sign-off (run top-08). Its detailed route left
-1,124 violations, its setup misses by 225.9 ps on the lane chain, and its
+has had its first whole sign-off (run top-08). Its latest route (run
+top-09) leaves 511 router violations at the select region, its setup
+misses by 175.0 ps on the lane chain and hold by 9.0 ps at FF, and its
 slew, IR drop and DRC checks fail (see Status). Through the hierarchy the
 clock meets its skew and insertion targets. RTL freeze is not declared,
 because the idle power ratio calls for RTL changes.
@@ -42,22 +43,22 @@ typical-only models.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup +11.0 ps at SS, hold +2.4 ps at FF, both modes | part-08 |
-| Core clock, top | 909 ps at SS and FF, every mode | sign-off: setup -225.9 ps at SS in func (306 endpoints, lane chain), hold +8.7 ps at FF | top-08 |
+| Core clock, top | 909 ps at SS and FF, every mode | sign-off: setup -175.0 ps at SS in func (113 endpoints, lane chain), hold -9.0 ps at FF (10 endpoints) | top-09 |
 | Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-08 (bench) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
 | Partition cells | about 21,000 | 20,487 at synthesis, 21,906 placed and routed (LINKS = 3) | part-08 |
-| Top cells | about 16,000 | 12,180 at synthesis, 16,691 routed with the clock tree | top-08 |
+| Top cells | about 16,000 | 12,180 at synthesis, 16,472 routed with the clock tree | top-09 |
 | Partition utilization | 50% at RTL freeze | 50.0% at floorplan, 52.5% routed | part-08 |
-| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 7.83 um (select band) | top-08 |
-| SLVT share | <= 28% at each level | partition 14.0%, top 18.1% (both routed) | part-08, top-08 |
+| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 7.83 um (select band) | top-09 |
+| SLVT share | <= 28% at each level | partition 14.0%, top 18.7% (both routed) | part-08, top-09 |
 | Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition; the final partition netlist of part-07 flushes every chain | part-07 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.3% / 99.6%, branches 98.5% / 98.9% (top / partition); mutants 28 and 29 of 30, 19 of 20 in control logic | part-07 and CI's function checks of the top |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; the partition's sdc, clocks and constrained checks pass | part-07 |
-| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 46.4 ps and 504.3 ps at SS over 21,540 core sinks, both levels routed and extracted | part-08, top-08 |
+| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 60.1 ps and 518.0 ps at SS over 21,540 core sinks, both levels routed and extracted | part-08, top-09 |
 | Idle power | <= 15% of sustained load | 35.4%: idle 25.7 mW, load 72.8 mW, standard cells at TT, final netlists of both levels | part-08, top-08 |
 | Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | sum 2.87% VDD, 2.03% VSS: partition 0.28% / 0.33% fed at the top's M7 via points, top 2.59% / 1.69%, worst in the spine | part-08, top-08 |
-| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | no wide cell unpadded and no wire in the M7 reserve (20 stripes, 20.3%) at either level; clock trunk nets off their layers beyond pin access: 25 of 43 in the partition, 27 at the top | part-08, top-08 |
+| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | no wide cell unpadded and no wire in the M7 reserve (20 stripes, 20.3%) at either level; clock trunk nets off their layers beyond pin access: 25 of 43 in the partition, 33 at the top | part-08, top-09 |
 
 ## Status
 
@@ -79,16 +80,16 @@ Closed:
 
 Open, with the reason:
 
-* The top's closure (run top-08). Its detailed route leaves 1,124
-  violations at the select band, which sign-off sees as routing, DRC and
-  LVS faults. Setup misses by 225.9 ps on the lane chain and 546 pins are
-  over the slew limit, behind weak lane select drivers that the route
-  stage had repaired on the wires of a global route that it then replaced.
-  The route stage now repairs with a 120 ps margin. The top's IR drop
-  (2.59% against 1.6%) comes from the spine, whose rows are fed only where
-  two M7 straps cross their rails, and the grid's via stacks break the V6
-  spacing rule. Flat timing also misses hold by 12 ps in shift, because
-  clk_link reaches the partitions earlier than clk_core.
+* The top's closure (runs top-08 and top-09). Its detailed route leaves
+  511 violations, most at the select region, which sign-off sees as
+  routing, DRC and LVS faults. Setup misses by 175.0 ps on the lane chain
+  behind the row-0 lane select registers, 443 pins are over the slew
+  limit, and hold misses by 9.0 ps at FF in the select region. The top's
+  IR drop (2.59% against 1.6% in the whole run of top-08) comes from the
+  spine, whose rows are fed only where two M7 straps cross their rails,
+  and the grid's via stacks break the V6 spacing rule. Flat timing also
+  misses hold by 14 ps in shift, because clk_link and clk_core reach the
+  partitions at different times.
 * Partition sign-off: three scan-path pins over the 0.32 ns slew limit
   after routing (run part-08), left for an ECO on the routed database. 25
   clock trunk nets leave M5-M6 since the grid was made denser.
