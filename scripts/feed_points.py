@@ -6,7 +6,7 @@
 point wherever a top M7 strap crosses a partition M6 strap of the same net.
 For the top, the bumps: a 50 um grid a rail on the M9 straps, the VSS grid
 offset by half a pitch in y, each bump three points along its strap under
-a 16 um pad."""
+a 16 um pad, with a column of each rail on the strap nearest the spine."""
 
 import argparse
 import subprocess
@@ -19,11 +19,13 @@ def straps(odb, layer):
                             capture_output=True, text=True)
     if result.returncode != 0 or "feed_points: done" not in result.stdout:
         sys.exit(f"feed_points: reading {odb} failed\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
-    found = {"strap": [], "instance": {}}
+    found = {"strap": [], "instance": {}, "die": None}
     for line in result.stdout.splitlines():
         fields = line.split()
         if fields and fields[0] == "strap":
             found["strap"].append((fields[1], [float(value) for value in fields[3:7]]))
+        elif fields and fields[0] == "die":
+            found["die"] = [float(value) for value in fields[1:5]]
         elif fields and fields[0] == "instance":
             found["instance"][fields[1]] = (fields[2], [float(value) for value in fields[3:7]])
     return found
@@ -38,8 +40,16 @@ def write_bumps(odb, out):
             columns[net].append((left + right) / 2)
             height = max(height, top_edge)
     points = {}
+    if found["die"] is None:
+        sys.exit(f"feed_points: no die box in {odb}")
+    centre = (found["die"][0] + found["die"][2]) / 2
     for net, first_row in (("VDD", 25.0), ("VSS", 50.0)):
-        xs = sorted(set(columns[net]))[::2]
+        # every other strap, in the phase that puts a bump nearest the spine
+        straps_x = sorted(set(columns[net]))
+        if not straps_x:
+            sys.exit(f"feed_points: no {net} strap on M9 in {odb}")
+        nearest = min(range(len(straps_x)), key=lambda index: abs(straps_x[index] - centre))
+        xs = straps_x[nearest % 2::2]
         rows = [first_row + 50.0 * index for index in range(int(height // 50.0) + 1)
                 if first_row + 50.0 * index + 8.0 < height]
         points[net] = [(x, y + offset) for x in xs for y in rows for offset in (-7.0, 0.0, 7.0)]

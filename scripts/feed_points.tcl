@@ -1,8 +1,8 @@
 # ============================================================================
 # feed_points.tcl : supply straps of a database, for feed_points.py
 # ============================================================================
-# Prints one line a strap: net, layer and box in um, and for a top the
-# origin and orientation of every partition instance.
+# Prints one line a strap: net, layer and box in um, for a top the origin
+# and orientation of every partition instance, and the die box.
 
 read_db $::env(FEED_ODB)
 set block [ord::get_db_block]
@@ -24,4 +24,7 @@ foreach inst [$block getInsts] {
   puts [format "instance %s %s %.3f %.3f %.3f %.3f" [$inst getName] [$inst getOrient] \
     [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
 }
+set die [$block getDieArea]
+puts [format "die %.3f %.3f %.3f %.3f" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
+  [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
 puts "feed_points: done"

@@ -67,8 +67,9 @@ set ::route_allow_congestion      1
 # pass on the overflow that the global route leaves (run top-07). It stops
 # after a fixed number of passes, so that the stage ends within a session,
 # and the top goes on to its final views with what is left, which its
-# sign-off counts.
-set ::route_drc_iterations        20
+# sign-off counts. Passes past the fifteenth took 15 to 37 minutes each
+# and gained little (702 violations after 17, 511 after 21 in run top-09).
+set ::route_drc_iterations        14
 set ::route_keep_violations       1
 
 # ============================================================================

@@ -165,7 +165,7 @@ foreach inst [concat $select_registers $select_logic] {
 }
 set select_south [expr {$band_south + $channel_halo}]
 set select_north [expr {$band_north - $channel_halo}]
-set select_width [expr {max($spine, $select_area / ($place_density * ($select_north - $select_south)))}]
+set select_width [expr {max($spine, $select_area / ($select_density * ($select_north - $select_south)))}]
 set select_box [list \
   [expr {round(($spine_centre - $select_width / 2) * $dbu)}] [expr {round($select_south * $dbu)}] \
   [expr {round(($spine_centre + $select_width / 2) * $dbu)}] [expr {round($select_north * $dbu)}]]
@@ -270,9 +270,9 @@ puts [format "floorplan: M7 reserve of %d stripes of %.3f um, %.1f%% of the die 
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
-# M1/M2 rails and M5 straps feed the top's own rows, in the bands, the spine
-# and the link strips, and stop at the partitions. M7 straps cross every
-# partition M6 strap outside the reserve, and M8 and M9 carry the bump feed.
+# M1/M2 rails feed the top's own rows, in the bands, the spine and the link
+# strips, and stop at the partitions. M7 straps cross every partition M6
+# strap outside the reserve, and M8 and M9 carry the bump feed.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -283,12 +283,27 @@ add_pdn_stripe -grid top_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -foll
 add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top_grid -layer M7 -width $mesh_m7_width -spacing [expr {$mesh_m7_pitch / 2 - $mesh_m7_width}] \
   -pitch $mesh_m7_pitch -offset $mesh_m7_offset
+
+# The spine's rails are 12 um long and met one M7 strap a rail, so their
+# far ends dropped 8 mV along M1 and M2 (run top-08). Narrow straps in the
+# spine bring every rail within 3.5 um of a strap of its own net.
+set spine_straps [list VDD [expr {$spine_east - 3.4}] VSS [expr {$spine_west + 2.9}] VSS [expr {$spine_east - 1.0}]]
+foreach {net centre} $spine_straps {
+  add_pdn_stripe -grid top_grid -layer M7 -nets $net -width $spine_strap_width -pitch $die_width \
+    -offset $centre -number_of_straps 1
+}
+
+# The M9 straps put a column of each rail's bumps at the two edges of the
+# spine, whose rows draw the most current a unit area.
 add_pdn_stripe -grid top_grid -layer M8 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
-  -pitch $mesh_upper_pitch -offset 5.0
+  -pitch $mesh_upper_pitch -offset $mesh_m8_offset
 add_pdn_stripe -grid top_grid -layer M9 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
-  -pitch $mesh_upper_pitch -offset 5.0
+  -pitch $mesh_upper_pitch -offset $mesh_m9_offset
 add_pdn_connect -grid top_grid -layers {M1 M2}
-add_pdn_connect -grid top_grid -layers {M2 M7}
+
+# The deck wants the cuts of the M6 to M7 via in each stack further apart
+# than pdngen's default (V6 spacing, run top-08).
+add_pdn_connect -grid top_grid -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top_grid -layers {M7 M8}
 add_pdn_connect -grid top_grid -layers {M8 M9} -cut_pitch 0.114
 

@@ -34,9 +34,13 @@ set partition_channel     0.0
 set north_band            18.09
 set south_band            10.8
 # The select band widens the channel between the second and third rows
-# of partitions to 7.83 um for the merges' select. The bands are as narrow
-# as their cells allow, so that the die stays within 6% of square.
-set select_band           6.48
+# of partitions to 9.99 um for the merges' select. The bands are as narrow
+# as their cells allow, so that the die stays within 6% of square. At
+# 7.83 um and the placement density, the select region held 466 of the
+# 511 detailed-route violations left by run top-09, so it is placed at a
+# lower density in a taller band.
+set select_band           8.64
+set select_density        0.40
 set macro_halo            0.0
 set tap_distance          25.0
 set signal_layers         {M1 M7}
@@ -53,6 +57,9 @@ set mesh_m7_pitch         10.8
 set mesh_m7_offset        1.0
 set mesh_upper_width      1.6
 set mesh_upper_pitch      25.0
+set mesh_m8_offset        5.0
+set mesh_m9_offset        7.35
+set spine_strap_width     0.288
 
 # ----------------------------------------------------------------------------
 # Placement and repair
