@@ -58,8 +58,11 @@ def main():
             print(f"gds: error: orphan cell {cell.name}")
             errors += 1
 
+    # Without timestamps the same layout always writes the same file, which
+    # the sign-off's levels check compares by hash.
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+    save.gds2_write_timestamps = False
     merged.write(args.out, save)
     print(f"gds: {args.out} with {merged.cells()} cells")
     return 1 if errors else 0
