@@ -873,8 +873,8 @@ Size     Parts                                                              Tota
 ======== ================================================================== ========
 width    6.0 um link strip, 139.1 um partition, 12.0 um spine, 139.1 um     302.2 um
          partition, 6.0 um link strip
-height   10.8 um south band, 4 x 69.9 um partitions, 2 x 1.35 um channels,  319.1 um
-         7.83 um select band, 18.1 um north band
+height   10.8 um south band, 4 x 69.9 um partitions, 2 x 1.35 um channels,  321.3 um
+         9.99 um select band, 18.1 um north band
 ======== ================================================================== ========
 
 The west column holds ``u_part_0`` to ``u_part_3`` in R0 from south to north.
@@ -884,12 +884,14 @@ face the spine. The partitions sit on a 2.16 um grid, the common multiple of
 the row height and the M4 pitch, so that their rows and pin tracks match the
 top's. The channel between two partitions is what rounds the partition height
 up to that grid, except between the second and third rows, where the select
-band adds 6.48 um for a channel of 7.83 um. The spine is 12 um, and every
+band adds 8.64 um for a channel of 9.99 um. The spine is 12 um, and every
 channel is within the limit of 12 um (Oskaloosa-SDU requirements, section
 4). The bands are as narrow as their cells allow, so that the die, 302.2 x
-319.1 um, stays within 6% of square. The select band holds the merges' select, ``head_pop`` and credit
+321.3 um, stays within 6% of square. The select band holds the merges' select, ``head_pop`` and credit
 registers across the spine, where the rows give the select's logic room in
-both directions. The link strips hold the link input buffers. The north
+both directions. The select's region is placed at 40% density, below the
+55% of the rest, because at 7.83 um and 55% it held 466 of the 511 detailed
+route violations of run top-09. The link strips hold the link input buffers. The north
 band holds the lane and output registers and the credit input registers.
 Its 18.1 um give about 660 horizontal tracks on M4 and M6 for the 400
 wires that fan out from the top of the spine to their pins. The south band
@@ -907,7 +909,7 @@ clock entry. The floorplan is shown in figure 2.
    |  +-----------------------+        +-----------------------+  |
    |L | u_part_2              | spine  | u_part_6              |L |
    |i +-----------------------+ 12 um  +-----------------------+i |
-   |n |   select band (7.8 um): select, pops, credits          |n |
+   |n |   select band (10 um): select, pops, credits           |n |
    |k +-----------------------+        +-----------------------+k |
    |  | u_part_1              |        | u_part_5              |  |
    |  +-----------------------+        +-----------------------+  |
@@ -955,7 +957,8 @@ total                                                618
 ==================================================== ========
 
 The 12 um of the spine hold 250 vertical tracks on M5 and 187 on M7, 437 in
-all, with M3 left to the spine's cells. About 180 wires therefore climb to
+all, with M3 left to the spine's cells. The spine's three narrow power
+straps (5.6) take about 18 of the M7 tracks. About 180 wires therefore climb to
 M7 over the inner part of the partitions. To let them reach M7 there, each
 partition keeps its own signals off M6 over the inner 23 um of its outline,
 except for a band of 16 um at its clock and control pins, and its abstract
@@ -1005,9 +1008,17 @@ the spine, clear of the partitions' 23 um corridors.
 
 Power comes from bumps on a 50 um grid for each rail, with the VDD grid
 offset from the VSS grid by half a pitch. M9 and M8 carry it at 25 um a
-rail. M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, cross each M6
+rail. The M9 straps are placed so that a column of VDD bumps lies on the
+spine's west edge (x = 144.85 um) and a column of VSS bumps on its east edge
+(x = 157.35 um), since the spine's rows draw the most current for their
+area. M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, cross each M6
 strap of the partitions below, so every partition M6 strap is fed every
 10.8 um a rail. Two straps in 10.8 um take about 10% of the M7 tracks.
+The spine's rails are 12 um long and met only one of these straps a rail,
+and their far ends dropped 8 mV along M1 and M2 (run top-08). Three more M7
+straps of 0.288 um in the spine, one VDD and two VSS, bring every spine rail
+within 3.5 um of a strap of its own net. The stacks from M2 to M7 are built
+with a cut pitch of 78 nm, which the V6 spacing rule needs.
 
 The partition's grid has M1 and M2 rails, M5 straps of 0.216 um at a pitch
 of 1.35 um and M6 straps of 0.544 um at 2.7 um, each pitch holding one VDD
