@@ -957,8 +957,7 @@ total                                                618
 ==================================================== ========
 
 The 12 um of the spine hold 250 vertical tracks on M5 and 187 on M7, 437 in
-all, with M3 left to the spine's cells. The spine's three narrow power
-straps (5.6) take about 18 of the M7 tracks. About 180 wires therefore climb to
+all, with M3 left to the spine's cells. About 180 wires therefore climb to
 M7 over the inner part of the partitions. To let them reach M7 there, each
 partition keeps its own signals off M6 over the inner 23 um of its outline,
 except for a band of 16 um at its clock and control pins, and its abstract
@@ -1014,11 +1013,13 @@ spine's west edge (x = 144.85 um) and a column of VSS bumps on its east edge
 area. M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, cross each M6
 strap of the partitions below, so every partition M6 strap is fed every
 10.8 um a rail. Two straps in 10.8 um take about 10% of the M7 tracks.
-The spine's rails are 12 um long and met only one of these straps a rail,
-and their far ends dropped 8 mV along M1 and M2 (run top-08). Three more M7
-straps of 0.288 um in the spine, one VDD and two VSS, bring every spine rail
-within 3.5 um of a strap of its own net. The stacks from M2 to M7 are built
-with a cut pitch of 78 nm, which the V6 spacing rule needs.
+The stacks from M2 to M7 are built with a cut pitch of 78 nm, which the V6
+spacing rule needs. The spine's rails are 12 um long and meet one of these
+straps a rail. More straps in the spine would shorten the rails' feed, but
+each strap's stacks at every rail block the spine's M3 to M6 tracks: in
+global-route trials on the clock tree database of run top-10, two straps of
+0.16 um raised the overflow from 9,301 to 10,430 and three of 0.288 um to
+13,270, so the spine has none.
 
 The partition's grid has M1 and M2 rails, M5 straps of 0.216 um at a pitch
 of 1.35 um and M6 straps of 0.544 um at 2.7 um, each pitch holding one VDD

@@ -284,15 +284,6 @@ add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -foll
 add_pdn_stripe -grid top_grid -layer M7 -width $mesh_m7_width -spacing [expr {$mesh_m7_pitch / 2 - $mesh_m7_width}] \
   -pitch $mesh_m7_pitch -offset $mesh_m7_offset
 
-# The spine's rails are 12 um long and met one M7 strap a rail, so their
-# far ends dropped 8 mV along M1 and M2 (run top-08). Narrow straps in the
-# spine bring every rail within 3.5 um of a strap of its own net.
-set spine_straps [list VDD [expr {$spine_east - 3.4}] VSS [expr {$spine_west + 2.9}] VSS [expr {$spine_east - 1.0}]]
-foreach {net centre} $spine_straps {
-  add_pdn_stripe -grid top_grid -layer M7 -nets $net -width $spine_strap_width -pitch $die_width \
-    -offset $centre -number_of_straps 1
-}
-
 # The M9 straps put a column of each rail's bumps at the two edges of the
 # spine, whose rows draw the most current a unit area.
 add_pdn_stripe -grid top_grid -layer M8 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \

@@ -59,7 +59,6 @@ set mesh_upper_width      1.6
 set mesh_upper_pitch      25.0
 set mesh_m8_offset        5.0
 set mesh_m9_offset        7.35
-set spine_strap_width     0.288
 
 # ----------------------------------------------------------------------------
 # Placement and repair
