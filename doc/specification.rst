@@ -506,9 +506,11 @@ are about equally long. The lane chain runs from the south row of
 partitions to the north band, one ``sdu_lane_row`` a row, each of which ORs
 the picked ``head_data`` of its row's two partitions into the two lanes.
 Synthesis keeps these modules whole, and their cells are placed in the
-spine beside their row, so that the 384 lane bits pass each row once. The
-last lane select register of each partition is placed beside the row that
-it drives. The
+spine beside their row, so that the 384 lane bits pass each row once. Each
+partition's two lane picks are registered four times at stage 2, one copy
+for every 12 bits of the row, and the copies are placed beside the row that
+they drive. With one register a pick, the register and its buffers took 400
+ps to reach the 48 gates of its row (run top-09). The
 lane and output data registers of each merge are clocked through an
 ``sdu_clock_gate`` only while a beat enters or is held, and during reset, so
 they read 0 between beats as if ungated.
@@ -980,8 +982,7 @@ top then had about 1,200 wires at its busiest cut, because the spine's own
 cells spread along its height and every net between them runs vertically,
 and its global route overflowed (run top-05). The register bus now crosses
 each row boundary once (3.2), the select sits in the select band (5.4), the
-last lane select register of each partition sits beside the row that it
-drives, the corridor is 23 um and its band is a keep-out. In the trial
+lane pick registers sit beside the row that they drive, the corridor is 23 um and its band is a keep-out. In the trial
 global routes of run top-06 these took the overflow from 237,714 to about
 11,000 after four iterations. More iterations made it worse, so the top's
 route stage stops after four and leaves the rest to the detailed router.
@@ -1275,7 +1276,8 @@ already held to 90% of lines and branches in continuous integration.
 
 The latest RTL changes came from layout runs: the partition's root clock
 gates open in reset from a register (4.4), the lane chain is one row module
-a row (3.1), and the register bus is registered once a row (3.2). The idle
+a row (3.1), the register bus is registered once a row (3.2), and each lane
+pick is registered four times, one copy for every 12 bits of its row (3.1). The idle
 power ratio, estimated at 35.4% against 15%, still calls for clock gating
 of the register blocks and of the top's ungated branches before the
 freeze.

@@ -333,7 +333,9 @@ module sdu_merge (
   // Beat pipeline to the popped data
   // ==========================================================================
 
-  // Stage 1 registers with the pop, stage 2 meets head_data.
+  // Stage 1 registers with the pop, stage 2 meets head_data. Synthesis
+  // keeps stage 2's lane registers beside the lane picks below, which have
+  // the same inputs.
   logic [7:0]  stage1_lane0_q;
   logic [7:0]  stage1_lane1_q;
   logic        stage1_eoc_q;
@@ -349,6 +351,7 @@ module sdu_merge (
   logic [11:0] stage2_crossing_q;
   logic [11:0] stage2_check_crossing_q;
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage1_lane0_q     <= 8'h00;
@@ -384,6 +387,34 @@ module sdu_merge (
 
   assign truncated_sent = stage1_truncated_q;
 
+  // Lane picks
+  // A pick selects 48 bits of its row's AND-OR. Each is registered four
+  // times beside stage 2, one copy for every 12 bits, so that no register
+  // drives the whole row (one register and its buffers took 400 ps to reach
+  // the chain in run top-09). The copies are kept apart from each other in
+  // synthesis.
+  logic [7:0] pick0 [4];
+  logic [7:0] pick1 [4];
+
+  for (genvar copy = 0; copy < 4; copy++) begin : g_pick
+    logic [7:0] lane0_q;
+    logic [7:0] lane1_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        lane0_q <= 8'h00;
+        lane1_q <= 8'h00;
+      end else begin
+        lane0_q <= stage1_lane0_q;
+        lane1_q <= stage1_lane1_q;
+      end
+    end
+
+    assign pick0[copy] = lane0_q;
+    assign pick1[copy] = lane1_q;
+  end
+
   // ==========================================================================
   // Lane select and crossing check
   // ==========================================================================
@@ -410,8 +441,10 @@ module sdu_merge (
     sdu_lane_row u_row (
       .west_data        (head_data[48*row +: 48]),
       .east_data        (head_data[48*(row+4) +: 48]),
-      .west_pick        ({stage2_lane1_q[row], stage2_lane0_q[row]}),
-      .east_pick        ({stage2_lane1_q[row+4], stage2_lane0_q[row+4]}),
+      .west_pick0       ({pick0[3][row], pick0[2][row], pick0[1][row], pick0[0][row]}),
+      .west_pick1       ({pick1[3][row], pick1[2][row], pick1[1][row], pick1[0][row]}),
+      .east_pick0       ({pick0[3][row+4], pick0[2][row+4], pick0[1][row+4], pick0[0][row+4]}),
+      .east_pick1       ({pick1[3][row+4], pick1[2][row+4], pick1[1][row+4], pick1[0][row+4]}),
       .check_crossing   (stage2_check_crossing_q),
       .lane0_in         (lane0_chain[row]),
       .lane1_in         (lane1_chain[row]),

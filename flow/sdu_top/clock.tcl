@@ -72,6 +72,14 @@ set ::route_allow_congestion      1
 set ::route_drc_iterations        14
 set ::route_keep_violations       1
 
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# The global-route wires that the route stage repaired on read about 130 ps
+# better than the extracted ones (-44 ps against -175 ps in run top-09), so
+# the top repairs once more on its extracted wires before its final stage.
+set ::route_eco                   1
+
 # ============================================================================
 # Row modules
 # ============================================================================
@@ -79,8 +87,8 @@ set ::route_keep_violations       1
 # one row module (g_row[r].u_row) a row, and so does the register bus
 # (g_bus_row[r].u_bus_row). Global placement gathers a chain's rows in one
 # place, so each row's cells move into the spine beside their own row of
-# partitions, and legalization settles them. The last lane select register
-# of each partition goes with the row that it drives, where its 48 loads
+# partitions, and legalization settles them. The lane pick registers of
+# each partition go with the row that they drive, where their 12 loads
 # are. Fences for them left the rest of the spine too little room, and
 # global placement diverged. The moves come ahead of the scan stitch, so
 # that the chains are ordered by the cells' final places.
@@ -116,7 +124,7 @@ proc arrange_placement {} {
   set rows {}
   foreach inst [$block getInsts] {
     set plain [string map {\\ {}} [$inst getName]]
-    if {[regexp {\.stage2_lane[01]_q\[(\d)\]} $plain -> partition]} {
+    if {[regexp {\.g_pick\[\d\]\.lane[01]_q\[(\d)\]} $plain -> partition]} {
       set row [expr {$partition % 4}]
     } elseif {![regexp {g_(?:bus_)?row\[(\d)\]\.u_(?:bus_)?row} $plain -> row]} {
       continue
