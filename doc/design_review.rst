@@ -103,9 +103,9 @@ F4 reserve spacing     Snapped into the gaps between mesh       low      Kept: t
                        straps, the reserve stripes are 10.8 to           stripes of a fifth of the tracks, and every
                        16.3 um apart.                                    strap of the mesh is worth more than equal
                                                                          spacing.
-F5 stale feed points   The committed feed points do not follow  low      make feed-points writes them from both       none yet
-                       a later change of either floorplan.               floorplans; sign-off does not depend on it
-                                                                         yet.
+F5 stale feed points   The committed feed points do not follow  low      make feed-points writes them from both       feed-point check in
+                       a later change of either floorplan.               floorplans, and make check-feed-points       CI (fails on a moved
+                                                                         compares the committed files with them.      bump)
 G1 die aspect          The select band made the die 300.2 x     high     Link strips of 6.0 um, south band 10.8 um,   floorplan check
                        325.4 um, 0.923 against the floorplan             north band 18.1 um and a select band of
                        check's 1 +- 0.06.                                6.48 um give about 302.2 x 319.1 um, 0.947.

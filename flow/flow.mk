@@ -292,8 +292,23 @@ $(TOP)/6_final.gds: $(TOP)/5_route.odb $(PART)/6_final.gds $(TOP)/hash/final.sha
 # The partition is fed where the top's M7 straps cross its M6 straps, the top
 # at its bumps. Both files are committed and rewritten by this target when
 # either floorplan changes.
-.PHONY: feed-points
+.PHONY: feed-points check-feed-points check-feed-points-bad
 feed-points: $(PART)/2_floorplan.odb $(TOP)/2_floorplan.odb
 	$(PYTHON_EXE) scripts/feed_points.py --top $(TOP)/2_floorplan.odb --part $(PART)/2_floorplan.odb \
 	  --instance u_part_0 --out signoff/sdu_part.feed.toml
 	$(PYTHON_EXE) scripts/feed_points.py --top $(TOP)/2_floorplan.odb --bumps --out signoff/sdu_top.bumps.toml
+
+# The committed files against the floorplans, without writing them
+check-feed-points: $(PART)/2_floorplan.odb $(TOP)/2_floorplan.odb
+	$(PYTHON_EXE) scripts/feed_points.py --top $(TOP)/2_floorplan.odb --part $(PART)/2_floorplan.odb \
+	  --instance u_part_0 --out signoff/sdu_part.feed.toml --check
+	$(PYTHON_EXE) scripts/feed_points.py --top $(TOP)/2_floorplan.odb --bumps --out signoff/sdu_top.bumps.toml --check
+
+# The bump file with a digit put in front of its first x: the check must fail.
+check-feed-points-bad: $(TOP)/2_floorplan.odb
+	mkdir -p $(FLOW_BUILD_ROOT)/checks_bad
+	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1\1, /' signoff/sdu_top.bumps.toml \
+	  > $(FLOW_BUILD_ROOT)/checks_bad/sdu_top.bumps.toml
+	! cmp -s signoff/sdu_top.bumps.toml $(FLOW_BUILD_ROOT)/checks_bad/sdu_top.bumps.toml
+	$(PYTHON_EXE) scripts/feed_points.py --top $(TOP)/2_floorplan.odb --bumps \
+	  --out $(FLOW_BUILD_ROOT)/checks_bad/sdu_top.bumps.toml --check

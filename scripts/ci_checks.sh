@@ -87,6 +87,8 @@ start early_top      signoff run signoff/sdu_top.toml  --early build/sdu_top/3_p
 step  floorplan_part make check-floorplan-part
 step  floorplan_top  make check-floorplan-top
 step  floorplan_bad  must_fail_with "MISS" make check-floorplan-bad
+step  feed_points    make check-feed-points
+step  feed_bad       must_fail_with "MISS feed_points" make check-feed-points-bad
 step  vt_part        make check-vt-part
 step  vt_top         make check-vt-top
 step  vt_bad         must_fail_with "MISS SLVT" make check-vt-bad

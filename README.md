@@ -115,11 +115,11 @@ sign-off. Debian's `rumur` is needed for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement, early sign-off on both levels, the floorplan and scan-target check, the Vt-mix check, the scan shift and reset checks, and each own check seen to fail on a bad input (about 10 minutes) |
+| `make test` | the CI checks: sign-off's lock, design, bench, coverage and mutant checks on both levels, the partition flow through placement, early sign-off on both levels, the floorplan and scan-target check, the feed-point check, the Vt-mix check, the scan shift and reset checks, and each own check seen to fail on a bad input (about 10 minutes) |
 | `make place-part`, `make place-top` | the flow of each level through placement, a database after each stage under `build/` |
 | `make model` | the two rumur models of the crossing-order protocol (outside CI) |
 | `make signoff` | both levels to GDS, the sign-off command on each and every own check on the final layouts, with a summary in `build/signoff/summary.txt` (hours, outside CI) |
-| `make feed-points` | the supply feed points of both levels' IR checks, from their floorplans |
+| `make feed-points` | the supply feed points of both levels' IR checks, from their floorplans (`make check-feed-points` compares the committed files with them, as CI does) |
 | `make docs` | the documents as HTML |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the
