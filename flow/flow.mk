@@ -274,6 +274,32 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/hash/route.sha256
 	@grep -h "^route\|^Total  \+[0-9]" $(TOP)/logs/5_route.log
 	@grep -h "Number of violations" $(TOP)/logs/5_route.log | tail -n 1
 
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# Extraction rewrites the routed wires, so it runs in a session of its own.
+# The final stage reads 5_eco.odb only for a block that sets route_eco in its
+# setup; neither does yet, so these targets are run by hand.
+ECO_INPUTS        = $(FLOW_LIB) flow/lib/eco_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc
+$(eval $(call stage_hash,sdu_part,eco,$(call ECO_INPUTS,sdu_part)))
+$(eval $(call stage_hash,sdu_top,eco,$(call ECO_INPUTS,sdu_top)))
+
+.PHONY: eco-part eco-top
+eco-part: $(PART)/5_eco.odb
+eco-top:  $(TOP)/5_eco.odb
+
+$(PART)/5_eco.odb: $(PART)/5_route.odb $(PART)/hash/eco.sha256
+	@echo "eco sdu_part"
+	@$(call run_stage,sdu_part,5_eco_extract,FLOW_ECO_EXTRACT=1 $(OPENROAD) flow/lib/eco_route.tcl)
+	@$(call run_stage,sdu_part,5_eco,$(OPENROAD) flow/lib/eco_route.tcl)
+	@grep -h "^eco" $(PART)/logs/5_eco.log
+
+$(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/hash/eco.sha256
+	@echo "eco sdu_top"
+	@$(call run_stage,sdu_top,5_eco_extract,$(top_views) FLOW_ECO_EXTRACT=1 $(OPENROAD) flow/lib/eco_route.tcl)
+	@$(call run_stage,sdu_top,5_eco,$(top_views) $(OPENROAD) flow/lib/eco_route.tcl)
+	@grep -h "^eco" $(TOP)/logs/5_eco.log
+
 $(TOP)/6_final.gds: $(TOP)/5_route.odb $(PART)/6_final.gds $(TOP)/hash/final.sha256
 	@echo "final sdu_top"
 	@$(call run_stage,sdu_top,6_final,$(top_views) $(OPENROAD) flow/lib/final.tcl)

@@ -5,7 +5,14 @@
 source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/clock_tree.tcl
 
-read_db $build_dir/5_route.odb
+# A block that repairs its routed database (route_eco) finishes the ECO's
+# database instead of the route stage's.
+set routed_db $build_dir/5_route.odb
+if {[info exists ::route_eco] && $::route_eco} {
+  set routed_db $build_dir/5_eco.odb
+}
+puts "final: from [file tail $routed_db]"
+read_db $routed_db
 set ::clock_tree_built 1
 read_constraints
 set_layer_parasitics

@@ -1,0 +1,296 @@
+# ============================================================================
+# eco_route.tcl : repair on extracted parasitics and incremental reroute
+# ============================================================================
+
+source $::env(FLOW_DIR)/lib/open.tcl
+
+read_db $build_dir/5_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_layer_parasitics
+set_dont_use [get_lib_cells $repair_dont_use]
+
+# ----------------------------------------------------------------------------
+# Extraction session
+# ----------------------------------------------------------------------------
+# Extraction rewrites every routed wire in the session and drops the
+# router's patches, so the routed database is extracted in a session of
+# its own (FLOW_ECO_EXTRACT=1) and the repair session reads its SPEF.
+set routed_spef $build_dir/5_route.spef
+if {[info exists ::env(FLOW_ECO_EXTRACT)] && $::env(FLOW_ECO_EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $routed_spef
+  puts "eco: routed parasitics written to $routed_spef"
+  exit
+}
+if {![file exists $routed_spef] || [file mtime $routed_spef] < [file mtime $build_dir/5_route.odb]} {
+  error "eco: $routed_spef is missing or older than 5_route.odb, run this stage with FLOW_ECO_EXTRACT=1 first"
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+# The partition edge blockages that the route stage added are stored in
+# the routed database, so they are not made again here.
+set bottom_layer   M2
+set top_layer      [lindex $signal_layers 1]
+set layer_adjust   0.25
+
+set_routing_layers -signal $bottom_layer-$top_layer -clock [join $clock_layers -]
+set_global_routing_layer_adjustment $bottom_layer-$top_layer $layer_adjust
+if {[info exists top_layer_adjust]} {
+  set_global_routing_layer_adjustment $top_layer $top_layer_adjust
+}
+
+set global_route_options {}
+if {[info exists ::route_congestion_iterations]} {
+  lappend global_route_options -congestion_iterations $::route_congestion_iterations
+}
+if {[info exists ::route_allow_congestion] && $::route_allow_congestion} {
+  lappend global_route_options -allow_congestion
+}
+
+# ----------------------------------------------------------------------------
+# Routed parasitics
+# ----------------------------------------------------------------------------
+# Nets that repair changes are estimated from their placement, and every
+# other net keeps its extracted parasitics, read for each corner. Estimates
+# from the global routes loaded with the database stopped repair_design
+# with RSZ-0074, on a new net whose route missed one of its pins.
+if {$route_incremental} {
+  global_route -start_incremental
+}
+estimate_parasitics -placement
+foreach corner $flow_corners {
+  read_spef -corner $corner $routed_spef
+}
+report_slack_summary "eco routed"
+puts "eco routed: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
+
+# ----------------------------------------------------------------------------
+# Placement and connection snapshot
+# ----------------------------------------------------------------------------
+proc instance_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+# A net's signature holds each pin with its cell's master and placement,
+# so a net changes when a pin joins or leaves it or its cell moves or is
+# resized.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+set cells_before [instance_snapshot]
+set nets_before  [net_signatures]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The margins of the earlier stages cover the global route's optimism.
+# Here only the repaired nets are estimated, so a block can ask for less
+# (route_eco_setup_margin, route_eco_hold_margin). Every net that repair
+# touches is routed again between frozen wires, so the margins also set
+# the size of the reroute: at the top, a hold margin of 16 ps gave 481
+# hold buffers where ten endpoints missed.
+set eco_setup_margin $cts_setup_margin
+if {[info exists ::route_eco_setup_margin]} {
+  set eco_setup_margin $::route_eco_setup_margin
+}
+set eco_hold_margin $cts_hold_margin
+if {[info exists ::route_eco_hold_margin]} {
+  set eco_hold_margin $::route_eco_hold_margin
+}
+puts "eco: setup margin $eco_setup_margin ps, hold margin $eco_hold_margin ps"
+
+# repair_design judges a net by its own estimate of the wire, which can
+# read a slew under the limit where the extracted one is over it, so a
+# block can ask for a margin (route_eco_slew_margin, in percent).
+set eco_slew_margin 0
+if {[info exists ::route_eco_slew_margin]} {
+  set eco_slew_margin $::route_eco_slew_margin
+}
+repair_design -slew_margin $eco_slew_margin -max_utilization $max_repair_util
+report_slack_summary "eco design"
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_repair_util \
+  -repair_tns 100
+report_slack_summary "eco setup"
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_util
+report_slack_summary "eco repair" $report_dir/eco_repair_timing.txt
+report_checks -path_delay max -scenes SS -group_path_count 30 -endpoint_path_count 1 \
+  -fields {slew cap input_pin fanout} -format full_clock_expanded > $report_dir/eco_setup_paths.txt
+puts "eco repair: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+# Every cell that repair left alone is locked, so that the placer moves
+# only the new and resized ones and every other wire stays valid.
+set added   0
+set resized 0
+set locked  {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    continue
+  }
+  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $cells_before] + $added - [llength [[ord::get_db_block] getInsts]]}]
+puts "eco: $added cells added, $resized resized, $removed removed"
+
+pad_wide_cells
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+dict for {name cell} [instance_snapshot] {
+  if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 end] ne [lrange $cell 1 end]} {
+    incr moved
+  }
+}
+puts "eco: $moved existing cells moved"
+
+# ----------------------------------------------------------------------------
+# Wires of changed nets
+# ----------------------------------------------------------------------------
+set block [ord::get_db_block]
+set rerouted {}
+dict for {name signature} [net_signatures] {
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $signature} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted $name
+}
+set handle [open $report_dir/eco_rerouted_nets.txt w]
+puts $handle [join $rerouted \n]
+close $handle
+puts "eco: [llength $rerouted] nets changed, their wires removed"
+
+# A block whose incremental global route is slow (route_incremental 0) is
+# routed again in full, as in the route stage. That renews the guides of
+# every net, but the detailed router keeps the wires of the unchanged ones.
+# At the top the incremental router was still in its maze passes on the
+# global route's overflow after eight minutes.
+if {$route_incremental} {
+  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt {*}$global_route_options
+} else {
+  global_route -congestion_report_file $report_dir/eco_congestion.rpt {*}$global_route_options
+}
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+# A block can cut the router's passes for the ECO (route_eco_drc_iterations).
+# The router can stop with DRT-1231 (a pin without an access point) on
+# nets beside the changes. Their wires are removed as well and the route
+# is run again.
+set detailed_route_options {}
+if {[info exists ::route_eco_drc_iterations]} {
+  lappend detailed_route_options -droute_end_iter $::route_eco_drc_iterations
+} elseif {[info exists ::route_drc_iterations]} {
+  lappend detailed_route_options -droute_end_iter $::route_drc_iterations
+}
+
+set attempt 1
+while {1} {
+  set route_log $report_dir/eco_detailed_route_$attempt.log
+  set failed [catch {
+    tee -file $route_log [list detailed_route \
+      -output_drc $report_dir/eco_drc.rpt \
+      -drc_report_iter_step 10 \
+      -verbose 1 {*}$detailed_route_options]
+  } message]
+  if {!$failed} break
+
+  set handle [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  set nets {}
+  foreach {line pin} $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      set iterm [$block findITerm [string map {\\ {}} $pin]]
+    }
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set nets [lsort -unique $nets]
+  if {![llength $nets] || $attempt >= 3} {
+    error "eco: detailed routing failed (attempt $attempt): $message"
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: DRT-1231 on [llength $nets] nets ([join [lmap net [lrange $nets 0 9] {$net getName}]]), their wires removed"
+  incr attempt
+}
+
+set violations [detailed_route_num_drvs]
+if {$violations > 0} {
+  write_db $build_dir/5_eco_failed.odb
+  if {![info exists ::route_keep_violations] || !$::route_keep_violations} {
+    error "eco: detailed routing ended with $violations violations (see $report_dir/eco_drc.rpt)"
+  }
+  puts "eco: detailed routing ended with $violations violations, kept for sign-off (see $report_dir/eco_drc.rpt)"
+} else {
+  puts "eco: detailed routing ended clean"
+}
+
+check_antennas -report_file $report_dir/eco_antennas.txt
+if {![design_is_routed -verbose]} {
+  error "eco: some nets are not routed"
+}
+global_connect
+check_supplies eco
+report_design_area
+
+write_db $build_dir/5_eco.odb
+
+# ----------------------------------------------------------------------------
+# Extracted timing after the ECO
+# ----------------------------------------------------------------------------
+# Extraction rewrites the wires, so it follows the database write.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_eco.spef
+foreach corner $flow_corners {
+  read_spef -corner $corner $build_dir/5_eco.spef
+}
+report_slack_summary "eco final" $report_dir/eco_timing.txt
+puts "eco final: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
