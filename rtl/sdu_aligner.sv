@@ -18,6 +18,7 @@ module sdu_aligner
   input  logic [64*LINKS-1:0]  rd_entry,
   output logic [LINKS-1:0]     rd_pop,
   output logic [LINKS-1:0]     rd_flush,
+  output logic [LINKS-1:0]     pop_possible,
   output logic                 al_valid,
   output logic                 al_marker,
   output logic [11:0]          al_crossing,
@@ -239,6 +240,10 @@ module sdu_aligner
   assign advance  = grant | drop;
   assign rd_pop   = advance & last_item;
   assign rd_flush = ~link_enable | {LINKS{!run_seen_q}};
+
+  // A pop needs a take or a drop, so each link's read side gate takes this
+  // wider condition, which is free of the round-robin pick.
+  assign pop_possible = take_ready | older_q;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < LINKS; k++) begin

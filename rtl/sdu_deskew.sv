@@ -24,9 +24,11 @@ module sdu_deskew (
   output logic [63:0] rd_next_entry,
   input  logic        rd_pop,
   input  logic        rd_flush,
+  input  logic        rd_pop_possible,
   output logic        rd_wake,
   output logic        link_reset_seen,
-  output logic        locked_core
+  output logic        locked_core,
+  input  logic        scan_en
 );
 
   function automatic logic [7:0] to_gray(input logic [7:0] binary);
@@ -61,12 +63,15 @@ module sdu_deskew (
   // Storage
   // --------------------------------------------------------------------------
 
+  logic clk_write;
+  logic clk_read;
+
   sdu_sram_128x64 u_sram (
-    .wclk  (clk_link),
+    .wclk  (clk_write),
     .wen   (wr_en),
     .waddr (wr_addr),
     .wdata (wr_data),
-    .rclk  (clk_core_pipe),
+    .rclk  (clk_read),
     .ren   (rd_en),
     .raddr (rd_addr),
     .rdata (rd_data)
@@ -91,6 +96,24 @@ module sdu_deskew (
   // one link period plus one core cycle, so it is in reset before a torn
   // pointer value can come out of its synchroniser.
   assign wr_reset = !rst_link_n || !core_run_link;
+
+  // --------------------------------------------------------------------------
+  // Write side clock gate
+  // --------------------------------------------------------------------------
+
+  // The write side moves only in reset, on an entry from the unpacker and
+  // while a marker is pending.
+  logic pending_q;
+  logic write_enable;
+
+  assign write_enable = wr_reset || up_valid || pending_q;
+
+  sdu_clock_gate u_write_gate (
+    .clk     (clk_link),
+    .enable  (write_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_write)
+  );
 
   // --------------------------------------------------------------------------
   // Write side room
@@ -119,7 +142,6 @@ module sdu_deskew (
   // Marker merge
   // --------------------------------------------------------------------------
 
-  logic        pending_q;
   logic [11:0] pending_crossing_q;
   logic [3:0]  pending_header_q;
   logic [7:0]  pending_dropped_q;
@@ -159,7 +181,7 @@ module sdu_deskew (
   assign write_stub    = stub_in && !pending_q && room_stub;
   assign drop_stub     = stub_in && !write_stub;
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_write) begin
     if (wr_reset) begin
       pending_q <= 1'b0;
     end else if (marker_in) begin
@@ -169,7 +191,7 @@ module sdu_deskew (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_write) begin
     if (marker_in) begin
       pending_crossing_q <= up_crossing;
       pending_header_q   <= merged_header;
@@ -179,7 +201,7 @@ module sdu_deskew (
   end
 
   // Stubs dropped since the last marker was formed
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_write) begin
     if (wr_reset || marker_in) begin
       drop_run_q <= 8'd0;
     end else if (drop_stub) begin
@@ -207,7 +229,7 @@ module sdu_deskew (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_write) begin
     if (wr_reset) begin
       wr_ptr_q  <= 8'd0;
       wr_gray_q <= 8'd0;
@@ -250,6 +272,24 @@ module sdu_deskew (
   assign rd_reset        = !rst_core_n || !link_run_core;
 
   // --------------------------------------------------------------------------
+  // Read side clock gate
+  // --------------------------------------------------------------------------
+
+  // The read side is clocked from the pipeline branch while it asks for the
+  // clock itself or the aligner may pop its head. The pipeline branch is open
+  // in all these cycles, because its enable contains both requests.
+  logic read_enable;
+
+  assign read_enable = rd_wake || rd_pop_possible;
+
+  sdu_clock_gate u_read_gate (
+    .clk     (clk_core_pipe),
+    .enable  (read_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_read)
+  );
+
+  // --------------------------------------------------------------------------
   // Read pointer
   // --------------------------------------------------------------------------
 
@@ -266,7 +306,7 @@ module sdu_deskew (
   // changes one bit at a time.
   assign rd_advance = rd_en || (rd_flush && sram_pending);
 
-  always_ff @(posedge clk_core_pipe) begin
+  always_ff @(posedge clk_read) begin
     if (rd_reset) begin
       rd_ptr_q  <= 8'd0;
       rd_gray_q <= 8'd0;
@@ -299,7 +339,7 @@ module sdu_deskew (
   assign macro_moves  = macro_valid_q && (pop || !next_valid_q);
   assign rd_en        = !rd_reset && !rd_flush && sram_pending && (!macro_valid_q || macro_moves);
 
-  always_ff @(posedge clk_core_pipe) begin
+  always_ff @(posedge clk_read) begin
     if (rd_reset || rd_flush) begin
       head_valid_q  <= 1'b0;
       next_valid_q  <= 1'b0;
@@ -311,7 +351,7 @@ module sdu_deskew (
     end
   end
 
-  always_ff @(posedge clk_core_pipe) begin
+  always_ff @(posedge clk_read) begin
     if (pop) begin
       head_q <= next_valid_q ? next_q : rd_data;
     end else if (!head_valid_q) begin

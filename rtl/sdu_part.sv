@@ -37,6 +37,20 @@ module sdu_part #(
   assign scan_out = 8'd0;
 
   // ==========================================================================
+  // Gate reset register
+  // ==========================================================================
+
+  // The core clock gates open for a reset from a register, not from the reset
+  // pin. The pin's budget left too little time to reach the root gates, whose
+  // clock arrives about 140 ps before the registers' (run part-06), so the
+  // gated registers see their first reset edge one cycle into the reset.
+  logic reset_open_q;
+
+  always_ff @(posedge clk_core) begin
+    reset_open_q <= !rst_core_n;
+  end
+
+  // ==========================================================================
   // Fast control
   // ==========================================================================
 
@@ -63,6 +77,8 @@ module sdu_part #(
   sdu_crossing_counter u_crossing_counter (
     .clk         (clk_core),
     .rst_n       (rst_core_n),
+    .reset_open  (reset_open_q),
+    .scan_en     (scan_en),
     .xing_strobe (xing_strobe_q),
     .orbit_reset (orbit_reset_q),
     .crossing    (local_crossing)
@@ -101,16 +117,6 @@ module sdu_part #(
     end else begin
       pipe_trail_q <= pipe_request;
     end
-  end
-
-  // The gates open for a reset from a register, not from the reset pin. The
-  // pin's budget left too little time to reach the root gates, whose clock
-  // arrives about 140 ps before the registers' (run part-06), so the gated
-  // registers see their first reset edge one cycle into the reset.
-  logic reset_open_q;
-
-  always_ff @(posedge clk_core) begin
-    reset_open_q <= !rst_core_n;
   end
 
   assign pipe_enable   = reset_open_q || pipe_request || pipe_trail_q;
@@ -159,6 +165,8 @@ module sdu_part #(
   sdu_part_regs #(.LINKS(LINKS)) u_part_regs (
     .clk                  (clk_core),
     .rst_n                (rst_core_n),
+    .reset_open           (reset_open_q),
+    .scan_en              (scan_en),
     .cfg_valid            (cfg_valid),
     .cfg_write            (cfg_write),
     .cfg_addr             (cfg_addr),
@@ -197,6 +205,7 @@ module sdu_part #(
   logic [64*LINKS-1:0] rd_entry;
   logic [LINKS-1:0]    rd_pop;
   logic [LINKS-1:0]    rd_flush;
+  logic [LINKS-1:0]    rd_pop_possible;
 
   for (genvar k = 0; k < LINKS; k++) begin : g_link
     logic        link_enable_link;
@@ -264,9 +273,11 @@ module sdu_part #(
       .rd_next_entry    (rd_next_entry),
       .rd_pop           (rd_pop[k]),
       .rd_flush         (rd_flush[k]),
+      .rd_pop_possible  (rd_pop_possible[k]),
       .rd_wake          (rd_wake[k]),
       .link_reset_seen  (link_reset_seen),
-      .locked_core      (locked_core[k])
+      .locked_core      (locked_core[k]),
+      .scan_en          (scan_en)
     );
   end
 
@@ -296,6 +307,7 @@ module sdu_part #(
     .rd_entry             (rd_entry),
     .rd_pop               (rd_pop),
     .rd_flush             (rd_flush),
+    .pop_possible         (rd_pop_possible),
     .al_valid             (al_valid),
     .al_marker            (al_marker),
     .al_crossing          (al_crossing),
@@ -359,7 +371,8 @@ module sdu_part #(
       .head_next_eoc   (head_next_eoc[r]),
       .head_data       (head_data[48*r +: 48]),
       .stop            (stop[r]),
-      .busy            (queue_busy[r])
+      .busy            (queue_busy[r]),
+      .scan_en         (scan_en)
     );
   end
 

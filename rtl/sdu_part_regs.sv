@@ -7,6 +7,8 @@ module sdu_part_regs #(
 ) (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                reset_open,
+  input  logic                scan_en,
   input  logic                cfg_valid,
   input  logic                cfg_write,
   input  logic [11:0]         cfg_addr,
@@ -49,6 +51,9 @@ module sdu_part_regs #(
   // Request register
   // --------------------------------------------------------------------------
 
+  // It stays on the ungated clock and samples the pins in every cycle. A gate
+  // enable taken from cfg_valid would repeat the reset pin's path to the root
+  // gates, which was too short.
   logic        request_q;
   logic        write_q;
   logic [11:0] address_q;
@@ -73,6 +78,35 @@ module sdu_part_regs #(
   assign config_written = write_strobe;
 
   // --------------------------------------------------------------------------
+  // Clock gates
+  // --------------------------------------------------------------------------
+
+  // The access branch runs from a request to the edge that clears its answer.
+  // A counter moves only on an event of its own, so the count branch runs on
+  // the events alone. Both open in reset from the partition's reset register.
+  logic clk_access;
+  logic clk_count;
+  logic access_enable;
+  logic count_enable;
+
+  assign access_enable = reset_open || request_q || cfg_done;
+  assign count_enable  = reset_open || timeout_release || tag_error || untagged || (|late_stub) || (|marker_seen);
+
+  sdu_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (access_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_access)
+  );
+
+  sdu_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_count)
+  );
+
+  // --------------------------------------------------------------------------
   // Configuration registers
   // --------------------------------------------------------------------------
 
@@ -87,7 +121,7 @@ module sdu_part_regs #(
   logic [7:0]       z_pitch_q [LINKS];
   logic [2:0]       bend_gain_q [LINKS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (!rst_n) begin
       link_enable_q <= '0;
       timeout_q     <= 10'd100;
@@ -101,7 +135,7 @@ module sdu_part_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     for (int r = 0; r < 4; r++) begin
       if (!rst_n) begin
         phi_lo_q[r] <= 18'(r * 65536);
@@ -117,7 +151,7 @@ module sdu_part_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     for (int k = 0; k < LINKS; k++) begin
       if (!rst_n) begin
         phi_scale_q[k]  <= 16'h0100;
@@ -177,7 +211,7 @@ module sdu_part_regs #(
   logic [15:0] format_errors_q [LINKS];
   logic [15:0] late_q [LINKS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_count) begin
     if (!rst_n) begin
       timeout_count_q <= 16'd0;
       tag_errors_q    <= 16'd0;
@@ -189,7 +223,7 @@ module sdu_part_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_count) begin
     for (int k = 0; k < LINKS; k++) begin
       if (!rst_n) begin
         dropped_q[k]       <= 16'd0;
@@ -268,7 +302,7 @@ module sdu_part_regs #(
 
   // Read data is zero outside the answer to a read, so the top can OR the
   // partitions' buses together.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (!rst_n) begin
       cfg_done <= 1'b0;
     end else begin
@@ -276,7 +310,7 @@ module sdu_part_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     cfg_rdata <= (request_q && !write_q) ? read_value : 32'd0;
   end
 

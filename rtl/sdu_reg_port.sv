@@ -18,7 +18,8 @@ module sdu_reg_port (
   output logic [11:0]  cfg_addr,
   output logic [31:0]  cfg_wdata,
   input  logic [8:0]   cfg_done,
-  input  logic [287:0] cfg_rdata
+  input  logic [287:0] cfg_rdata,
+  input  logic         scan_en
 );
 
   localparam logic [3:0] TOP_BLOCK = 4'd8;
@@ -167,6 +168,24 @@ module sdu_reg_port (
 
   assign bridge_rst_n = rst_core_n & reg_ready;
 
+  // Core clock gate
+  // The core side is clocked from a request seen to the end of its answer,
+  // and during its reset. Nothing of it moves between requests.
+  logic clk_bridge;
+  logic bridge_enable;
+  logic busy_q;
+  logic done_q;
+  logic start;
+
+  assign bridge_enable = ~bridge_rst_n | request_seen | busy_q | answer_q;
+
+  sdu_clock_gate u_bridge_gate (
+    .clk     (clk_core),
+    .enable  (bridge_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_bridge)
+  );
+
   // Target decode
   logic [3:0] block;
   logic [8:0] target;
@@ -183,13 +202,9 @@ module sdu_reg_port (
   assign mapped = block <= TOP_BLOCK;
 
   // Core states
-  logic busy_q;
-  logic done_q;
-  logic start;
-
   assign start = request_seen & ~busy_q & ~answer_q;
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_bridge) begin
     if (!bridge_rst_n) begin
       busy_q    <= 1'b0;
       done_q    <= 1'b0;
@@ -214,7 +229,7 @@ module sdu_reg_port (
   end
 
   // Bus request
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_bridge) begin
     if (start) begin
       cfg_write     <= hold_write_q;
       cfg_addr      <= hold_addr_q[11:0];
@@ -236,11 +251,11 @@ module sdu_reg_port (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_bridge) begin
     selected_q <= selected_data;
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge clk_bridge) begin
     if (start & ~mapped) begin
       answer_data_q <= 32'd0;
     end else if (done_q) begin

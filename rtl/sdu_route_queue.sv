@@ -17,7 +17,8 @@ module sdu_route_queue
   output logic        head_next_eoc,
   output logic [47:0] head_data,
   output logic        stop,
-  output logic        busy
+  output logic        busy,
+  input  logic        scan_en
 );
 
   logic [6:0]  write_pointer_q;
@@ -98,6 +99,8 @@ module sdu_route_queue
   // outcomes of head_pop, which then only selects between them.
   logic [2:0]  marker_q;
   logic [47:0] data_q [3];
+  logic [47:0] lower_q;
+  logic [47:0] upper_q [2];
   logic        incoming_hold;
   logic        incoming_shift;
   logic        incoming_marker;
@@ -150,10 +153,34 @@ module sdu_route_queue
   end
 
   always_ff @(posedge clk_read) begin
-    for (int i = 0; i < 3; i++) begin
-      data_q[i] <= pop ? shift_data[i] : hold_data[i];
+    lower_q <= pop ? shift_data[0] : hold_data[0];
+  end
+
+  // Upper slot clock gate
+  // Slots 1 and 2 take data only while slot 2 is full, or while slot 0 is
+  // full and an entry comes in. The enable leaves out head_pop, which is
+  // late at the pin, and is wider than the loads of both outcomes.
+  logic clk_upper;
+  logic upper_enable;
+
+  assign upper_enable = valid_q[2] || (valid_q[0] && (held_q || q_write));
+
+  sdu_clock_gate u_upper_gate (
+    .clk     (clk_read),
+    .enable  (upper_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_upper)
+  );
+
+  always_ff @(posedge clk_upper) begin
+    for (int i = 0; i < 2; i++) begin
+      upper_q[i] <= pop ? shift_data[i+1] : hold_data[i+1];
     end
   end
+
+  assign data_q[0] = lower_q;
+  assign data_q[1] = upper_q[0];
+  assign data_q[2] = upper_q[1];
 
   // Popped data
   always_ff @(posedge clk_read) begin

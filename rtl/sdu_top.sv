@@ -82,6 +82,8 @@ module sdu_top (
   sdu_crossing_counter u_crossing_counter (
     .clk         (clk_core),
     .rst_n       (core_reset_n),
+    .reset_open  (~core_reset_n),
+    .scan_en     (scan_en),
     .xing_strobe (xing_strobe),
     .orbit_reset (orbit_reset),
     .crossing    (crossing)
@@ -114,7 +116,8 @@ module sdu_top (
     .cfg_addr   (cfg_addr),
     .cfg_wdata  (cfg_wdata),
     .cfg_done   (cfg_done),
-    .cfg_rdata  (cfg_rdata)
+    .cfg_rdata  (cfg_rdata),
+    .scan_en    (scan_en)
   );
 
   logic [9:0]  age_limit;
@@ -128,6 +131,7 @@ module sdu_top (
   sdu_top_regs u_top_regs (
     .clk             (clk_core),
     .rst_n           (core_reset_n),
+    .scan_en         (scan_en),
     .cfg_valid       (cfg_valid[8]),
     .cfg_write       (cfg_write),
     .cfg_addr        (cfg_addr),
@@ -173,6 +177,7 @@ module sdu_top (
     sdu_cfg_row u_bus_row (
       .clk         (clk_core),
       .rst_n       (core_reset_n),
+      .scan_en     (scan_en),
       .valid_in    (row_valid[row]),
       .write_in    (row_write[row]),
       .addr_in     (row_addr[row]),

@@ -5,6 +5,7 @@
 module sdu_top_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_valid,
   input  logic         cfg_write,
   input  logic [11:0]  cfg_addr,
@@ -49,6 +50,25 @@ module sdu_top_regs (
   logic [3:0][15:0] mismatch_q;
 
   // ==========================================================================
+  // Access clock gate
+  // ==========================================================================
+
+  // The writable registers and the answer are clocked from a request to the
+  // edge that clears its done, and during reset.
+  logic clk_access;
+  logic access_enable;
+  logic done_q;
+
+  assign access_enable = ~rst_n | cfg_valid | done_q;
+
+  sdu_clock_gate u_access_gate (
+    .clk     (clk),
+    .enable  (access_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_access)
+  );
+
+  // ==========================================================================
   // Writes
   // ==========================================================================
 
@@ -62,7 +82,7 @@ module sdu_top_regs (
   // Run rises once after a core reset. Every later write to CONTROL is
   // ignored and counted, because a second start would pair the partitions'
   // markers out of step.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (!rst_n) begin
       run_q <= 1'b0;
     end else if (control_write & cfg_wdata[0]) begin
@@ -70,7 +90,7 @@ module sdu_top_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (!rst_n) begin
       run_ignored_q <= 16'd0;
     end else if (control_write & run_q & ~&run_ignored_q) begin
@@ -79,7 +99,7 @@ module sdu_top_regs (
   end
 
   // Limits
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (!rst_n) begin
       age_limit_q <= 10'd1000;
     end else if (write_hit & (cfg_addr == ADDR_AGE_LIMIT)) begin
@@ -88,7 +108,7 @@ module sdu_top_regs (
   end
 
   for (genvar r = 0; r < 4; r++) begin : g_credit_limit
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_access) begin
       if (!rst_n) begin
         credit_limit_q[r] <= 8'd16;
       end else if (write_hit & (cfg_addr == ADDR_CREDIT + 12'(r))) begin
@@ -105,9 +125,24 @@ module sdu_top_regs (
   // Region counters
   // ==========================================================================
 
+  // Counter clock gate
+  // A counter moves only on an event of its own, so the counters are clocked
+  // on the events of the four regions and during reset.
+  logic clk_count;
+  logic count_enable;
+
+  assign count_enable = ~rst_n | (|beat_sent) | (|stubs_discarded) | (|truncated_sent) | (|mismatch);
+
+  sdu_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (count_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_count)
+  );
+
   for (genvar r = 0; r < 4; r++) begin : g_region
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_count) begin
       if (!rst_n) begin
         beats_q[r] <= 32'd0;
       end else if (beat_sent[r]) begin
@@ -122,7 +157,7 @@ module sdu_top_regs (
 
     assign discarded_sum = {1'b0, discarded_q[r]} + {15'd0, stubs_discarded[2*r +: 2]};
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_count) begin
       if (!rst_n) begin
         discarded_q[r] <= 16'd0;
       end else if (discarded_sum[16]) begin
@@ -132,7 +167,7 @@ module sdu_top_regs (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_count) begin
       if (!rst_n) begin
         truncated_q[r] <= 16'd0;
       end else if (truncated_sent[r] & ~&truncated_q[r]) begin
@@ -140,7 +175,7 @@ module sdu_top_regs (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge clk_count) begin
       if (!rst_n) begin
         mismatch_q[r] <= 16'd0;
       end else if (mismatch[r] & ~&mismatch_q[r]) begin
@@ -187,10 +222,9 @@ module sdu_top_regs (
 
   // Answer
   // Every request is answered in the next cycle.
-  logic        done_q;
   logic [31:0] rdata_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (!rst_n) begin
       done_q <= 1'b0;
     end else begin
@@ -198,7 +232,7 @@ module sdu_top_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_access) begin
     if (cfg_valid) begin
       rdata_q <= read_value;
     end

@@ -124,9 +124,28 @@ module sdu_unpacker (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Block clock gate
+  // --------------------------------------------------------------------------
+
+  // The expected counter, the block status and the marker fields change only
+  // on a candidate header, at a block start and when a marker is due.
+  logic marker_due_q;
+  logic block_enable;
+  logic clk_block;
+
+  assign block_enable = new_candidate || block_start || marker_due_q;
+
+  sdu_clock_gate u_block_gate (
+    .clk     (clk_link),
+    .enable  (block_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_block)
+  );
+
   // A matching header equals the expected counter, so every processed block
   // advances the expected counter by eight, good or failed.
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_block) begin
     if (new_candidate) begin
       expected_q <= crossing_add(word_crossing, 4'd8);
     end else if (block_start) begin
@@ -145,7 +164,6 @@ module sdu_unpacker (
   logic       extract_word;
   logic [1:0] taken;
   logic       last_stub;
-  logic       marker_due_q;
   logic       block_bad_q;
   logic [5:0] block_dropped_q;
 
@@ -174,7 +192,7 @@ module sdu_unpacker (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_block) begin
     if (block_start) begin
       block_bad_q     <= block_bad;
       block_dropped_q <= block_bad ? word_count : 6'd0;
@@ -333,9 +351,10 @@ module sdu_unpacker (
     end
   end
 
-  // The expected counter is one past the block's last crossing until the
-  // next header is taken, which is never before the marker leaves.
-  always_ff @(posedge clk_link) begin
+  // The marker fields are taken when the marker is due. The expected counter
+  // is one past the block's last crossing until the next header is taken,
+  // which is never before the marker leaves.
+  always_ff @(posedge clk_block) begin
     up_crossing      <= (expected_q == 12'd0) ? LAST_CROSSING : expected_q - 12'd1;
     up_header_error  <= block_bad_q;
     up_dropped       <= block_dropped_q;
