@@ -1556,6 +1556,29 @@ package sdu_bench_pkg;
       end
     endtask
 
+    // After the idle phases every register block has been closed for
+    // thousands of cycles. A write to each partition and to the top must read
+    // back at once, and one header error on a link of every partition must
+    // reach HDR_ERR, which check_counters compares with the model.
+    task wake_after_idle_phase();
+      int age;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int k;
+        int value;
+        k = p % LINKS_PER_PART;
+        do value = $urandom_range(1, 4095); while (value == model.cfg[p].r_base[k]);
+        reg_wr(part_address(p, P_R_BASE + 8 * k), value);
+        model.cfg[p].r_base[k] = value;
+        reg_expect(part_address(p, P_R_BASE + 8 * k), 'hFFF, value, "R_BASE written after idle");
+      end
+      age = $urandom_range(600, 999);
+      reg_wr(top_address(T_AGE_LIMIT), age);
+      reg_expect(top_address(T_AGE_LIMIT), 'h3FF, age, "AGE_LIMIT written after idle");
+      for (int p = 0; p < PARTITIONS; p++) flip_bit[p * LINKS_PER_PART + p % LINKS_PER_PART] = 10;
+      for (int l = 0; l < LINKS; l++) while (flip_bit[l] != -1) @(posedge vif.clk_link);
+      wait_crossings(2 * BLOCK_CROSSINGS);
+    endtask
+
     // Empty blocks on every link; markers keep flowing.
     task test_idle();
       real from_ns;
@@ -1577,6 +1600,7 @@ package sdu_bench_pkg;
                          xing_distance(region_check[r].last_crossing, start)));
       release_latency_phase();
       quiet_release_phase();
+      wake_after_idle_phase();
       check_crossing_register("after a wrap by strobe");
       check_counters(1'b0);
       $display("FIGURE idle_from_ns %0.1f", from_ns);
