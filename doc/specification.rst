@@ -153,7 +153,9 @@ block's last stub, or one cycle after the header word when the count is 0 or
 the header failed. It carries the block's last crossing (header crossing + 7)
 together with the block's dropped-stub, format-error and header-error counts.
 All counting is therefore done on the core side, when the aligner consumes the
-marker. A block whose header failed the check is not extracted.
+marker. A block whose header failed the check is not extracted. The expected
+crossing, the block status and the marker fields are clocked only on a
+candidate header, at a block start and while a marker is due (4.4).
 
 Format errors are counted since the previous marker, so a gap that follows a
 block's marker goes into the next marker. A gap is counted only while the
@@ -248,6 +250,8 @@ rd_entry[63:0]       out  head entry (registered)
 rd_pop               in   pop the head, at most one a cycle
 rd_flush             in   while high, the read pointer steps one entry a cycle
                           without reading the macro, and the prefetch is cleared
+rd_pop_possible      in   the aligner may pop the head in this cycle (a take or a
+                          drop of the head item is due)
 rd_wake              out  the read side needs the pipeline clock (4.4)
 link_reset_seen      out  the link side is in reset (synchronized)
 locked_core          out  link lock (synchronized)
@@ -268,8 +272,12 @@ such a value leaves its synchronizer. ``link_reset_seen`` reads 1 during a
 core reset and for two cycles after it.
 
 ``clk_core`` itself drives only the synchronizers. The read pointer, the
-prefetch and the SRAM read clock are on ``clk_core_pipe``, the gated pipeline
-branch (4.4).
+prefetch and the SRAM read clock are on a gate under ``clk_core_pipe``, the
+gated pipeline branch. It opens while ``rd_wake`` or ``rd_pop_possible`` is
+high. The write pointer, the marker merge, the dropped-stub count and the
+SRAM write clock are on a gate under ``clk_link``, which opens during the
+write side's reset, for an entry from the unpacker and while a marker is
+pending (4.4).
 
 2.4 Aligner
 -----------
@@ -325,7 +333,10 @@ al_stub[30:0]        the stub, in the format of 2.2
 
 The whole aligner runs on the gated pipeline branch (4.4). The branch opens
 for every new local crossing and every register write, so the registered
-release flags follow the counter while no data moves.
+release flags follow the counter while no data moves. For each link the
+aligner also gives ``rd_pop_possible`` to the deskew read side, high while
+the link's next unread stub belongs to *n* or its head item was found
+earlier than *n* in the previous cycle. Every pop falls in such a cycle.
 
 2.5 Converter
 -------------
@@ -371,7 +382,10 @@ Bits    Content
 Each route queue is a FIFO on a 64x64 SRAM (``sdu_sram_64x64``) with both
 clock pins on ``clk_core``. The write pointer and the SRAM write clock are on
 the pipeline branch. The read pointer, the output buffer, the popped-data
-register and the occupancy count are on the output branch. The queue holds at
+register and the occupancy count are on the output branch. Buffer slots 1
+and 2 take their data through a gate under the output branch, which opens
+while slot 2 is full, or while slot 0 is full and an entry arrives from the
+SRAM or the bypass. The queue holds at
 most 64 entries in all, in the SRAM, the macro's output register and a
 three-entry output buffer. The SRAM is read whenever its output register is
 free or sure to empty at the next edge, so the read never waits for
@@ -401,8 +415,11 @@ datasheet, section 8.2.
 
 DROPPED, HEADER_ERRORS and FORMAT_ERRORS add the fields of each marker that
 the aligner consumes. LATE, TIMEOUT_COUNT, TAG_ERRORS and UNTAGGED count their
-events as they occur. The registers are on the ungated core clock, and every
-write also opens the pipeline branch (4.4).
+events as they occur. The request register samples the pins on the ungated
+core clock. The writable registers and the answer are clocked from a request
+to the edge that clears its ``cfg_done``, and the counters only in cycles
+with an event to count, each group through a gate of its own (4.4). Every
+write also opens the pipeline branch.
 
 2.8 Crossing counter
 --------------------
@@ -414,7 +431,8 @@ for timing, so its counter runs one cycle behind the top's copy. Strobe and
 run are delayed equally, so the start crossing that the aligner takes equals
 the one that the merges take from the top's counter (3.4). The partition's
 copy serves the aligner's start, release and timeout rules. The top's copy
-serves the age rule of the merges (3.1) and the CROSSING register.
+serves the age rule of the merges (3.1) and the CROSSING register. Each copy
+is clocked through a gate only on a strobe, an orbit reset and in reset.
 
 2.9 Wrappers
 ------------
@@ -511,7 +529,9 @@ last lane select register of each partition is placed beside the row that
 it drives. The
 lane and output data registers of each merge are clocked through an
 ``sdu_clock_gate`` only while a beat enters or is held, and during reset, so
-they read 0 between beats as if ungated.
+they read 0 between beats as if ungated. Stage 2 of the beat pipeline is
+gated in the same way. Its crossings then hold between beats, which is
+allowed because they are read only with a marker flag.
 
 A marker beat carries the merge's own current crossing in lane 0. Where each
 partition's ``head_data`` enters the spine, its crossing number is compared
@@ -577,7 +597,12 @@ addressed partition answers, so the OR is the answer of that partition. A
 partition in row *r* (0 at the south) sees a request *r* + 1 cycles after
 the bridge issues it, and its answer reaches the bridge *r* + 1 cycles after
 it leaves the partition, which adds at most eight core cycles (7.3 ns) to an
-access. One copy of the bus then crosses each row boundary of the spine,
+access. A row is clocked through a gate while a request or an answer passes
+it and during reset. A partition answers two cycles after the request leaves
+the row, so two registers of the row follow the request to its answer, and
+the gate needs no input from the partitions' pins. The core side of the
+bridge is clocked from the synchronized request to the end of its answer and
+during its reset. One copy of the bus then crosses each row boundary of the spine,
 where the broadcast to eight partitions and the 256 read-data wires back to
 the bridge had crowded the spine's global route (run top-05).
 
@@ -602,7 +627,10 @@ registers and the top counters of the Oskaloosa-SDU interface datasheet,
 section 8.3. It raises ``cfg_done`` one cycle after ``cfg_valid`` and decodes
 the full 12-bit address. Run rises once after each core reset, and later
 writes to CONTROL are ignored and counted. A write of 0 to CONTROL while run
-is 0 is neither applied nor counted.
+is 0 is neither applied nor counted. The writable registers and the answer
+are clocked from ``cfg_valid`` to the edge that clears ``cfg_done``, and the
+counters only in cycles with a beat, a discard, a truncated beat or a
+mismatch in any region, both through gates that also open in reset.
 
 3.4 Fast control and run distribution
 -------------------------------------
@@ -718,42 +746,116 @@ per corner in the hand-off. The same reference applies to ``link_`` on
 Idle power may be at most 15% of the power under sustained load, and the
 clock tree dominates it (Oskaloosa-SDU requirements, section 4). Leaf
 gates alone cannot reach that, so each partition gates its core tree near the
-root. The branches are listed below.
+root, and every register group of both levels that can wait is clocked only
+while it has work. The branches of the partition are listed below.
 
-============== ========================================== ========================================
-Branch         Holds                                      Open while
-============== ========================================== ========================================
-pipeline       deskew read sides (read pointer, prefetch, core reset, a registered strobe or
-               SRAM read clock), aligner, converter,      orbit reset, a register write, any
-               queue write sides                          rd_wake, aligner or converter busy, and
-                                                          one more edge after each of these
-output         queue read sides, output buffers, head and core reset, any queue write, or any
-               popped-data registers, occupancy counts    queue not empty
-ungated        synchronizers, fast-control input          always
-               registers, crossing counter, registers
-               and counters, unpacker framing and deskew
-               write sides (clk_link)
-extraction     one unpacker's stub window, residue,       the header cycle of a block with stubs,
-               offsets and entry stubs (clk_link)         and every valid word while stubs remain
-============== ========================================== ========================================
+=================== ========= ======================================= ========================================
+Branch              Clock     Holds                                   Open while
+=================== ========= ======================================= ========================================
+pipeline            clk_core  aligner, converter, queue write sides   core reset, a registered strobe or
+                              (write pointer, SRAM write clock), the  orbit reset, a register write, any
+                              deskew read gates                       rd_wake, aligner or converter busy, and
+                                                                      one more edge after each of these
+deskew read         pipeline  one link's read pointer, prefetch and   rd_wake or rd_pop_possible
+                              SRAM read clock
+output              clk_core  queue read sides, buffer slot 0 and the core reset, any queue write, or any
+                              flags, popped-data registers, occupancy queue not empty
+                              counts, the slot gates
+buffer slots        output    one queue's buffer slots 1 and 2        slot 2 full, or slot 0 full and an
+                                                                      entry arriving
+register access     clk_core  writable registers, cfg_done, cfg_rdata core reset, a registered request, or
+                                                                      cfg_done high
+register counters   clk_core  TIMEOUT_COUNT, TAG_ERRORS, UNTAGGED and core reset, a release by timeout, a tag
+                              the counters of each link               error, an untagged stub, a late stub or
+                                                                      a consumed marker
+crossing counter    clk_core  local crossing counter                  core reset, a registered strobe or
+                                                                      orbit reset
+ungated             clk_core  synchronizers, fast-control input       always
+                              registers, request register, gate reset
+                              register, pipeline trail register
+ungated             clk_link  unpacker input register, framing,       always
+                              format count and entry flags, enable
+                              and pointer synchronizers
+extraction          clk_link  one link's stub window, residue,        the header cycle of a block with stubs,
+                              offsets and entry stubs                 and every valid word while stubs remain
+block               clk_link  one link's expected crossing, block     a candidate header, a block start, or a
+                              status and marker fields                marker due
+deskew write        clk_link  one link's write pointer, pending       write side reset, an entry from the
+                              marker, dropped-stub count and SRAM     unpacker, or a pending marker
+                              write clock
+=================== ========= ======================================= ========================================
+
+The gated branches of the top are listed below. They are all clocked from
+``clk_core``.
+
+=================== ======================================== =============================================
+Branch              Holds                                    Open while
+=================== ======================================== =============================================
+lane                one merge's lane data registers          core reset, a beat in stage 2 or in the lane
+                                                             registers
+output              one merge's output data registers        core reset, a beat in the lane or the output
+                                                             registers
+stage 2             one merge's stage 2 flags and crossings  core reset, a beat in stage 1 or stage 2
+bus row             one row's request and answer stages and  core reset, a request at the input or the
+                    its two answer-due registers             output, an answer due from the row's
+                                                             partitions, an answer from the north or in
+                                                             the row
+bridge              core side of ``sdu_reg_port`` but its    reset of the core side, a synchronized
+                    synchronizers                            request, busy, or the answer level up
+top access          run bit, RUN_IGNORED, AGE_LIMIT,         core reset, cfg_valid, or cfg_done high
+                    CREDIT_LIMIT, the answer
+top counters        BEATS, DISCARDED, TRUNCATED, MISMATCH    core reset, or a beat, a discard, a truncated
+                                                             beat or a mismatch in any region
+crossing counter    top crossing counter                     core reset, a registered strobe or orbit
+                                                             reset
+=================== ======================================== =============================================
+
+The merges' select, credits, current crossing, discard state, stage 1 and
+output flags, the fast control, the reset synchronizers and the ``clk_reg``
+side of the bridge stay on ungated clocks.
+
+Every enable contains each condition under which a register of its branch
+takes a new value, so a gated register holds what an ungated one would
+hold. Where an ungated register would load a value that nothing reads (the
+unpacker's marker fields between markers, the crossings of a merge's stage 2
+between markers, empty buffer slots, the bridge's read-data select between
+answers), the gated one keeps its old value. A gated block must therefore
+take a write, a counter event or an entry in the first cycle in which it
+sees one, however long its gate was closed.
 
 The pipeline branch stays open one edge after each request because the
 aligner's release flags are registered (2.4), and each new local crossing and
 each register write is a request of its own, so the flags never go stale
 behind a closed gate. ``head_pop`` reaches no gate, because a queue that can
-be popped is not empty and keeps the output branch open. A root gate sees its
-clock about 200 ps before the registers that it feeds, so its enable has
-about 200 ps less than a register path. The enables are formed from
-registered state through little logic. The core reset opens both gates
-through a register of its own (``reset_open_q``), not from the pin, whose
-400 ps budget left the routed enable path 15 ps short (run part-06). The
-gated registers therefore take their first reset edge one cycle into the
-reset, well within the minimum length of 3.5.
+be popped is not empty and keeps the output branch open, and the slot gates
+open for any entry arriving while slot 0 is full, popped or not. A root gate
+sees its clock about 200 ps before the registers that it feeds, so its
+enable has about 200 ps less than a register path. The enables are formed
+from registered state through little logic. The core reset opens every core
+gate of the partition through a register of its own (``reset_open_q``), not
+from the pin, whose 400 ps budget left the routed enable path 15 ps short
+(run part-06). The gated registers therefore take their first reset edge one
+cycle into the reset, well within the minimum length of 3.5. For the same
+reason the partition's request register stays ungated, because an enable
+from ``cfg_valid`` would run from the pin to a root gate. The deskew read
+and buffer slot gates hang under a gated branch, and the gates of the top
+and of ``clk_link`` are not root gates. They stand among their registers.
 
-With all links sending empty blocks, the pipeline branch was open 25.6% of
-the cycles and the output branch 9.2% in simulation. Under the sustained load
-they were open 77% and 68%. The idle ratio is measured by the idle and
-workload runs of the testbench.
+The clock activity in the windows of the idle and workload runs of the
+testbench, from RTL simulation, is given below. A ``clk_link`` edge counts
+as 0.29 of a core cycle's edge, the ratio of the two frequencies.
+
+================================================ ============ ============
+Figure                                           Idle         Load
+================================================ ============ ============
+flip-flops clocked in an average core cycle      10.0%        52.8%
+pipeline branch open                             16.4%        86.6%
+output branch open                               7.4%         99.7%
+register access and top access branches open     0%           0%
+register counter branch open                     0.4%         1.4%
+================================================ ============ ============
+
+The idle ratio is measured by the idle and workload runs of the testbench.
 
 4.5 Scan
 --------
@@ -1261,9 +1363,14 @@ The RTL is not yet frozen. At the freeze the partition outline of 5.1, sized
 from the netlist of that RTL, joins the specification's limits. Coverage is
 already held to 90% of lines and branches in continuous integration.
 
-The latest RTL changes came from layout runs: the partition's root clock
-gates open in reset from a register (4.4), the lane chain is one row module
-a row (3.1), and the register bus is registered once a row (3.2). The idle
-power ratio, estimated at 35.4% against 15%, still calls for clock gating
-of the register blocks and of the top's ungated branches before the
-freeze.
+Earlier RTL changes came from layout runs: the partition's root clock gates
+open in reset from a register (4.4), the lane chain is one row module a row
+(3.1), and the register bus is registered once a row (3.2). The latest
+change gates the register blocks of both levels, the register bus rows and
+bridge, the crossing counters, the deskew read and write sides, the
+unpacker's block registers, the upper buffer slots and stage 2 of the
+merges (4.4). The idle power ratio was 35.4% against 15% on the final
+netlists of runs part-08 and top-08, before this change, and has not been
+measured on the new RTL. Scaled by the simulated clock activity of each
+register group, the power of those netlists gives an estimate of 16%, so
+the ratio is still open at the freeze.
