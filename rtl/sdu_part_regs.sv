@@ -51,14 +51,16 @@ module sdu_part_regs #(
   // Request register
   // --------------------------------------------------------------------------
 
-  // It stays on the ungated clock and samples the pins in every cycle. A gate
-  // enable taken from cfg_valid would repeat the reset pin's path to the root
-  // gates, which was too short.
+  // The request flag samples cfg_valid in every cycle. The write flag,
+  // address and data are taken only with cfg_valid. Its pin drives the gate
+  // enable directly, because a root gate's clock arrives early and the pin's
+  // budget leaves no time for logic.
   logic        request_q;
   logic        write_q;
   logic [11:0] address_q;
   logic [23:0] wdata_q;
   logic        write_strobe;
+  logic        clk_request;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,7 +70,14 @@ module sdu_part_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  sdu_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (cfg_valid),
+    .scan_en (scan_en),
+    .gclk    (clk_request)
+  );
+
+  always_ff @(posedge clk_request) begin
     write_q   <= cfg_write;
     address_q <= cfg_addr;
     wdata_q   <= cfg_wdata[23:0];

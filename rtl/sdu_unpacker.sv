@@ -40,6 +40,7 @@ module sdu_unpacker (
 
   logic        in_valid_q;
   logic [31:0] in_data_q;
+  logic        clk_word;
 
   always_ff @(posedge clk_link) begin
     if (!rst_link_n) begin
@@ -49,7 +50,7 @@ module sdu_unpacker (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_word) begin
     in_data_q <= link_data;
   end
 
@@ -198,6 +199,26 @@ module sdu_unpacker (
       block_dropped_q <= block_bad ? word_count : 6'd0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Input word clock gate
+  // --------------------------------------------------------------------------
+
+  // The input word is used only while hunting, at a header and while stubs
+  // remain, and the hunt resumes with the word after a failed header. The
+  // data register therefore takes the next word while hunting, while stubs
+  // remain, and at word index 63 and 0, around each header.
+  logic word_enable;
+
+  assign word_enable = (!locked_q && !candidate_q) || (word_index_q == 6'd0) || (word_index_q == 6'd63)
+                    || (stubs_left_q != 6'd0);
+
+  sdu_clock_gate u_word_gate (
+    .clk     (clk_link),
+    .enable  (word_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_word)
+  );
 
   // --------------------------------------------------------------------------
   // Extraction clock gate
