@@ -155,7 +155,9 @@ together with the block's dropped-stub, format-error and header-error counts.
 All counting is therefore done on the core side, when the aligner consumes the
 marker. A block whose header failed the check is not extracted. The expected
 crossing, the block status and the marker fields are clocked only on a
-candidate header, at a block start and while a marker is due (4.4).
+candidate header, at a block start and while a marker is due. The input data
+register takes a word only while hunting, while stubs remain and around each
+header (4.4).
 
 Format errors are counted since the previous marker, so a gap that follows a
 block's marker goes into the next marker. A gap is counted only while the
@@ -415,11 +417,12 @@ datasheet, section 8.2.
 
 DROPPED, HEADER_ERRORS and FORMAT_ERRORS add the fields of each marker that
 the aligner consumes. LATE, TIMEOUT_COUNT, TAG_ERRORS and UNTAGGED count their
-events as they occur. The request register samples the pins on the ungated
-core clock. The writable registers and the answer are clocked from a request
-to the edge that clears its ``cfg_done``, and the counters only in cycles
-with an event to count, each group through a gate of its own (4.4). Every
-write also opens the pipeline branch.
+events as they occur. The request flag samples ``cfg_valid`` on the ungated
+core clock, and the write flag, address and data are taken only with
+``cfg_valid``. The writable registers and the answer are clocked from a
+request to the edge that clears its ``cfg_done``, and the counters only in
+cycles with an event to count, each group through a gate of its own (4.4).
+Every write also opens the pipeline branch.
 
 2.8 Crossing counter
 --------------------
@@ -763,6 +766,7 @@ output              clk_core  queue read sides, buffer slot 0 and the core reset
                               counts, the slot gates
 buffer slots        output    one queue's buffer slots 1 and 2        slot 2 full, or slot 0 full and an
                                                                       entry arriving
+register request    clk_core  write flag, address and write data      cfg_valid at the pin
 register access     clk_core  writable registers, cfg_done, cfg_rdata core reset, a registered request, or
                                                                       cfg_done high
 register counters   clk_core  TIMEOUT_COUNT, TAG_ERRORS, UNTAGGED and core reset, a release by timeout, a tag
@@ -771,11 +775,13 @@ register counters   clk_core  TIMEOUT_COUNT, TAG_ERRORS, UNTAGGED and core reset
 crossing counter    clk_core  local crossing counter                  core reset, a registered strobe or
                                                                       orbit reset
 ungated             clk_core  synchronizers, fast-control input       always
-                              registers, request register, gate reset
+                              registers, request flag, gate reset
                               register, pipeline trail register
-ungated             clk_link  unpacker input register, framing,       always
+ungated             clk_link  unpacker input valid flag, framing,     always
                               format count and entry flags, enable
                               and pointer synchronizers
+input word          clk_link  one link's input data register          hunting, stubs remaining, or word index
+                                                                      63 or 0
 extraction          clk_link  one link's stub window, residue,        the header cycle of a block with stubs,
                               offsets and entry stubs                 and every valid word while stubs remain
 block               clk_link  one link's expected crossing, block     a candidate header, a block start, or a
@@ -835,9 +841,10 @@ from registered state through little logic. The core reset opens every core
 gate of the partition through a register of its own (``reset_open_q``), not
 from the pin, whose 400 ps budget left the routed enable path 15 ps short
 (run part-06). The gated registers therefore take their first reset edge one
-cycle into the reset, well within the minimum length of 3.5. For the same
-reason the partition's request register stays ungated, because an enable
-from ``cfg_valid`` would run from the pin to a root gate. The deskew read
+cycle into the reset, well within the minimum length of 3.5. The one enable
+taken from a pin is that of the register request gate. ``cfg_valid`` has the
+same 400 ps budget, but it drives the gate with no logic between and loads
+only two pins, where the reset pin fed a large buffer tree. The deskew read
 and buffer slot gates hang under a gated branch, and the gates of the top
 and of ``clk_link`` are not root gates. They stand among their registers.
 
@@ -848,7 +855,7 @@ as 0.29 of a core cycle's edge, the ratio of the two frequencies.
 ================================================ ============ ============
 Figure                                           Idle         Load
 ================================================ ============ ============
-flip-flops clocked in an average core cycle      10.0%        52.8%
+flip-flops clocked in an average core cycle      8.2%         51.4%
 pipeline branch open                             16.4%        86.6%
 output branch open                               7.4%         99.7%
 register access and top access branches open     0%           0%
@@ -1368,9 +1375,11 @@ open in reset from a register (4.4), the lane chain is one row module a row
 (3.1), and the register bus is registered once a row (3.2). The latest
 change gates the register blocks of both levels, the register bus rows and
 bridge, the crossing counters, the deskew read and write sides, the
-unpacker's block registers, the upper buffer slots and stage 2 of the
-merges (4.4). The idle power ratio was 35.4% against 15% on the final
-netlists of runs part-08 and top-08, before this change, and has not been
-measured on the new RTL. Scaled by the simulated clock activity of each
-register group, the power of those netlists gives an estimate of 16%, so
-the ratio is still open at the freeze.
+unpacker's input word and block registers, the upper buffer slots and stage
+2 of the merges (4.4). The idle power ratio was 35.4% against 15% on the
+final netlists of runs part-08 and top-08, before this change, and has not
+been measured on the new RTL. Scaled by the simulated clock activity of each
+register group, the power of those netlists gives an estimate of 14.4%
+(idle 8.1 mW, load 56.2 mW). The margin is smaller than the error of such a
+scaling, so the ratio stays open until it is measured on new final
+netlists.
