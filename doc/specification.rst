@@ -837,16 +837,17 @@ be popped is not empty and keeps the output branch open, and the slot gates
 open for any entry arriving while slot 0 is full, popped or not. A root gate
 sees its clock about 200 ps before the registers that it feeds, so its
 enable has about 200 ps less than a register path. The enables are formed
-from registered state through little logic. The core reset opens every core
-gate of the partition through a register of its own (``reset_open_q``), not
+from registered state through little logic. The core reset opens the
+partition's core gates through a register of its own (``reset_open_q``), not
 from the pin, whose 400 ps budget left the routed enable path 15 ps short
 (run part-06). The gated registers therefore take their first reset edge one
-cycle into the reset, well within the minimum length of 3.5. The one enable
-taken from a pin is that of the register request gate. ``cfg_valid`` has the
-same 400 ps budget, but it drives the gate with no logic between and loads
-only two pins, where the reset pin fed a large buffer tree. The deskew read
-and buffer slot gates hang under a gated branch, and the gates of the top
-and of ``clk_link`` are not root gates. They stand among their registers.
+cycle into the reset, well within the minimum length of 3.5. The register
+request gate is the exception. Its registers have no reset, and its enable
+is the ``cfg_valid`` pin. That pin has the same 400 ps budget, but it drives
+the gate with no logic between and loads only two pins, where the reset pin
+fed a large buffer tree. The deskew read and buffer slot gates hang under a
+gated branch, and the gates of the top and of ``clk_link`` are not root
+gates. They stand among their registers.
 
 The clock activity in the windows of the idle and workload runs of the
 testbench, from RTL simulation, is given below. A ``clk_link`` edge counts
