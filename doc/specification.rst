@@ -532,9 +532,10 @@ last lane select register of each partition is placed beside the row that
 it drives. The
 lane and output data registers of each merge are clocked through an
 ``sdu_clock_gate`` only while a beat enters or is held, and during reset, so
-they read 0 between beats as if ungated. Stage 2 of the beat pipeline is
-gated in the same way. Its crossings then hold between beats, which is
-allowed because they are read only with a marker flag.
+they read 0 between beats as if ungated. The crossings of stage 2 of the beat
+pipeline are clocked only when a marker beat enters stage 2, because they
+are read only with a marker flag. The stage 2 flags stay ungated, because
+the lane selects start the top's longest paths.
 
 A marker beat carries the merge's own current crossing in lane 0. Where each
 partition's ``head_data`` enters the spine, its crossing number is compared
@@ -801,7 +802,7 @@ lane                one merge's lane data registers          core reset, a beat 
                                                              registers
 output              one merge's output data registers        core reset, a beat in the lane or the output
                                                              registers
-stage 2             one merge's stage 2 flags and crossings  core reset, a beat in stage 1 or stage 2
+stage 2 crossings   one merge's stage 2 crossings            a marker beat in stage 1
 bus row             one row's request and answer stages and  core reset, a request at the input or the
                     its two answer-due registers             output, an answer due from the row's
                                                              partitions, an answer from the north or in
@@ -816,9 +817,9 @@ crossing counter    top crossing counter                     core reset, a regis
                                                              reset
 =================== ======================================== =============================================
 
-The merges' select, credits, current crossing, discard state, stage 1 and
-output flags, the fast control, the reset synchronizers and the ``clk_reg``
-side of the bridge stay on ungated clocks.
+The merges' select, credits, current crossing, discard state, stage 1, stage 2
+and output flags, the fast control, the reset synchronizers and the
+``clk_reg`` side of the bridge stay on ungated clocks.
 
 Every enable contains each condition under which a register of its branch
 takes a new value, so a gated register holds what an ungated one would
@@ -1373,14 +1374,13 @@ already held to 90% of lines and branches in continuous integration.
 
 Earlier RTL changes came from layout runs: the partition's root clock gates
 open in reset from a register (4.4), the lane chain is one row module a row
-(3.1), and the register bus is registered once a row (3.2). The latest
-change gates the register blocks of both levels, the register bus rows and
-bridge, the crossing counters, the deskew read and write sides, the
-unpacker's input word and block registers, the upper buffer slots and stage
-2 of the merges (4.4). The idle power ratio was 35.4% against 15% on the
-final netlists of runs part-08 and top-08, before this change, and has not
-been measured on the new RTL. Scaled by the simulated clock activity of each
-register group, the power of those netlists gives an estimate of 14.4%
-(idle 8.1 mW, load 56.2 mW). The margin is smaller than the error of such a
-scaling, so the ratio stays open until it is measured on new final
-netlists.
+(3.1), and the register bus is registered once a row (3.2). The latest change
+gates the register blocks of both levels, the register bus rows and bridge,
+the crossing counters, the deskew read and write sides, the unpacker's input
+word and block registers, the upper buffer slots and the merges' stage 2
+crossings (4.4). The idle power ratio was 35.4% against 15% on the final
+netlists of runs part-08 and top-08, before this change, and has not been
+measured on the new RTL. Scaled by the simulated clock activity of each
+register group, the power of those netlists gives an estimate of 14.4% (idle
+8.1 mW, load 56.2 mW). The margin is smaller than the error of such a scaling,
+so the ratio stays open until it is measured on new final netlists.

@@ -356,47 +356,17 @@ module sdu_merge (
       stage1_eoc_q       <= 1'b0;
       stage1_truncated_q <= 1'b0;
       stage1_check_q     <= 1'b0;
-    end else begin
-      stage1_lane0_q     <= {8{normal_stub_send}} & lane0_pick;
-      stage1_lane1_q     <= {8{normal_stub_send}} & lane1_pick;
-      stage1_eoc_q       <= normal_marker_send | send_truncated;
-      stage1_truncated_q <= send_truncated;
-      stage1_check_q     <= marker_beat;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    stage1_crossing_q       <= send_truncated ? truncated_crossing_q : current_q;
-    stage1_check_crossing_q <= current_q;
-  end
-
-  // Stage 2 clock gate
-  // Stage 2 is clocked while a beat enters or leaves it and during reset.
-  // Its crossings are read only with a marker flag, so they may hold.
-  logic stage2_clk;
-  logic stage1_beat;
-  logic stage2_busy;
-  logic stage2_enable;
-
-  assign stage1_beat   = (|stage1_lane0_q) | (|stage1_lane1_q) | stage1_eoc_q | stage1_check_q;
-  assign stage2_busy   = (|stage2_lane0_q) | (|stage2_lane1_q) | stage2_eoc_q | stage2_check_q;
-  assign stage2_enable = stage1_beat | stage2_busy | ~rst_n;
-
-  sdu_clock_gate u_stage2_gate (
-    .clk     (clk),
-    .enable  (stage2_enable),
-    .scan_en (scan_en),
-    .gclk    (stage2_clk)
-  );
-
-  always_ff @(posedge stage2_clk) begin
-    if (!rst_n) begin
       stage2_lane0_q     <= 8'h00;
       stage2_lane1_q     <= 8'h00;
       stage2_eoc_q       <= 1'b0;
       stage2_truncated_q <= 1'b0;
       stage2_check_q     <= 1'b0;
     end else begin
+      stage1_lane0_q     <= {8{normal_stub_send}} & lane0_pick;
+      stage1_lane1_q     <= {8{normal_stub_send}} & lane1_pick;
+      stage1_eoc_q       <= normal_marker_send | send_truncated;
+      stage1_truncated_q <= send_truncated;
+      stage1_check_q     <= marker_beat;
       stage2_lane0_q     <= stage1_lane0_q;
       stage2_lane1_q     <= stage1_lane1_q;
       stage2_eoc_q       <= stage1_eoc_q;
@@ -405,7 +375,26 @@ module sdu_merge (
     end
   end
 
-  always_ff @(posedge stage2_clk) begin
+  always_ff @(posedge clk) begin
+    stage1_crossing_q       <= send_truncated ? truncated_crossing_q : current_q;
+    stage1_check_crossing_q <= current_q;
+  end
+
+  // Stage 2 crossing clock gate
+  // The stage 2 crossings are read only with a marker flag, so they are
+  // clocked only when a marker beat moves into stage 2. The stage 2 flags
+  // stay on the ungated clock, because the lane selects start the top's
+  // longest paths.
+  logic crossing_clk;
+
+  sdu_clock_gate u_crossing_gate (
+    .clk     (clk),
+    .enable  (stage1_eoc_q | stage1_check_q),
+    .scan_en (scan_en),
+    .gclk    (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk) begin
     stage2_crossing_q       <= stage1_crossing_q;
     stage2_check_crossing_q <= stage1_check_crossing_q;
   end
