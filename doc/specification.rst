@@ -857,7 +857,7 @@ as 0.29 of a core cycle's edge, the ratio of the two frequencies.
 ================================================ ============ ============
 Figure                                           Idle         Load
 ================================================ ============ ============
-flip-flops clocked in an average core cycle      8.2%         51.4%
+flip-flops clocked in an average core cycle      8.4%         51.1%
 pipeline branch open                             16.4%        86.6%
 output branch open                               7.4%         99.7%
 register access and top access branches open     0%           0%
@@ -1381,6 +1381,6 @@ word and block registers, the upper buffer slots and the merges' stage 2
 crossings (4.4). The idle power ratio was 35.4% against 15% on the final
 netlists of runs part-08 and top-08, before this change, and has not been
 measured on the new RTL. Scaled by the simulated clock activity of each
-register group, the power of those netlists gives an estimate of 14.4% (idle
-8.1 mW, load 56.2 mW). The margin is smaller than the error of such a scaling,
+register group, the power of those netlists gives an estimate of 14.8% (idle
+8.3 mW, load 56.0 mW). The margin is smaller than the error of such a scaling,
 so the ratio stays open until it is measured on new final netlists.
