@@ -381,6 +381,23 @@ module sdu_merge (
   always_ff @(posedge clk) begin
     stage1_crossing_q       <= send_truncated ? truncated_crossing_q : current_q;
     stage1_check_crossing_q <= current_q;
+  end
+
+  // Stage 2 crossing clock gate
+  // The stage 2 crossings are read only with a marker flag, so they are
+  // clocked only when a marker beat moves into stage 2. The stage 2 flags
+  // stay on the ungated clock, because the lane selects start the top's
+  // longest paths.
+  logic crossing_clk;
+
+  sdu_clock_gate u_crossing_gate (
+    .clk     (clk),
+    .enable  (stage1_eoc_q | stage1_check_q),
+    .scan_en (scan_en),
+    .gclk    (crossing_clk)
+  );
+
+  always_ff @(posedge crossing_clk) begin
     stage2_crossing_q       <= stage1_crossing_q;
     stage2_check_crossing_q <= stage1_check_crossing_q;
   end

@@ -40,6 +40,7 @@ module sdu_unpacker (
 
   logic        in_valid_q;
   logic [31:0] in_data_q;
+  logic        clk_word;
 
   always_ff @(posedge clk_link) begin
     if (!rst_link_n) begin
@@ -49,7 +50,7 @@ module sdu_unpacker (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_word) begin
     in_data_q <= link_data;
   end
 
@@ -124,9 +125,28 @@ module sdu_unpacker (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Block clock gate
+  // --------------------------------------------------------------------------
+
+  // The expected counter, the block status and the marker fields change only
+  // on a candidate header, at a block start and when a marker is due.
+  logic marker_due_q;
+  logic block_enable;
+  logic clk_block;
+
+  assign block_enable = new_candidate || block_start || marker_due_q;
+
+  sdu_clock_gate u_block_gate (
+    .clk     (clk_link),
+    .enable  (block_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_block)
+  );
+
   // A matching header equals the expected counter, so every processed block
   // advances the expected counter by eight, good or failed.
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_block) begin
     if (new_candidate) begin
       expected_q <= crossing_add(word_crossing, 4'd8);
     end else if (block_start) begin
@@ -145,7 +165,6 @@ module sdu_unpacker (
   logic       extract_word;
   logic [1:0] taken;
   logic       last_stub;
-  logic       marker_due_q;
   logic       block_bad_q;
   logic [5:0] block_dropped_q;
 
@@ -174,12 +193,32 @@ module sdu_unpacker (
     end
   end
 
-  always_ff @(posedge clk_link) begin
+  always_ff @(posedge clk_block) begin
     if (block_start) begin
       block_bad_q     <= block_bad;
       block_dropped_q <= block_bad ? word_count : 6'd0;
     end
   end
+
+  // --------------------------------------------------------------------------
+  // Input word clock gate
+  // --------------------------------------------------------------------------
+
+  // The input word is used only while hunting, at a header and while stubs
+  // remain, and the hunt resumes with the word after a failed header. The
+  // data register therefore takes the next word while hunting, while stubs
+  // remain, and at word index 63 and 0, around each header.
+  logic word_enable;
+
+  assign word_enable = (!locked_q && !candidate_q) || (word_index_q == 6'd0) || (word_index_q == 6'd63)
+                    || (stubs_left_q != 6'd0);
+
+  sdu_clock_gate u_word_gate (
+    .clk     (clk_link),
+    .enable  (word_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_word)
+  );
 
   // --------------------------------------------------------------------------
   // Extraction clock gate
@@ -333,9 +372,10 @@ module sdu_unpacker (
     end
   end
 
-  // The expected counter is one past the block's last crossing until the
-  // next header is taken, which is never before the marker leaves.
-  always_ff @(posedge clk_link) begin
+  // The marker fields are taken when the marker is due. The expected counter
+  // is one past the block's last crossing until the next header is taken,
+  // which is never before the marker leaves.
+  always_ff @(posedge clk_block) begin
     up_crossing      <= (expected_q == 12'd0) ? LAST_CROSSING : expected_q - 12'd1;
     up_header_error  <= block_bad_q;
     up_dropped       <= block_dropped_q;
