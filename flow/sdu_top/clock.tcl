@@ -72,14 +72,6 @@ set ::route_allow_congestion      1
 set ::route_drc_iterations        14
 set ::route_keep_violations       1
 
-# ----------------------------------------------------------------------------
-# Repair on the routed database
-# ----------------------------------------------------------------------------
-# The global-route wires that the route stage repaired on read about 130 ps
-# better than the extracted ones (-44 ps against -175 ps in run top-09), so
-# the top repairs once more on its extracted wires before its final stage.
-set ::route_eco                   1
-
 # ============================================================================
 # Row modules
 # ============================================================================
