@@ -41,6 +41,7 @@ top-06    placement, trial GR   --         +6.4     0.0      +33.1       8,804  
 top-07    global route          13,628     -228.0   -21,440  +3.3        16,071   --    --         top_07_route.rst
 top-08    routed, sign-off      16,691     -225.9   -25,600  +8.7 FF     7,939    1,124 2,315      top_08_route.rst
 top-09    routed, part sign-off 16,472     -175.0   -4,895   -9.0 FF     7,763    511   --         top_09_route.rst
+top-10    routed, sign-off      17,020     -127.7   -5,710   +4.2 FF     9,949    1,716 2,409      top_10_route.rst
 ========= ===================== ========== ======== ======== =========== ======== ===== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

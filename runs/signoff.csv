@@ -18,3 +18,22 @@ sdu_part,setup_slack_ns,0.011041
 sdu_part,synth_cells,20487
 sdu_part,timed_endpoints,14560
 sdu_part,wire_length_um,131018
+sdu_top,bench_dropped_stubs,0
+sdu_top,bench_idle_from_ns,10873
+sdu_top,bench_idle_to_ns,14622.6
+sdu_top,bench_load_from_ns,11755.6
+sdu_top,bench_load_to_ns,16732.4
+sdu_top,bench_stubs_per_crossing,20
+sdu_top,cell_area_um2,2408.94
+sdu_top,core_area_um2,96928.5
+sdu_top,die_area_um2,97091.7
+sdu_top,excepted_endpoints,598
+sdu_top,exceptions,17
+sdu_top,hold_slack_ns,0.004184
+sdu_top,max_delays_ns,14.034
+sdu_top,period_ns,0.909
+sdu_top,power_mw,410.469
+sdu_top,setup_slack_ns,-0.127678
+sdu_top,synth_cells,12443
+sdu_top,timed_endpoints,13976
+sdu_top,wire_length_um,349325
