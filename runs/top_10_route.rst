@@ -148,8 +148,12 @@ register-clock flip-flops at the head of each top chain, reached from
 ``scan_in`` in func mode (-108.7 ps). Their input delay is referred to the
 core clock's arrival, and the func mode's bound of one core period from
 clk_core to clk_reg then counts that latency. In func mode these pins are
-not selected (``scan_en`` at 0), so the path needs a setup exception with
-its reason. It is not yet in the SDC.
+not selected (``scan_en`` at 0). A trial with a func-mode setup false path
+from ``scan_in`` to clk_reg (``signoff run --only``, same layout) left 143
+of 6,543 endpoints missing (TNS -4.86 ns) and the same worst path, but the
+constrained check then found those crossings without a bound. The paths
+need a bound that does not count the reference clock's latency instead,
+and the SDC is unchanged.
 
 Own checks on the final databases: flat timing setup -128.8 ps at SS in
 func, hold -2.5 ps at SS and -10.9 ps at FF in shift, inside ``u_part_4``
@@ -166,7 +170,10 @@ The idle power ratio was not measured on these netlists.
 The route ECO stage was not used: a trial on run top-09 kept its setup
 and left 4,228 router violations (commit 3f2724c). One TIELOx1
 drives 332 AO221 inputs of the row-0 chain modules (the chain's constant
-inputs), and 234 of the slew pins of that trial were its loads; the tie
-fan-out repair belongs in placement and has not been run. The spine at
+inputs), and 234 of the slew pins of that trial were its loads. The
+top's placement repair now gives each load a tie cell of its own
+(``repair_tie_fanout``). On a placed database of the gated RTL this
+inserted 332 tie cells and took the placement's slew violations from 324
+to 29. It has not been through a route. The spine at
 rows 0 and 1 and the select band need room before another route, since
 the router's violations are there.

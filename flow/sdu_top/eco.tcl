@@ -27,6 +27,15 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# The row-0 chain modules take 332 constant inputs, which synthesis ties to
+# one cell across the spine, and repair_design leaves a constant net alone.
+# Each load gets a tie cell of its own.
+repair_tie_fanout -separation 0.5 [get_lib_pins */$tie_lo_cell/L]
+repair_tie_fanout -separation 0.5 [get_lib_pins */$tie_hi_cell/H]
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 repair_design -max_utilization $max_repair_util
