@@ -90,7 +90,8 @@ Open, with the reason:
   misses by 127.7 ps on the lane chain from the lane pick copies, and the
   scan_in paths into the top chains' register-clock heads need a func-mode
   setup exception. 381 pins are over the slew limit, most of them loads of
-  one tie cell that drives the row-0 chain's constant inputs. With the
+  one tie cell that drives the row-0 chain's constant inputs, which the
+  top's placement now repairs (not yet through a route). With the
   partitions' 410 mW drawn through it, the top's grid drops 4.80% and
   8.00% against 1.6%, mostly in the M8 and M9 mesh. Flat timing misses hold
   by 10.9 ps in shift, because clk_core reaches the partitions up to 21 ps
