@@ -53,26 +53,35 @@ model:
 # Full sign-off of both levels (hours, outside CI)
 # ---------------------------------------------------------------------------
 # Both levels to GDS, the sign-off command on each, then every own check on
-# the final layouts. A failing step does not stop the others; the summary
-# lists each step and the target fails if any of them did.
+# the final layouts. The partition's sign-off runs while the top is built,
+# and the own checks while the top is signed off. A failing step does not
+# stop the others; the summary lists each step and the target fails if any
+# of them did.
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_OWN   := check-scan-part check-scan-top check-reset-part check-reset-top check-vt-part check-vt-top \
                  check-floorplan-part check-floorplan-top check-flat-timing check-clock-hier \
-                 check-power-ratio check-ir-sum check-rules
+                 check-power-ratio check-rules
 
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
 	@rm -f $(SIGNOFF_BUILD)/summary.txt
-	@failed=0; \
-	for step in signoff-part signoff-top $(SIGNOFF_OWN); do \
-	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step CHECK_STAGE=6_final > $(SIGNOFF_BUILD)/$$step.log 2>&1; then \
-	    verdict=pass; else verdict=FAIL; failed=1; fi; \
-	  tail -n 15 $(SIGNOFF_BUILD)/$$step.log; \
-	  printf "%-24s %s\n" $$step $$verdict >> $(SIGNOFF_BUILD)/summary.txt; \
-	done; \
+	@step() { \
+	  echo "== $$1 started $$(date +%H:%M)"; \
+	  if $(MAKE) --no-print-directory $$1 CHECK_STAGE=6_final > $(SIGNOFF_BUILD)/$$1.log 2>&1; then \
+	    verdict=pass; else verdict=FAIL; fi; \
+	  echo "== $$1 ended $$(date +%H:%M): $$verdict"; tail -n 15 $(SIGNOFF_BUILD)/$$1.log; \
+	  printf "%-24s %s\n" $$1 $$verdict >> $(SIGNOFF_BUILD)/summary.txt; \
+	}; \
+	step build-part; \
+	step signoff-part & step build-top & wait; \
+	step signoff-top & { for own in $(SIGNOFF_OWN); do step $$own; done; } & wait; \
+	step check-ir-sum; \
 	echo "== summary ($(SIGNOFF_BUILD)/summary.txt)"; cat $(SIGNOFF_BUILD)/summary.txt; \
-	exit $$failed
+	! grep -q FAIL $(SIGNOFF_BUILD)/summary.txt
+
+.PHONY: build-part build-top
+build-part: final-part abstract-routed-part
+build-top: final-top
 
 signoff-part: final-part abstract-routed-part
 	$(SIGNOFF) run signoff/sdu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/sdu_part

@@ -101,17 +101,6 @@ set_input_delay  {*}$core_clock -max $control_input [get_ports {fc_xing_strobe f
 set_input_delay  {*}$core_clock -min 0              [get_ports {fc_xing_strobe fc_orbit_reset}]
 
 # ----------------------------------------------------------------------------
-# clk_core interface: scan
-# ----------------------------------------------------------------------------
-# The tester's chains take half of the clock period on each side.
-set scan_port          [expr {$core_period / 2}]
-
-set_input_delay  {*}$core_clock -max $scan_port [get_ports {scan_in[*] scan_en}]
-set_input_delay  {*}$core_clock -min 0          [get_ports {scan_in[*] scan_en}]
-set_output_delay {*}$core_clock -max $scan_port [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0          [get_ports {scan_out[*]}]
-
-# ----------------------------------------------------------------------------
 # clk_reg interface
 # ----------------------------------------------------------------------------
 set reg_port           5000
@@ -122,6 +111,25 @@ set_input_delay  {*}$reg_clock -max $reg_port $reg_inputs
 set_input_delay  {*}$reg_clock -min 0         $reg_inputs
 set_output_delay {*}$reg_clock -max $reg_port [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_clock -min 0         [get_ports {reg_ack reg_rdata[*]}]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# The tester's chains take half of the clock period on each side.
+set scan_port          [expr {$core_period / 2}]
+
+# Every top chain starts on a register-clock flip-flop. In func mode the
+# scan inputs reach only those SI pins, so they are referred to clk_reg.
+# Referred to clk_core they formed a crossing whose bound counted the core
+# tree's 520 ps of latency in the input arrival (-108.7 ps in run top-10).
+set scan_in_clock [expr {$sdc_mode eq "func" ? $reg_clock : $core_clock}]
+
+set_input_delay  {*}$scan_in_clock -max $scan_port [get_ports {scan_in[*]}]
+set_input_delay  {*}$scan_in_clock -min 0          [get_ports {scan_in[*]}]
+set_input_delay  {*}$core_clock    -max $scan_port [get_ports {scan_en}]
+set_input_delay  {*}$core_clock    -min 0          [get_ports {scan_en}]
+set_output_delay {*}$core_clock    -max $scan_port [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock    -min 0          [get_ports {scan_out[*]}]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets

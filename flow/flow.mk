@@ -52,12 +52,14 @@ run_stage = mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs && \
             $(call flow_env,$(1)) $(3) > $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 || \
             { tail -n 40 $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
 
-# stage_hash BLOCK, STAGE, FILES: rewritten only when the content changes
+# stage_hash BLOCK, STAGE, FILES: rewritten only when the content changes.
+# The new sums go to a file of the shell's own, because make signoff runs
+# two makes on one build folder at once.
 define stage_hash
 $(FLOW_BUILD_ROOT)/$(1)/hash/$(2).sha256: flow-hash-check
 	@mkdir -p $$(@D)
-	@sha256sum $(3) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(3) > $$@.$$$$$$$$ && \
+	  if cmp -s $$@.$$$$$$$$ $$@; then rm -f $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; fi
 endef
 
 .PHONY: flow-hash-check
@@ -187,6 +189,9 @@ CTS_INPUTS        = $(FLOW_LIB) flow/lib/cts.tcl flow/lib/hold_shift.tcl flow/li
 ROUTE_INPUTS      = $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc
 FINAL_INPUTS      = $(FLOW_LIB) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
                     flow/$(1)/clock.tcl constraints/$(1).sdc
+# The final stage reads the ECO's database when the block's setup sets
+# route_eco
+routed_db         = $(FLOW_BUILD_ROOT)/$(1)/$(if $(shell grep -Eqs '^set +(::)?route_eco +1' flow/$(1)/setup.tcl && echo eco),5_eco,5_route).odb
 
 $(eval $(call stage_hash,sdu_part,cts,$(call CTS_INPUTS,sdu_part)))
 $(eval $(call stage_hash,sdu_part,route,$(call ROUTE_INPUTS,sdu_part)))
@@ -213,7 +218,7 @@ $(PART)/5_route.odb: $(PART)/4_cts.odb $(PART)/hash/route.sha256
 	@grep -h "Number of violations" $(PART)/logs/5_route.log | tail -n 1
 
 # The SRAMs have no layout in the kit and stay black boxes in the GDS
-$(PART)/6_final.gds: $(PART)/5_route.odb $(PART)/hash/final.sha256
+$(PART)/6_final.gds: $(call routed_db,sdu_part) $(PART)/hash/final.sha256
 	@echo "final sdu_part"
 	@$(call run_stage,sdu_part,6_final,$(OPENROAD) flow/lib/final.tcl)
 	@grep -h "^final" $(PART)/logs/6_final.log
@@ -278,8 +283,8 @@ $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/hash/route.sha256
 # Repair on the routed database
 # ----------------------------------------------------------------------------
 # Extraction rewrites the routed wires, so it runs in a session of its own.
-# The final stage reads 5_eco.odb only for a block that sets route_eco in its
-# setup; neither does yet, so these targets are run by hand.
+# The final stage reads 5_eco.odb for a block that sets route_eco in its
+# setup, and 5_route.odb otherwise.
 ECO_INPUTS        = $(FLOW_LIB) flow/lib/eco_route.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1).sdc
 $(eval $(call stage_hash,sdu_part,eco,$(call ECO_INPUTS,sdu_part)))
 $(eval $(call stage_hash,sdu_top,eco,$(call ECO_INPUTS,sdu_top)))
@@ -300,7 +305,7 @@ $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/hash/eco.sha256
 	@$(call run_stage,sdu_top,5_eco,$(top_views) $(OPENROAD) flow/lib/eco_route.tcl)
 	@grep -h "^eco" $(TOP)/logs/5_eco.log
 
-$(TOP)/6_final.gds: $(TOP)/5_route.odb $(PART)/6_final.gds $(TOP)/hash/final.sha256
+$(TOP)/6_final.gds: $(call routed_db,sdu_top) $(PART)/6_final.gds $(TOP)/hash/final.sha256
 	@echo "final sdu_top"
 	@$(call run_stage,sdu_top,6_final,$(top_views) $(OPENROAD) flow/lib/final.tcl)
 	@grep -h "^final" $(TOP)/logs/6_final.log

@@ -55,3 +55,17 @@ set scan_balance          0.05
 set scan_domain_order     {clk_link clk_core}
 set scan_port_domains     {link_* clk_link rst_link_n clk_link * clk_core}
 set scan_strip_width      10.0
+
+# ----------------------------------------------------------------------------
+# Repair on the routed database
+# ----------------------------------------------------------------------------
+# The route stage leaves a few scan-path pins over the slew limit in
+# sign-off's extraction (three in run part-08). Repair on the extracted
+# wires fixed them in a trial on that database, with the slew judged 20%
+# tighter because repair_design's own wire estimate read them under the
+# limit. The small timing margins keep the reroute to the changed nets.
+set route_eco                1
+set route_eco_setup_margin   5
+set route_eco_hold_margin    3
+set route_eco_slew_margin    20
+set route_eco_drc_iterations 10
