@@ -265,7 +265,8 @@ link can be taken later as data of a future crossing. The SRAM contents are
 not cleared, and no entry outside the pointers is ever read.
 
 The write side is held in reset while ``rst_link_n`` is low or while it sees
-the core reset through ``sdu_sync``. The read side is held in reset while
+the core reset through ``sdu_sync``, taken from the partition's reset register
+(``reset_open_q``, 4.4) one core cycle after the pin. The read side is held in reset while
 ``rst_core_n`` is low or ``link_reset_seen`` is 1. Each pointer synchronizer
 is reset only by the reset of its own clock domain. A torn pointer value
 cannot reach the read side after a link reset, because the link period
@@ -448,7 +449,7 @@ Wrapper           Contains                     Notes
 sdu_sram_128x64   fakeregfile_128x64 as        read data valid the cycle after ren and held
                   u_macro                      while ren is low, write mask tied to ones
 sdu_sram_64x64    fakeregfile_64x64 as u_macro the same, with 6-bit addresses
-sdu_clock_gate    ICGx2_ASAP7_75t_R as u_icg   SE on scan_en
+sdu_clock_gate    ICGx4_ASAP7_75t_R as u_icg   SE on scan_en
 sdu_sync          plain flip-flops stage_q     WIDTH and STAGES (2) parameters, synchronous
                                                reset to RESET_VALUE, multi-bit use for Gray
                                                codes only

@@ -9,7 +9,7 @@ module sdu_clock_gate (
   output logic gclk
 );
 
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx4_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (scan_en),

@@ -18,6 +18,7 @@ module sdu_deskew (
   input  logic        clk_core,
   input  logic        clk_core_pipe,
   input  logic        rst_core_n,
+  input  logic        reset_open,
   output logic        rd_valid,
   output logic [63:0] rd_entry,
   output logic        rd_next_valid,
@@ -84,10 +85,13 @@ module sdu_deskew (
   logic core_run_link;
   logic wr_reset;
 
+  // The core reset crosses from the partition's reset register. From the
+  // pin, its input budget and the core tree's latency left the farthest
+  // link about 200 ps of wire (-51 ps in the flow, placed gated partition).
   sdu_sync #(.WIDTH(1), .STAGES(2), .RESET_VALUE(1'b0)) u_core_reset_sync (
     .clk   (clk_link),
     .rst_n (rst_link_n),
-    .d     (rst_core_n),
+    .d     (!reset_open),
     .q     (core_run_link)
   );
 
@@ -371,7 +375,11 @@ module sdu_deskew (
   // Clock request
   // --------------------------------------------------------------------------
 
-  assign rd_wake = rd_reset
+  // A core reset asks for the clock through the registered reset_open, not
+  // the reset pin. The pin reached the root gate's enable 143 ps late
+  // (placed gated partition), because the gate's clock arrives at the root.
+  assign rd_wake = reset_open
+                || !link_run_core
                 || (sram_pending && !macro_valid_q)
                 || (macro_valid_q && !next_valid_q)
                 || (rd_flush && (sram_pending || head_valid_q || macro_valid_q));

@@ -267,6 +267,7 @@ module sdu_part #(
       .clk_core         (clk_core),
       .clk_core_pipe    (clk_pipe),
       .rst_core_n       (rst_core_n),
+      .reset_open       (reset_open_q),
       .rd_valid         (rd_valid[k]),
       .rd_entry         (rd_entry[64*k +: 64]),
       .rd_next_valid    (rd_next_valid),
