@@ -6,6 +6,8 @@ SHELL        := /bin/bash
 PYTHON       ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
+# --record for a run whose figures are to be committed to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 .PHONY: all test ci model signoff signoff-part signoff-top docs clean
 
@@ -84,10 +86,10 @@ build-part: final-part abstract-routed-part
 build-top: final-top
 
 signoff-part: final-part abstract-routed-part
-	$(SIGNOFF) run signoff/sdu_part.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/sdu_part
+	$(SIGNOFF) run signoff/sdu_part.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/sdu_part
 
 signoff-top: final-top
-	$(SIGNOFF) run signoff/sdu_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_BUILD)/sdu_top
+	$(SIGNOFF) run signoff/sdu_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_BUILD)/sdu_top
 
 # ---------------------------------------------------------------------------
 # Documents

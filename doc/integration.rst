@@ -148,9 +148,10 @@ definition of the hand-off. The lengths remain to be measured.
 
 The block has one VDD and one VSS rail. Its grid assumes bumps on a 50 um
 grid for each rail over the whole die, with the VDD and VSS grids offset by
-half a pitch, feeding M9 and M8, and with a column of VDD bumps at x =
-144.85 um and one of VSS bumps at x = 157.35 um, on the two edges of the
-merge spine. The chip's bump grid must be at least as
+half a pitch, each pad of 16 um over three M9 straps of its rail, and with
+a column of VDD bumps at x = 144.85 um and one of VSS bumps at x =
+157.35 um, on the two edges of the merge spine. M8 and M9 are fully taken by
+the block's mesh of 1.5 um straps at 5 um a rail. The chip's bump grid must be at least as
 dense over the block. The static drop of 2% a rail is shared as 0.4% in the
 partition and 1.6% at the top (Oskaloosa-SDU specification, section 5.7). The
 partition's share holds only while its M6 straps are fed every 10.8 um a

@@ -916,8 +916,8 @@ are flush with both core edges. With three links the height at 2.2:1 falls
 below the stack, and the outline comes out narrower than planned. The flow
 keeps the height and sizes the width from the cell area of each netlist after
 scan insertion, to (cell area + 1,779 um2) / (0.5 x 67.77 um). The current
-netlist (20,584 cells at synthesis, 2,875 um2 of cells after scan insertion)
-gives a core of 137.4 x 67.8 um and an outline of 139.5 x 69.9 um, about
+netlist (20,655 cells at synthesis, 2,884 um2 of cells after scan insertion)
+gives a core of 137.8 x 67.8 um and an outline of 140.0 x 69.9 um, about
 2.0:1, which the top floorplan of 5.4 uses.
 
 5.2 Partition placement
@@ -985,7 +985,7 @@ current netlist (5.1), as given below.
 ======== ================================================================== ========
 Size     Parts                                                              Total
 ======== ================================================================== ========
-width    6.0 um link strip, 139.1 um partition, 12.0 um spine, 139.1 um     302.2 um
+width    6.0 um link strip, 140.0 um partition, 12.0 um spine, 140.0 um     303.9 um
          partition, 6.0 um link strip
 height   10.8 um south band, 4 x 69.9 um partitions, 2 x 1.35 um channels,  321.3 um
          9.99 um select band, 18.1 um north band
@@ -1000,7 +1000,7 @@ top's. The channel between two partitions is what rounds the partition height
 up to that grid, except between the second and third rows, where the select
 band adds 8.64 um for a channel of 9.99 um. The spine is 12 um, and every
 channel is within the limit of 12 um (Oskaloosa-SDU requirements, section
-4). The bands are as narrow as their cells allow, so that the die, 302.2 x
+4). The bands are as narrow as their cells allow, so that the die, 303.9 x
 321.3 um, stays within 6% of square. The select band holds the merges' select, ``head_pop`` and credit
 registers across the spine, where the rows give the select's logic room in
 both directions. The select's region is placed at 40% density, below the
@@ -1119,11 +1119,15 @@ pitches of 10.8 to 16.3 um. The innermost stripe keeps at least 28 um from
 the spine, clear of the partitions' 23 um corridors.
 
 Power comes from bumps on a 50 um grid for each rail, with the VDD grid
-offset from the VSS grid by half a pitch. M9 and M8 carry it at 25 um a
-rail. The M9 straps are placed so that a column of VDD bumps lies on the
-spine's west edge (x = 144.85 um) and a column of VSS bumps on its east edge
-(x = 157.35 um), since the spine's rows draw the most current for their
-area. M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, cross each M6
+offset from the VSS grid by half a pitch. M9 and M8 carry no signals, so
+each is a mesh of 1.5 um straps at 5 um a rail, which keeps the 1 um
+spacing that the deck asks between wide straps. A bump's 16 um pad covers
+three M9 straps of its rail. The M9 straps are placed so that a column of
+VDD bumps lies on the spine's west edge (x = 144.85 um) and a column of VSS
+bumps on its east edge (x = 157.35 um), since the spine's rows draw the most
+current for their area. With straps of 1.6 um at 25 um a rail, sign-off
+read a top drop of 4.80% (VDD) and 8.00% (VSS) with the partitions' current
+(run top-10), most of it in M8 and M9. M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, cross each M6
 strap of the partitions below, so every partition M6 strap is fed every
 10.8 um a rail. Two straps in 10.8 um take about 10% of the M7 tracks.
 The stacks from M2 to M7 are built with a cut pitch of 78 nm, which the V6
@@ -1149,7 +1153,8 @@ The static drop may reach 2% of the supply on each rail through the hierarchy
 (Oskaloosa-SDU requirements, section 4). The drops of the two levels add, so
 the limit is shared out as 0.4% in the partition and 1.6% at the top, 2.8 mV
 and 11.2 mV at the 0.7 V of the typical corner. The top is fed at the bumps,
-each bump as three points along its M9 strap under a 16 um pad. The
+each bump as three points along every M9 strap of its rail under its 16 um
+pad. The
 partition is fed at the via points where the top's M7 straps cross its M6
 straps, not over all of its M6 pins, so that the drop along its straps is
 counted. Sign-off takes the 325 points of each rail over ``u_part_0``. The

@@ -284,8 +284,13 @@ add_pdn_stripe -grid top_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -foll
 add_pdn_stripe -grid top_grid -layer M7 -width $mesh_m7_width -spacing [expr {$mesh_m7_pitch / 2 - $mesh_m7_width}] \
   -pitch $mesh_m7_pitch -offset $mesh_m7_offset
 
-# The M9 straps put a column of each rail's bumps at the two edges of the
-# spine, whose rows draw the most current a unit area.
+# M8 and M9 carry no signals, so each is a dense mesh of 1.5 um straps at
+# 5 um a rail, which keeps the 1 um spacing of wide straps. With straps at
+# 1.6 um every 25 um, sign-off's drop reached 4.80% and 8.00% with the
+# partitions' current (run top-10), and a trial analysis of this mesh on
+# the same clock tree database read 1.88% and 1.75%. The M9 straps put a
+# column of each rail's bumps at the two edges of the spine, whose rows
+# draw the most current a unit area.
 add_pdn_stripe -grid top_grid -layer M8 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
   -pitch $mesh_upper_pitch -offset $mesh_m8_offset
 add_pdn_stripe -grid top_grid -layer M9 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
