@@ -177,7 +177,7 @@ proc split_even {items count} {
 }
 
 # Moves a synchronizer stage away from the end of a segment
-proc clear_segment_end {segment} {
+proc clear_segment_end {segment {label ""}} {
   foreach allowed {none later} {
     for {set index [expr {[llength $segment] - 1}]} {$index >= 0} {incr index -1} {
       set name [[lindex $segment $index] getName]
@@ -189,12 +189,12 @@ proc clear_segment_end {segment} {
       }
     }
   }
-  error "scan_stitch: a chain segment holds only first synchronizer stages"
+  error "scan_stitch: the segment of $label holds only first synchronizer stages ([llength $segment] cells)"
 }
 
 # A group of first synchronizer stages alone, which placement can leave in
-# a small domain, takes one other cell from its neighbour so that it can end
-# on that cell.
+# a small domain, takes one other cell from the nearest group that has two,
+# so that it can end on that cell.
 proc can_end_chain {cell} {
   set name [$cell getName]
   return [expr {![dict exists $::sync_stages $name] || [dict get $::sync_stages $name] ne "first"}]
@@ -204,7 +204,11 @@ proc lend_chain_ends {groups} {
   for {set index 0} {$index < [llength $groups]} {incr index} {
     set group [lindex $groups $index]
     if {[lsearch [lmap cell $group {can_end_chain $cell}] 1] >= 0} continue
-    foreach neighbour [list [expr {$index + 1}] [expr {$index - 1}]] {
+    set neighbours {}
+    for {set step 1} {$step < [llength $groups]} {incr step} {
+      lappend neighbours [expr {$index + $step}] [expr {$index - $step}]
+    }
+    foreach neighbour $neighbours {
       if {$neighbour < 0 || $neighbour >= [llength $groups]} continue
       set donor [lindex $groups $neighbour]
       set ends [lmap cell $donor {can_end_chain $cell}]
@@ -263,7 +267,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     if {![dict exists $segments $root]} continue
     set segment [lindex [dict get $segments $root] $chain]
     if {![llength $segment]} continue
-    set segment [clear_segment_end $segment]
+    set segment [clear_segment_end $segment "chain $chain in $root"]
 
     if {$last_root ne ""} {
       # The latch opens on the low phase of the launching tree, which gives
