@@ -356,9 +356,11 @@ proc build_clock_trunks {} {
       [join [lmap y $row_y {format %.2f [expr {$y / 1000.0}]}] ", "]]
   }
 
-  # The register clock reaches no partition and gets a plain tree.
+  # The register clock reaches no partition and gets a plain tree. The tree
+  # builder splits its net list on spaces, so the names go as one string,
+  # which keeps the escaped brackets of the bus rows' gated nets.
   lappend tree_nets clk_reg
-  return $tree_nets
+  return [join $tree_nets]
 }
 
 # ============================================================================
