@@ -32,9 +32,9 @@ R1 deskew write rate   At 5 stubs a crossing a link a 2S block  high     An entr
 R2 stale heads         With head_pop registered, the select saw high     head_pop stays registered. The partition     bench run merge,
                        a popped marker again one cycle later,            also drives the status of the entry behind   partition slack check
                        sent a second marker beat and popped              the head, which the select judges after a    (part-06); flat timing
-                       entries it had not seen. Masking the              pop. A three-entry output buffer and a lane  awaits the routed top
-                       popped partition halved its rate, and a           select delayed two cycles complete it.
-                       combinational pop did not fit 909 ps.
+                       entries it had not seen. Masking the              pop. A three-entry output buffer and a lane  of the routed levels,
+                       popped partition halved its rate, and a           select delayed two cycles complete it.       all head paths met at
+                       combinational pop did not fit 909 ps.                                                          SS (top-10)
 R3 corrupted header    A locked link received header 1000 with  high     Each header is checked against the expected  bench run errors
                        bit 10 flipped (2024). Its stubs waited           crossing. A failing block is dropped and
                        as crossings 2024 to 2031, the FIFO               counted, its marker carries the expected

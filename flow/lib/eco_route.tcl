@@ -200,25 +200,37 @@ close $handle
 puts "eco: [llength $rerouted] nets changed, their wires removed"
 
 # A block whose incremental global route is slow (route_incremental 0) is
-# routed again in full, as in the route stage. That renews the guides of
-# every net, but the detailed router keeps the wires of the unchanged ones.
-# At the top the incremental router was still in its maze passes on the
-# global route's overflow after eight minutes.
+# routed again in full, as in the route stage, detailed route included. At
+# the top the incremental router was still in its maze passes on the global
+# route's overflow after eight minutes. The renewed guides left the kept
+# wires of unchanged nets with 331 spacing and short violations, mostly on
+# clock nets, that ten passes did not clear (gated partition), so every
+# signal wire is removed with them.
 if {$route_incremental} {
   global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt {*}$global_route_options
 } else {
+  set removed_wires 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr removed_wires
+  }
+  puts "eco: wires of all $removed_wires routed signal nets removed for a full route"
   global_route -congestion_report_file $report_dir/eco_congestion.rpt {*}$global_route_options
+  repair_antennas -iterations 5 -ratio_margin 10
+  check_placement -verbose
 }
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# A block can cut the router's passes for the ECO (route_eco_drc_iterations).
+# A block can cut the router's passes for an incremental ECO
+# (route_eco_drc_iterations), and a full route takes the route stage's.
 # The router can stop with DRT-1231 (a pin without an access point) on
 # nets beside the changes. Their wires are removed as well and the route
 # is run again.
 set detailed_route_options {}
-if {[info exists ::route_eco_drc_iterations]} {
+if {$route_incremental && [info exists ::route_eco_drc_iterations]} {
   lappend detailed_route_options -droute_end_iter $::route_eco_drc_iterations
 } elseif {[info exists ::route_drc_iterations]} {
   lappend detailed_route_options -droute_end_iter $::route_drc_iterations
