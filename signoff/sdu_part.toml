@@ -110,10 +110,10 @@ reason = "the link reset, synchronous to clk_link, reaches the core side of each
 
 [[crossing]]
 scheme = "reset"
-from   = ["rst_core_n"]
+from   = ["*reset_open*"]
 to     = ["g_link[*].u_deskew.u_core_reset_sync.stage_q"]
 modes  = ["func"]
-reason = "the core reset, synchronous to clk_core, reaches the link side of each deskew FIFO only through its synchronizer"
+reason = "the core reset, registered once in the core domain (reset_open_q, which synthesis may name after a deskew port), reaches the link side of each deskew FIFO only through its synchronizer"
 
 # ---------------------------------------------------------------------------
 # Structure
