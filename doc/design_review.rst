@@ -57,10 +57,10 @@ R6 long credit stall   A region held without credit for 1,900   medium   A regio
                        dropped as late and nothing left for              C5).
                        about 1,680 more crossings.
 R7 IR split            The partition was signed off fed over    high     A mesh of M7 straps every 10.8 um a rail     ir check at the via
-                       all of its M6, while the chip feeds it            crosses each partition M6 strap, with M8 and points (part-06); the
-                       at via stacks 90 um apart. The drop               M9 at 30 um and bumps at 50 um. The          sum awaits the top
-                       along M6, about 10 mV, was counted at             partition's drop is measured fed at those
-                       neither level, and the top's 1.6% did             via points.
+                       all of its M6, while the chip feeds it            crosses each partition M6 strap, with M8 and points (part-06 to
+                       at via stacks 90 um apart. The drop               M9 meshed at 5 um and bumps at 50 um. The    part-10); IR sum
+                       along M6, about 10 mV, was counted at             partition's drop is measured fed at those    check (top-10, not
+                       neither level, and the top's 1.6% did             via points.                                  met)
                        not close with feeds 64 to 90 um apart.
 C1 stale deskew data   Entries written before run, or by a      high     Every deskew entry, the prefetch included,   bench run run,
                        disabled link, stayed in the FIFO. After          is read and discarded while run is 0 and     bench run fault

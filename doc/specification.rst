@@ -1398,10 +1398,16 @@ is registered four times, one copy for every 12 bits of its row (3.1). The
 latest change gates the register blocks of both levels, the register bus
 rows and bridge, the crossing counters, the deskew read and write sides, the
 unpacker's input word and block registers, the upper buffer slots and the
-merges' stage 2 crossings (4.4). The idle power ratio was 35.4% against 15%
-on the final netlists of runs part-08 and top-08, before this change, and
-has not been measured on the new RTL. Scaled by the simulated clock
-activity of each register group, the power of those netlists gives an
-estimate of 14.8% (idle 8.3 mW, load 56.0 mW). The margin is smaller than
-the error of such a scaling, so the ratio stays open until it is measured
-on new final netlists.
+merges' stage 2 crossings (4.4). Its first layout then called for three
+more changes. The deskew read side asks for the clock in reset through
+``reset_open_q`` rather than the reset pin, whose path to the pipeline root
+gate missed by 142.7 ps. The link-side core reset synchronizers take the
+same register. The clock gate wrapper uses ICGx4, which took the
+partition's tree from 300 ps to 293 ps at SS.
+
+The idle power ratio was 35.4% against 15% on the final netlists of runs
+part-08 and top-08, before the gating. With the gating it is 17.8% (idle
+11.6 mW, load 65.2 mW) on the final partition netlist of run part-10 and
+the top's clock tree netlist of run top-11, a development figure because
+the top is not routed. The target is not met, so the RTL is not frozen.
+Most of the idle power is in the clock buffers above the gates.

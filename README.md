@@ -18,23 +18,28 @@ east column mirrored, the merge spine between them with its wires on M7
 over the partitions' inner corridors, the select band across the middle
 and the bands for the link buffers, the output stage and the register
 port. The placed top (run top-07) is in `doc/images/sdu_top_place.png`,
-the routed partition (run part-08) in `doc/images/sdu_part_routed.png`.*
+the routed partition (run part-10) in `doc/images/sdu_part_routed.png`.*
 
-The design is **not signed off**. Both levels are placed at full size and
-the partition is routed to GDS with no DRC or LVS error. Its latest whole
-sign-off (part-08 layout, repeated on the same layout this session) meets
-timing in both modes at every corner (setup +11.0 ps, hold +2.4 ps) and
-passes 28 checks. Three scan-path pins over the slew limit keep its
-electrical check open. The top is routed to GDS, and its latest whole
-sign-off (run top-10) passes 21 checks. Its hold is met, its setup misses by
-127.7 ps on the lane chain, and its route leaves 1,716 violations in the
-spine, which keep routing, DRC and LVS open. Its IR drop (4.80% and 8.00%
-with the partitions' current) and slew checks also fail (see Status).
-Through the hierarchy the clock meets its skew and insertion targets.
+The design is **not signed off**. The partition, built from the RTL with
+clock gating, is routed to GDS with no DRC or LVS error (run part-10). Its
+whole sign-off passes 25 checks. It misses setup by 12.1 ps on one scan
+input crossing and shift-mode hold by 9.0 ps at FF, and six slew pins keep
+its electrical check open. Its last layout without clock gating (run
+part-08) met timing in both modes. The top with clock gating is placed,
+its clock tree built and globally routed (run top-11), but not yet
+detail-routed. The latest routed top (run top-10, before the gating) passes
+21 checks of its whole sign-off. Its hold is met, its setup misses by 127.7
+ps on the lane chain, and its route leaves 1,716 violations in the spine,
+which keep routing, DRC and LVS open. Its IR drop (4.80% and 8.00% with
+the partitions' current) and slew checks also fail (see Status). The top's
+M8 and M9 mesh has since been made dense for the IR target.
 
-The RTL now holds the clock gating for idle power. That change was merged
-after run top-10, so no layout has been built from the RTL at the head of
-the repository yet. RTL freeze is not declared.
+The clock gating brought the idle-to-load power ratio from 35.4% to 17.8%
+(development figure, top not routed), still above the 15% target, so RTL
+freeze is not declared. `make signoff` from a clean checkout has run through
+the partition's sign-off and the top's global route. Its first runs found
+seven faults in the RTL, the flow and the sign-off configuration, which are
+fixed and listed in the record of runs part-10 and top-11.
 
 ## Targets and measured figures
 
@@ -46,23 +51,23 @@ typical-only models.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup +11.0 ps at SS, hold +2.4 ps at FF, both modes | part-08 |
+| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup -12.1 ps at SS in func (2 endpoints, scan_in[4] crossing), hold -9.0 ps at FF in shift (19 endpoints); before the clock gating +11.0 ps and +2.4 ps (part-08) | part-10 |
 | Core clock, top | 909 ps at SS and FF, every mode | sign-off: setup -127.7 ps at SS in func (151 endpoints, lane chain and scan_in paths), hold +4.2 ps at FF, both modes | top-10 |
-| Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-08 (bench) |
+| Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-10 (bench) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
-| Partition cells | about 21,000 | 20,487 at synthesis, 21,906 placed and routed (LINKS = 3) | part-08 |
-| Top cells | about 16,000 | 12,443 at synthesis, 17,020 routed with the clock tree | top-10 |
-| Partition utilization | 50% at RTL freeze | 50.0% at floorplan, 52.5% routed | part-08 |
-| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 9.99 um (select band) | top-10 |
-| SLVT share | <= 28% at each level | partition 14.0%, top 17.8% (both routed) | part-08, top-10 |
-| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition; the final partition netlist of part-07 flushes every chain | part-07 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.5% / 99.6%, branches 99.0% / 99.3% (top / partition); mutants 28 and 27 of 30, 19 (one more proved equivalent) and 20 of 20 in control logic | CI's function checks of the gated RTL (commit efa2e33) |
+| Partition cells | about 21,000 | 20,648 at synthesis, 22,922 placed and routed (LINKS = 3) | part-10 |
+| Top cells | about 16,000 | 14,429 placed, 17,020 routed with the clock tree before the gating | top-11, top-10 |
+| Partition utilization | 50% at RTL freeze | 49.9% at floorplan, 54% routed | part-10 |
+| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 9.99 um (select band) | top-11 |
+| SLVT share | <= 28% at each level | partition 14.2% routed, top 20.4% placed (17.8% routed before the gating) | part-10, top-11 |
+| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition, and the final partition netlist flushes every chain; 8 x 327 to 333 of the top's own cells | part-10, top-11 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.5% / 99.6%, branches 99.0% / 99.3% (top / partition); mutants 29 and 28 of 30, 19 and 20 of 20 in control logic | CI's function checks (commit dbd6ce6) |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; the partition's sdc, clocks and constrained checks pass | part-07 |
-| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 61.6 ps and 524.3 ps at SS, both levels routed and extracted | part-08, top-10 |
-| Idle power | <= 15% of sustained load | 35.4%: idle 25.7 mW, load 72.8 mW, standard cells at TT, final netlists of both levels, before the RTL clock gating; *estimate* 14.8% for the gated RTL (those netlists scaled by simulated clock activity) | part-08, top-08 |
-| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | sum 5.08% VDD, 8.33% VSS: partition 0.28% / 0.33% fed at the top's M7 via points, top 4.80% / 8.00% with the partitions' 410 mW, worst at the partitions | part-08, top-10 |
-| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | no wide cell unpadded and no wire in the M7 reserve (20 stripes, 20.3%) at either level; clock trunk nets off their layers beyond pin access: 25 of 43 in the partition, 43 at the top | part-08, top-10 |
+| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 61.6 ps and 524.3 ps at SS, both levels routed and extracted, before the clock gating; with the gating the partition's tree is 298.8 ps (flow) and the top's clock tree stage reads 481.7 ps, skew 89.0 ps, not yet measured through the hierarchy | part-08, top-10, part-10, top-11 |
+| Idle power | <= 15% of sustained load | 17.8% with the RTL clock gating: idle 11.6 mW, load 65.2 mW, standard cells at TT, final partition netlist and the top's clock tree netlist with *estimated* placement parasitics; 35.4% before the gating (part-08, top-08) | part-10, top-11 |
+| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | sum 5.08% VDD, 8.32% VSS: partition 0.275% / 0.320% fed at the top's M7 via points, top 4.80% / 8.00% on the old M8 and M9 mesh with the partitions' 410 mW; the dense mesh read 1.91% / 1.67% in a trial analysis, not signed off | part-10, top-10, top-11 |
+| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | no wide cell unpadded and no wire in the M7 reserve (20 stripes) at either level; clock trunk nets off their layers beyond pin access: 67 of 133 in the partition, 43 at the top | part-10, top-10 |
 
 ## Status
 
@@ -73,36 +78,40 @@ Closed:
 * Self-checking testbench of twelve runs against a reference model, with
   the three cases that the protocol models asked for. Sign-off's lock,
   design, bench, coverage and mutant checks pass on both levels.
-* Partition routed to GDS: DRC, LVS, router check, equivalence, gate-level
-  simulation, crossings, structure, clocks, slack in both modes, power and
-  IR drop pass in sign-off (run part-08).
+* Partition with clock gating routed to GDS: DRC, LVS, router check,
+  equivalence, gate-level simulation, crossings, structure, clocks, power
+  and IR drop pass in sign-off (run part-10; crossings after its
+  configuration was fixed, in a run of that check alone).
 * Own checks: scan shift through every chain, four-state reset, flat timing
   and the clock tree through the hierarchy, idle-to-load power ratio, IR
   sum per rail, the manufacturability rule report, Vt share and floorplan
   targets, each seen to fail on a bad input. `make signoff` builds both
-  levels and runs the command and all of them.
+  levels and runs the command and all of them. It has run from a clean
+  checkout through the partition's sign-off and the top's global route.
 
 Open, with the reason:
 
-* The top's closure (run top-10). Its detailed route leaves 1,716
-  violations in the spine, where rows 0 and 1 meet and at the select band,
-  which sign-off sees as routing, DRC and LVS faults (105 shorts). Setup
-  misses by 127.7 ps on the lane chain from the lane pick copies, and the
-  scan_in paths into the top chains' register-clock heads need a func-mode
-  setup exception. 381 pins are over the slew limit, most of them loads of
-  one tie cell that drives the row-0 chain's constant inputs, which the
-  top's placement now repairs (not yet through a route). With the
-  partitions' 410 mW drawn through it, the top's grid drops 4.80% and
-  8.00% against 1.6%, mostly in the M8 and M9 mesh. Flat timing misses hold
-  by 10.9 ps in shift, because clk_core reaches the partitions up to 21 ps
-  after clk_link.
-* Partition sign-off: three scan-path pins over the 0.32 ns slew limit
-  after routing (run part-08). The route ECO stage fixed them on a copy of
-  the routed database; it waits for the partition's next build. 25 clock
-  trunk nets leave M5-M6 since the grid was made denser.
-* Idle power: 35.4% of load against 15% on the final netlists before the
-  RTL clock gating, estimated at 14.8% for the gated RTL. It must be
-  measured on new final netlists of both levels.
+* The top's closure. The top with clock gating (run top-11) has not been
+  detail-routed, which takes about three hours. In the last routed top (run
+  top-10) the detailed route leaves 1,716 violations in the spine, where
+  rows 0 and 1 meet and at the select band, which sign-off sees as routing,
+  DRC and LVS faults (105 shorts), and setup misses by 127.7 ps on the lane
+  chain. Since then the scan inputs are referred to the register clock in
+  func mode, the top's placement gives each constant input its own tie
+  cell, and the M8 and M9 mesh is dense (trial drop 1.91% and 1.67%
+  against 4.80% and 8.00%). None of these has been through a routed
+  sign-off. Flat timing misses hold by 10.9 ps in shift, because clk_core
+  reaches the partitions up to 21 ps after clk_link (top-10).
+* Partition sign-off (run part-10): setup -12.1 ps on the scan_in[4]
+  crossing, shift-mode hold -9.0 ps at FF on the Gray pointer
+  synchronizers, six slew pins and one capacitance pin. The route ECO's
+  repair met all of them on the route stage's wires, and the full route
+  that follows it brought them back. 67 of 133 clock trunk nets leave
+  M5-M6.
+* Idle power: 17.8% of load against 15% with the RTL clock gating
+  (development figure). Of the idle 11.6 mW, 7.7 mW is in combinational
+  cells, the clock buffers among them, so the ungated upper trees and the
+  top's delay chains are next.
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
   stack of two 128x64 SRAMs fixes its height at 67.8 um and 50% utilization
   fixes its area.
@@ -110,7 +119,8 @@ Open, with the reason:
   reasons in the testbench's documentation: the Z_PITCH write in the first
   cycle of a core reset, which the register port repeats after the reset,
   clock gates' test pins inverted, and enable terms stuck at 1, which only
-  add clock edges.
+  add clock edges. A test of the last two would have to look inside the
+  design, which sign-off's bench rules do not allow.
 
 ## Building and testing
 
