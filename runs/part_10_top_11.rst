@@ -19,7 +19,7 @@ stopped in the partition's route ECO. That stage was changed (commit
 dad48ec) and run again on the same routed database by ``make final-part
 abstract-routed-part`` with the build folder of the clean run. The partition
 was then signed off whole with ``--record`` (4 jobs). The top was built
-through its clock tree and global route on that partition's views. Its
+through its clock tree, global route and repair on that partition's views. Its
 detailed route, final stage and sign-off were not run, because its detailed
 route takes about three hours. Both levels ran at their pinned thread counts
 (6 and 8).
@@ -121,7 +121,14 @@ top clk_core tree at SS    402.4 ps, skew 39.2 ps          481.7 ps, skew 89.0 p
 partition clock pins, SS   173.3 to 180.6 ps               172.8 to 176.6 ps
 global route overflow      9,949                           10,635
 setup after global route   -98.0 ps                        -92.6 ps
+setup, hold after repair   -49.5 ps, +29.8 ps              -19.2 ps (one endpoint), +25.3 ps
 ========================== =============================== ===============================
+
+The repair after the global route left one endpoint failing at SS (TNS
+-19.2 ps), against a TNS of -382.6 ps after the same step in top-10. The scan inputs' crossing into the register-clock
+chain heads, -108.7 ps in top-10, no longer fails since they are referred
+to clk_reg in func mode. The detailed route was started and stopped in its
+first pass, so no routed figure exists.
 
 A trial drop analysis of the new mesh on the top-11 placement (scratch
 OpenROAD analysis, 50 mW a partition, bumps as sources) read 1.91% (VDD)

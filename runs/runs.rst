@@ -43,7 +43,7 @@ top-08    routed, sign-off      16,691     -225.9   -25,600  +8.7 FF     7,939  
 top-09    routed, part sign-off 16,472     -175.0   -4,895   -9.0 FF     7,763    511   --         top_09_route.rst
 top-10    routed, sign-off      17,020     -127.7   -5,710   +4.2 FF     9,949    1,716 2,409      top_10_route.rst
 part-10   routed, sign-off      22,922     -12.1    -12.2    -9.0 FF     0        0     3,189      part_10_top_11.rst
-top-11    global route          14,429     -92.6    -1,724   +19.8       10,635   --    --         part_10_top_11.rst
+top-11    global route, repair  14,429     -19.2    -19.2    +25.3       10,635   --    --         part_10_top_11.rst
 ========= ===================== ========== ======== ======== =========== ======== ===== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF
