@@ -37,9 +37,11 @@ M8 and M9 mesh has since been made dense for the IR target.
 The clock gating brought the idle-to-load power ratio from 35.4% to 17.8%
 (development figure, top not routed), still above the 15% target, so RTL
 freeze is not declared. `make signoff` from a clean checkout has run through
-the partition's sign-off and the top's global route. Its first runs found
-seven faults in the RTL, the flow and the sign-off configuration, which are
-fixed and listed in the record of runs part-10 and top-11.
+the partition's route. Its route ECO stage was then fixed and run again on
+that build, followed by the partition's sign-off and the top's global
+route. These runs found seven faults in the RTL, the flow and the sign-off
+configuration, which are fixed and listed in the record of runs part-10
+and top-11.
 
 ## Targets and measured figures
 
@@ -86,8 +88,8 @@ Closed:
   and the clock tree through the hierarchy, idle-to-load power ratio, IR
   sum per rail, the manufacturability rule report, Vt share and floorplan
   targets, each seen to fail on a bad input. `make signoff` builds both
-  levels and runs the command and all of them. It has run from a clean
-  checkout through the partition's sign-off and the top's global route.
+  levels and runs the command and all of them. From a clean checkout it
+  has run through the partition's route (runs part-10 and top-11).
 
 Open, with the reason:
 
