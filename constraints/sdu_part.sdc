@@ -55,7 +55,13 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 # Scan enable selects the mode: the shift path in shift, the function in func.
 # The implementation flow leaves it free in func (flow_free_scan_en), so
 # that repair builds its buffer tree and sees the shift paths for hold.
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode eq "shift" && [info exists ::flow_free_scan_en] && $::flow_free_scan_en} {
+  # The flow leaves it free in shift mode too: OpenSTA passes no rising
+  # edge through a clock gate whose SE is held at 1, so with the case
+  # analysis the flow's shift-mode hold repair left every gated register
+  # untimed, where sign-off times them (run part-10). Free, it also times
+  # the D pins, which only adds paths to that repair.
+} elseif {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 } elseif {![info exists ::flow_free_scan_en] || !$::flow_free_scan_en} {
   set_case_analysis 0 [get_ports scan_en]
@@ -170,4 +176,22 @@ if {$sdc_mode eq "func"} {
   # on it, so two core periods bound it. With one, its 500 ps outside the
   # partition left 409 ps to reach the farthest link (run part-06).
   set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports rst_link_n] -to [get_clocks clk_core]
+}
+
+if {$sdc_mode eq "shift"} {
+  # A path between the link and core clocks that ends on a scan flip-flop's
+  # D pin is a functional crossing, whose hold check has no meaning in the
+  # functional mode. With scan_en at 1 the flip-flop captures SI, so in this
+  # mode such a D pin captures nothing either, and its hold check is removed.
+  # Chain links between the two clocks end on SI pins or on lockup latches
+  # and keep their checks. Run part-10 missed hold by 9 ps at FF on the
+  # first stages of the write-pointer synchronizers here.
+  foreach {from to} {clk_link clk_core clk_core clk_link} {
+    set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" [all_registers -clock $to -cells]]
+    if {[llength $scan_flops]} {
+      # No hold check on D pins of scan flip-flops in shift mode, as above.
+      set_false_path -hold -from [get_clocks $from] \
+        -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+    }
+  }
 }

@@ -57,7 +57,13 @@ set_timing_derate -late  1.05 -net_delay
 # Scan enable selects the mode: the shift path in shift, the function in func.
 # The implementation flow leaves it free in func (flow_free_scan_en), so
 # that repair builds its buffer tree and sees the shift paths for hold.
-if {$sdc_mode eq "shift"} {
+if {$sdc_mode eq "shift" && [info exists ::flow_free_scan_en] && $::flow_free_scan_en} {
+  # The flow leaves it free in shift mode too: OpenSTA passes no rising
+  # edge through a clock gate whose SE is held at 1, so with the case
+  # analysis the flow's shift-mode hold repair left every gated register
+  # untimed, where sign-off times them (run part-10). Free, it also times
+  # the D pins, which only adds paths to that repair.
+} elseif {$sdc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
 } elseif {![info exists ::flow_free_scan_en] || !$::flow_free_scan_en} {
   set_case_analysis 0 [get_ports scan_en]
