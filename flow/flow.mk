@@ -190,8 +190,8 @@ ROUTE_INPUTS      = $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)
 FINAL_INPUTS      = $(FLOW_LIB) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
                     flow/$(1)/clock.tcl constraints/$(1).sdc
 # The final stage reads the ECO's database when the block's setup sets
-# route_eco
-routed_db         = $(FLOW_BUILD_ROOT)/$(1)/$(if $(shell grep -Eqs '^set +(::)?route_eco +1' flow/$(1)/setup.tcl && echo eco),5_eco,5_route).odb
+# route_eco, and that of its second round with route_eco_rounds 2.
+routed_db         = $(FLOW_BUILD_ROOT)/$(1)/$(if $(shell grep -Eqs '^set +(::)?route_eco +1' flow/$(1)/setup.tcl && echo eco),$(if $(shell grep -Eqs '^set +(::)?route_eco_rounds +2' flow/$(1)/setup.tcl && echo 2),5_eco2,5_eco),5_route).odb
 
 $(eval $(call stage_hash,sdu_part,cts,$(call CTS_INPUTS,sdu_part)))
 $(eval $(call stage_hash,sdu_part,route,$(call ROUTE_INPUTS,sdu_part)))
@@ -298,6 +298,14 @@ $(PART)/5_eco.odb: $(PART)/5_route.odb $(PART)/hash/eco.sha256
 	@$(call run_stage,sdu_part,5_eco_extract,FLOW_ECO_EXTRACT=1 $(OPENROAD) flow/lib/eco_route.tcl)
 	@$(call run_stage,sdu_part,5_eco,$(OPENROAD) flow/lib/eco_route.tcl)
 	@grep -h "^eco" $(PART)/logs/5_eco.log
+
+# The second round repairs hold under the shift constraints in a session of
+# its own, then the functional misses, and routes only the changed nets.
+$(PART)/5_eco2.odb: $(PART)/5_eco.odb $(PART)/hash/eco.sha256
+	@echo "eco round 2 sdu_part"
+	@$(call run_stage,sdu_part,5_eco2_shift,FLOW_ECO_ROUND=2 FLOW_ECO_SHIFT=1 $(OPENROAD) flow/lib/eco_route.tcl)
+	@$(call run_stage,sdu_part,5_eco2,FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco_route.tcl)
+	@grep -h "^eco" $(PART)/logs/5_eco2_shift.log $(PART)/logs/5_eco2.log
 
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/hash/eco.sha256
 	@echo "eco sdu_top"

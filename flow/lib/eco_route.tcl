@@ -4,9 +4,56 @@
 
 source $::env(FLOW_DIR)/lib/open.tcl
 
-read_db $build_dir/5_route.odb
+# ----------------------------------------------------------------------------
+# Round
+# ----------------------------------------------------------------------------
+# Round 1 repairs the routed database (5_route.odb) and writes 5_eco.odb.
+# A block that routes round 1 in full (route_incremental 0) can ask for a
+# second round (route_eco_rounds 2): it repairs what the full route moved,
+# on the extracted wires of 5_eco.odb, and routes only the changed nets
+# again, into 5_eco2.odb.
+set eco_round 1
+if {[info exists ::env(FLOW_ECO_ROUND)] && $::env(FLOW_ECO_ROUND) ne ""} {
+  set eco_round $::env(FLOW_ECO_ROUND)
+}
+switch -- $eco_round {
+  1 { set eco_input 5_route; set eco_output 5_eco;  set eco_name eco }
+  2 { set eco_input 5_eco;   set eco_output 5_eco2; set eco_name eco2 }
+  default { error "eco: round $eco_round is not 1 or 2" }
+}
+set eco_incremental [expr {$route_incremental || $eco_round > 1}]
+
+# Round 2 first repairs hold under the scan shift constraints, in a session
+# of its own (FLOW_ECO_SHIFT=1), since a session holds the constraints of
+# one mode: the full route of round 1 left shift-mode hold misses that the
+# functional repair cannot see (run part-10). That session writes
+# <output>_shift.odb with the state from before its changes, and the
+# functional session starts from both.
+set eco_extract_session [expr {[info exists ::env(FLOW_ECO_EXTRACT)] && $::env(FLOW_ECO_EXTRACT)}]
+set eco_shift_session   [expr {[info exists ::env(FLOW_ECO_SHIFT)] && $::env(FLOW_ECO_SHIFT)}]
+if {$eco_shift_session && $eco_round < 2} {
+  error "eco: the shift session belongs to round 2"
+}
+set eco_from_shift  [expr {$eco_round > 1 && !$eco_shift_session && !$eco_extract_session}]
+set eco_shift_db    $build_dir/${eco_output}_shift.odb
+set eco_shift_state $build_dir/${eco_output}_shift_state.tcl
+
+if {$eco_from_shift} {
+  foreach file [list $eco_shift_db $eco_shift_state] {
+    if {![file exists $file] || [file mtime $file] < [file mtime $build_dir/$eco_input.odb]} {
+      error "eco: $file is missing or older than $eco_input.odb, run the shift session (FLOW_ECO_SHIFT=1) first"
+    }
+  }
+  read_db $eco_shift_db
+} else {
+  read_db $build_dir/$eco_input.odb
+}
 set ::clock_tree_built 1
-read_constraints
+if {$eco_shift_session} {
+  read_constraints shift
+} else {
+  read_constraints
+}
 set_layer_parasitics
 set_dont_use [get_lib_cells $repair_dont_use]
 
@@ -16,16 +63,21 @@ set_dont_use [get_lib_cells $repair_dont_use]
 # Extraction rewrites every routed wire in the session and drops the
 # router's patches, so the routed database is extracted in a session of
 # its own (FLOW_ECO_EXTRACT=1) and the repair session reads its SPEF.
-set routed_spef $build_dir/5_route.spef
-if {[info exists ::env(FLOW_ECO_EXTRACT)] && $::env(FLOW_ECO_EXTRACT)} {
+set routed_spef $build_dir/$eco_input.spef
+if {$eco_extract_session} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $routed_spef
   puts "eco: routed parasitics written to $routed_spef"
   exit
 }
-if {![file exists $routed_spef] || [file mtime $routed_spef] < [file mtime $build_dir/5_route.odb]} {
-  error "eco: $routed_spef is missing or older than 5_route.odb, run this stage with FLOW_ECO_EXTRACT=1 first"
+if {![file exists $routed_spef] || [file mtime $routed_spef] < [file mtime $build_dir/$eco_input.odb]} {
+  error "eco: $routed_spef is missing or older than $eco_input.odb, run this stage with FLOW_ECO_EXTRACT=1 first"
+}
+if {$eco_shift_session} {
+  puts "eco: round $eco_round, shift-mode hold session on $eco_input.odb"
+} else {
+  puts "eco: round $eco_round, $eco_input.odb to $eco_output.odb"
 }
 
 # ----------------------------------------------------------------------------
@@ -58,15 +110,18 @@ if {[info exists ::route_allow_congestion] && $::route_allow_congestion} {
 # other net keeps its extracted parasitics, read for each corner. Estimates
 # from the global routes loaded with the database stopped repair_design
 # with RSZ-0074, on a new net whose route missed one of its pins.
-if {$route_incremental} {
+if {$eco_incremental && !$eco_shift_session} {
   global_route -start_incremental
 }
 estimate_parasitics -placement
 foreach corner $flow_corners {
   read_spef -corner $corner $routed_spef
 }
-report_slack_summary "eco routed"
-puts "eco routed: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
+if {$eco_from_shift} {
+  puts "eco: the shift session's changes are read with the routed wires of their nets' old names"
+}
+report_slack_summary "$eco_name routed"
+puts "$eco_name routed: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
 
 # ----------------------------------------------------------------------------
 # Placement and connection snapshot
@@ -100,8 +155,77 @@ proc net_signatures {} {
   return $signatures
 }
 
-set cells_before [instance_snapshot]
-set nets_before  [net_signatures]
+# Every cell that repair left alone is locked, so that the placer moves
+# only the new and resized ones and every other wire stays valid.
+proc legalize_changed {cells_before} {
+  set added   0
+  set resized 0
+  set locked  {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+      incr added
+      continue
+    }
+    if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+      incr resized
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set removed [expr {[dict size $cells_before] + $added - [llength [[ord::get_db_block] getInsts]]}]
+  puts "eco: $added cells added, $resized resized, $removed removed"
+
+  pad_wide_cells
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set moved 0
+  dict for {name cell} [instance_snapshot] {
+    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 end] ne [lrange $cell 1 end]} {
+      incr moved
+    }
+  }
+  puts "eco: $moved existing cells moved"
+}
+
+if {$eco_from_shift} {
+  source $eco_shift_state
+} else {
+  set cells_before [instance_snapshot]
+  set nets_before  [net_signatures]
+}
+
+set eco_hold_margin $cts_hold_margin
+if {[info exists ::route_eco_hold_margin]} {
+  set eco_hold_margin $::route_eco_hold_margin
+}
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold session (round 2)
+# ----------------------------------------------------------------------------
+if {$eco_shift_session} {
+  set handle [open $eco_shift_state w]
+  puts $handle "# Written by eco_route.tcl: the state of $eco_input.odb before the shift session"
+  puts $handle [list set cells_before $cells_before]
+  puts $handle [list set nets_before $nets_before]
+  close $handle
+  puts "eco shift: hold margin $eco_hold_margin ps"
+  repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_util
+  report_slack_summary "$eco_name shift repair" $report_dir/${eco_name}_shift_timing.txt
+  report_checks -path_delay min -scenes FF -group_path_count 10 -format full_clock_expanded \
+    > $report_dir/${eco_name}_shift_hold_paths.txt
+  legalize_changed $cells_before
+  global_connect
+  write_db $eco_shift_db
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -116,10 +240,6 @@ set eco_setup_margin $cts_setup_margin
 if {[info exists ::route_eco_setup_margin]} {
   set eco_setup_margin $::route_eco_setup_margin
 }
-set eco_hold_margin $cts_hold_margin
-if {[info exists ::route_eco_hold_margin]} {
-  set eco_hold_margin $::route_eco_hold_margin
-}
 puts "eco: setup margin $eco_setup_margin ps, hold margin $eco_hold_margin ps"
 
 # repair_design judges a net by its own estimate of the wire, which can
@@ -130,56 +250,20 @@ if {[info exists ::route_eco_slew_margin]} {
   set eco_slew_margin $::route_eco_slew_margin
 }
 repair_design -slew_margin $eco_slew_margin -max_utilization $max_repair_util
-report_slack_summary "eco design"
+report_slack_summary "$eco_name design"
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_repair_util \
   -repair_tns 100
-report_slack_summary "eco setup"
+report_slack_summary "$eco_name setup"
 repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_util
-report_slack_summary "eco repair" $report_dir/eco_repair_timing.txt
+report_slack_summary "$eco_name repair" $report_dir/${eco_name}_repair_timing.txt
 report_checks -path_delay max -scenes SS -group_path_count 30 -endpoint_path_count 1 \
-  -fields {slew cap input_pin fanout} -format full_clock_expanded > $report_dir/eco_setup_paths.txt
-puts "eco repair: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
+  -fields {slew cap input_pin fanout} -format full_clock_expanded > $report_dir/${eco_name}_setup_paths.txt
+puts "$eco_name repair: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
 # ----------------------------------------------------------------------------
-# Every cell that repair left alone is locked, so that the placer moves
-# only the new and resized ones and every other wire stays valid.
-set added   0
-set resized 0
-set locked  {}
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
-    incr added
-    continue
-  }
-  if {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
-    incr resized
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set removed [expr {[dict size $cells_before] + $added - [llength [[ord::get_db_block] getInsts]]}]
-puts "eco: $added cells added, $resized resized, $removed removed"
-
-pad_wide_cells
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved 0
-dict for {name cell} [instance_snapshot] {
-  if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 1 end] ne [lrange $cell 1 end]} {
-    incr moved
-  }
-}
-puts "eco: $moved existing cells moved"
+legalize_changed $cells_before
 
 # ----------------------------------------------------------------------------
 # Wires of changed nets
@@ -194,7 +278,7 @@ dict for {name signature} [net_signatures] {
   }
   lappend rerouted $name
 }
-set handle [open $report_dir/eco_rerouted_nets.txt w]
+set handle [open $report_dir/${eco_name}_rerouted_nets.txt w]
 puts $handle [join $rerouted \n]
 close $handle
 puts "eco: [llength $rerouted] nets changed, their wires removed"
@@ -206,8 +290,8 @@ puts "eco: [llength $rerouted] nets changed, their wires removed"
 # wires of unchanged nets with 331 spacing and short violations, mostly on
 # clock nets, that ten passes did not clear (gated partition), so every
 # signal wire is removed with them.
-if {$route_incremental} {
-  global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt {*}$global_route_options
+if {$eco_incremental} {
+  global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt {*}$global_route_options
 } else {
   set removed_wires 0
   foreach net [$block getNets] {
@@ -216,7 +300,7 @@ if {$route_incremental} {
     incr removed_wires
   }
   puts "eco: wires of all $removed_wires routed signal nets removed for a full route"
-  global_route -congestion_report_file $report_dir/eco_congestion.rpt {*}$global_route_options
+  global_route -congestion_report_file $report_dir/${eco_name}_congestion.rpt {*}$global_route_options
   repair_antennas -iterations 5 -ratio_margin 10
   check_placement -verbose
 }
@@ -230,7 +314,7 @@ if {$route_incremental} {
 # nets beside the changes. Their wires are removed as well and the route
 # is run again.
 set detailed_route_options {}
-if {$route_incremental && [info exists ::route_eco_drc_iterations]} {
+if {$eco_incremental && [info exists ::route_eco_drc_iterations]} {
   lappend detailed_route_options -droute_end_iter $::route_eco_drc_iterations
 } elseif {[info exists ::route_drc_iterations]} {
   lappend detailed_route_options -droute_end_iter $::route_drc_iterations
@@ -238,10 +322,10 @@ if {$route_incremental && [info exists ::route_eco_drc_iterations]} {
 
 set attempt 1
 while {1} {
-  set route_log $report_dir/eco_detailed_route_$attempt.log
+  set route_log $report_dir/${eco_name}_detailed_route_$attempt.log
   set failed [catch {
     tee -file $route_log [list detailed_route \
-      -output_drc $report_dir/eco_drc.rpt \
+      -output_drc $report_dir/${eco_name}_drc.rpt \
       -drc_report_iter_step 10 \
       -verbose 1 {*}$detailed_route_options]
   } message]
@@ -275,16 +359,16 @@ while {1} {
 
 set violations [detailed_route_num_drvs]
 if {$violations > 0} {
-  write_db $build_dir/5_eco_failed.odb
+  write_db $build_dir/${eco_output}_failed.odb
   if {![info exists ::route_keep_violations] || !$::route_keep_violations} {
-    error "eco: detailed routing ended with $violations violations (see $report_dir/eco_drc.rpt)"
+    error "eco: detailed routing ended with $violations violations (see $report_dir/${eco_name}_drc.rpt)"
   }
-  puts "eco: detailed routing ended with $violations violations, kept for sign-off (see $report_dir/eco_drc.rpt)"
+  puts "eco: detailed routing ended with $violations violations, kept for sign-off (see $report_dir/${eco_name}_drc.rpt)"
 } else {
   puts "eco: detailed routing ended clean"
 }
 
-check_antennas -report_file $report_dir/eco_antennas.txt
+check_antennas -report_file $report_dir/${eco_name}_antennas.txt
 if {![design_is_routed -verbose]} {
   error "eco: some nets are not routed"
 }
@@ -292,7 +376,7 @@ global_connect
 check_supplies eco
 report_design_area
 
-write_db $build_dir/5_eco.odb
+write_db $build_dir/$eco_output.odb
 
 # ----------------------------------------------------------------------------
 # Extracted timing after the ECO
@@ -300,9 +384,9 @@ write_db $build_dir/5_eco.odb
 # Extraction rewrites the wires, so it follows the database write.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_eco.spef
+write_spef $build_dir/$eco_output.spef
 foreach corner $flow_corners {
-  read_spef -corner $corner $build_dir/5_eco.spef
+  read_spef -corner $corner $build_dir/$eco_output.spef
 }
-report_slack_summary "eco final" $report_dir/eco_timing.txt
-puts "eco final: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
+report_slack_summary "$eco_name final" $report_dir/${eco_name}_timing.txt
+puts "$eco_name final: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"

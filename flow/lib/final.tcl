@@ -10,6 +10,9 @@ source $::env(FLOW_DIR)/lib/clock_tree.tcl
 set routed_db $build_dir/5_route.odb
 if {[info exists ::route_eco] && $::route_eco} {
   set routed_db $build_dir/5_eco.odb
+  if {[info exists ::route_eco_rounds] && $::route_eco_rounds > 1} {
+    set routed_db $build_dir/5_eco2.odb
+  }
 }
 puts "final: from [file tail $routed_db]"
 read_db $routed_db

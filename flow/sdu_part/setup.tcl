@@ -64,7 +64,14 @@ set scan_strip_width      10.0
 # wires fixed them in a trial on that database, with the slew judged 20%
 # tighter because repair_design's own wire estimate read them under the
 # limit. The small timing margins keep the reroute to the changed nets.
+#
+# The first round reroutes the block in full (route_incremental 0), and that
+# route left new misses in run part-10: setup -12.1 ps on a scan input's
+# long wire, hold at FF in shift mode and six slew pins. A second round
+# repairs them on the full route's extracted wires and routes only the
+# changed nets again, with at most route_eco_drc_iterations passes.
 set route_eco                1
+set route_eco_rounds         2
 set route_eco_setup_margin   5
 set route_eco_hold_margin    3
 set route_eco_slew_margin    20
