@@ -537,8 +537,12 @@ lane and output data registers of each merge are clocked through an
 ``sdu_clock_gate`` only while a beat enters or is held, and during reset, so
 they read 0 between beats as if ungated. The crossings of stage 2 of the beat
 pipeline are clocked only when a marker beat enters stage 2, because they
-are read only with a marker flag. The stage 2 flags stay ungated, because
-the lane selects start the top's longest paths.
+are read only with a marker flag. The stage 2 lane picks and their four
+copies are clocked through a gate of their own while a pick is in stage 1 or
+stage 2, and during reset, so they too read 0 between beats. Its enable is
+formed from those registers alone. The truncated crossing is clocked only on
+entry into discard. Stage 1 and the stage 2 flags stay ungated, because the
+inputs of stage 1 are the late lane selects.
 
 A marker beat carries the merge's own current crossing in lane 0. Where each
 partition's ``head_data`` enters the spine, its crossing number is compared
@@ -707,7 +711,12 @@ Each crossing path is bounded at 909 ps by a maximum delay that ignores clock
 latency, and its hold check is removed. The bound is the shortest period of
 any pair of clocks, so a Gray code changes by one bit at a time at the
 receiver, and held data settles before the synchronized level that qualifies
-it. In the shift mode all clocks run at 100 MHz and are timed together.
+it. In the shift mode all clocks run at 100 MHz and are timed together,
+except that a path between ``clk_link`` and ``clk_core`` ending on a scan
+flip-flop's D pin has no hold check in the partition. With ``scan_en`` at 1
+such a pin captures nothing, and these paths are the functional crossings
+above. Chain links between the two clocks end on SI pins or lockup latches
+and keep their checks.
 
 4.2 Clock trees
 ---------------
@@ -732,7 +741,11 @@ skew         30 ps        50 ps        80 ps        20 ps of the 100 ps are left
 The top's own registers are balanced to the partitions' internal latency, so
 they see the same 595 ps. In the partition, the gated and ungated branches are
 balanced to the same insertion delay, and the clock pins of the 56 SRAMs count
-in the skew like registers.
+in the skew like registers. The tree builder balances the ungated branches with
+chains of its root buffer. Every link of such a chain but the last is made a
+BUFx2, and links are taken off each chain until its output arrives within half
+a link of the time it had before, so that the chains draw a fraction of their
+clock power.
 
 4.3 Port timing reference
 -------------------------
@@ -806,6 +819,9 @@ lane                one merge's lane data registers          core reset, a beat 
 output              one merge's output data registers        core reset, a beat in the lane or the output
                                                              registers
 stage 2 crossings   one merge's stage 2 crossings            a marker beat in stage 1
+lane picks          one merge's stage 2 lane picks and their core reset, a pick in stage 1 or stage 2
+                    four copies
+truncated crossing  one merge's truncated crossing           entry into discard
 bus row             one row's request and answer stages and  core reset, a request at the input or the
                     its two answer-due registers             output, an answer due from the row's
                                                              partitions, an answer from the north or in
@@ -855,7 +871,8 @@ gates. They stand among their registers.
 
 The clock activity in the windows of the idle and workload runs of the
 testbench, from RTL simulation, is given below. A ``clk_link`` edge counts
-as 0.29 of a core cycle's edge, the ratio of the two frequencies.
+as 0.29 of a core cycle's edge, the ratio of the two frequencies. The figures
+were taken before the merges' lane picks and truncated crossings were gated.
 
 ================================================ ============ ============
 Figure                                           Idle         Load

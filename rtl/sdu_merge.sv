@@ -296,10 +296,18 @@ module sdu_merge (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (enter_discard) begin
-      truncated_crossing_q <= current_q;
-    end
+  // Truncated crossing clock gate
+  logic truncated_clk;
+
+  sdu_clock_gate u_truncated_gate (
+    .clk     (clk),
+    .enable  (enter_discard),
+    .scan_en (scan_en),
+    .gclk    (truncated_clk)
+  );
+
+  always_ff @(posedge truncated_clk) begin
+    truncated_crossing_q <= current_q;
   end
 
   // Discard count
@@ -359,8 +367,6 @@ module sdu_merge (
       stage1_eoc_q       <= 1'b0;
       stage1_truncated_q <= 1'b0;
       stage1_check_q     <= 1'b0;
-      stage2_lane0_q     <= 8'h00;
-      stage2_lane1_q     <= 8'h00;
       stage2_eoc_q       <= 1'b0;
       stage2_truncated_q <= 1'b0;
       stage2_check_q     <= 1'b0;
@@ -370,8 +376,6 @@ module sdu_merge (
       stage1_eoc_q       <= normal_marker_send | send_truncated;
       stage1_truncated_q <= send_truncated;
       stage1_check_q     <= marker_beat;
-      stage2_lane0_q     <= stage1_lane0_q;
-      stage2_lane1_q     <= stage1_lane1_q;
       stage2_eoc_q       <= stage1_eoc_q;
       stage2_truncated_q <= stage1_truncated_q;
       stage2_check_q     <= stage1_check_q;
@@ -383,11 +387,38 @@ module sdu_merge (
     stage1_check_crossing_q <= current_q;
   end
 
+  // Pick clock gate
+  // The stage 2 lane picks and their copies below are clocked while a pick
+  // enters, while they hold one and during reset, so they read 0 between
+  // beats exactly as if ungated. The enable is formed from registers alone,
+  // because the gate sees the clock before its registers do. Stage 1 stays
+  // on the ungated clock, because its inputs are the late lane selects.
+  logic pick_clk;
+  logic pick_enable;
+
+  assign pick_enable = (|stage1_lane0_q) | (|stage1_lane1_q) | (|stage2_lane0_q) | (|stage2_lane1_q) | ~rst_n;
+
+  sdu_clock_gate u_pick_gate (
+    .clk     (clk),
+    .enable  (pick_enable),
+    .scan_en (scan_en),
+    .gclk    (pick_clk)
+  );
+
+  (* keep *)
+  always_ff @(posedge pick_clk) begin
+    if (!rst_n) begin
+      stage2_lane0_q <= 8'h00;
+      stage2_lane1_q <= 8'h00;
+    end else begin
+      stage2_lane0_q <= stage1_lane0_q;
+      stage2_lane1_q <= stage1_lane1_q;
+    end
+  end
+
   // Stage 2 crossing clock gate
   // The stage 2 crossings are read only with a marker flag, so they are
-  // clocked only when a marker beat moves into stage 2. The stage 2 flags
-  // stay on the ungated clock, because the lane selects start the top's
-  // longest paths.
+  // clocked only when a marker beat moves into stage 2.
   logic crossing_clk;
 
   sdu_clock_gate u_crossing_gate (
@@ -418,7 +449,7 @@ module sdu_merge (
     logic [7:0] lane1_q;
 
     (* keep *)
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pick_clk) begin
       if (!rst_n) begin
         lane0_q <= 8'h00;
         lane1_q <= 8'h00;
