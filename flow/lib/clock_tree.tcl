@@ -338,3 +338,159 @@ proc report_trunk_layers {stage {file ""}} {
     close $handle
   }
 }
+
+# ============================================================================
+# Latency-balancing delay chains
+# ============================================================================
+# The tree builder makes the chains that hold an ungated branch level with
+# the gated ones from its root buffer. Each link but the last drives only
+# the next one, so those links take a small buffer. Links then come off the
+# head of the chain, and the links are sized, until the chain's output
+# arrives as close as they allow to its old time at the slow corner.
+
+proc delay_chain_loads {inst} {
+  set loads {}
+  foreach iterm [[net_output $inst] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_delay_link {inst} {
+  return [string match delaybuf_* [$inst getName]]
+}
+
+proc delay_chains {} {
+  set chains {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_delay_link $inst]} continue
+    set input [[$inst findITerm A] getNet]
+    set driver [net_driver_inst $input]
+    if {$driver ne "" && [is_delay_link $driver]} continue
+    set chain [list $inst]
+    while {1} {
+      set loads [delay_chain_loads [lindex $chain end]]
+      if {[llength $loads] != 1 || ![is_delay_link [[lindex $loads 0] getInst]]} break
+      lappend chain [[lindex $loads 0] getInst]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc slow_rise_arrival {inst corner} {
+  sta::worst_slack_cmd max
+  set pin [get_pins [string map {\\ {}} [$inst getName]]/Y]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $times {
+    if {[dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e12}]
+    }
+  }
+  error "clock_tree: no clock arrival at [$inst getName]/Y"
+}
+
+# Gives inst the master of candidates, or keeps its own, that brings the
+# arrival at last closest to target, and returns that arrival
+proc size_for_arrival {inst candidates last target corner} {
+  set best [[$inst getMaster] getName]
+  set best_time [slow_rise_arrival $last $corner]
+  foreach candidate $candidates {
+    $inst swapMaster [[ord::get_db] findMaster $candidate]
+    estimate_parasitics -placement
+    set time [slow_rise_arrival $last $corner]
+    if {abs($time - $target) < abs($best_time - $target)} {
+      set best $candidate
+      set best_time $time
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  return [slow_rise_arrival $last $corner]
+}
+
+proc shrink_delay_chains {link_master} {
+  global flow_corners
+  set slow [lindex $flow_corners 0]
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set chains {}
+  foreach chain [delay_chains] {
+    lappend chains [list [slow_rise_arrival [lindex $chain end] $slow] $chain]
+  }
+
+  set master [[ord::get_db] findMaster $link_master]
+  set before 0
+  set after  0
+  foreach entry $chains {
+    set chain [lindex $entry 1]
+    incr before [llength $chain]
+    foreach link [lrange $chain 0 end-1] {
+      $link swapMaster $master
+    }
+  }
+  estimate_parasitics -placement
+
+  # Links come off the head of each chain, earlier chains first, since a
+  # chain can feed another. A removal that leaves the chain further from its
+  # old arrival is undone.
+  set worst 0.0
+  foreach entry [lsort -real -index 0 $chains] {
+    lassign $entry target chain
+    set last [lindex $chain end]
+    set time [slow_rise_arrival $last $slow]
+    while {[llength $chain] > 1 && $time > $target} {
+      set head     [lindex $chain 0]
+      set name     [$head getName]
+      set location [$head getLocation]
+      set input    [[$head findITerm A] getNet]
+      set output   [net_output $head]
+      set net_name [$output getName]
+      set load     [lindex [delay_chain_loads $head] 0]
+      $load disconnect
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output
+      $load connect $input
+      estimate_parasitics -placement
+      set earlier [slow_rise_arrival $last $slow]
+      if {abs($earlier - $target) < abs($time - $target)} {
+        set chain [lrange $chain 1 end]
+        set time $earlier
+        continue
+      }
+      set head [odb::dbInst_create $block $master $name]
+      $head setLocation {*}$location
+      $head setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $net_name]
+      $output setSigType CLOCK
+      $load disconnect
+      $load connect $output
+      [$head findITerm A] connect $input
+      [$head findITerm Y] connect $output
+      estimate_parasitics -placement
+      set time [slow_rise_arrival $last $slow]
+      break
+    }
+
+    # Each link in turn then takes the master of the trim list that brings
+    # the chain closest, until it is within 2 ps, and the last link, which
+    # drives the branch, is sized last.
+    foreach link [lrange $chain 0 end-1] {
+      if {abs($time - $target) < 2.0} break
+      set time [size_for_arrival $link $::clock_delay_trim_links $last $target $slow]
+    }
+    if {abs($time - $target) >= 2.0} {
+      set time [size_for_arrival $last $::clock_delay_end_links $last $target $slow]
+    }
+    puts [format "cts: delay chain to %s: %d links left, %.1f ps against %.1f ps" \
+      [$last getName] [llength $chain] $time $target]
+    incr after [llength $chain]
+    set worst [expr {max($worst, abs($time - $target))}]
+  }
+  unset_propagated_clock [all_clocks]
+  puts [format "cts: %d delay chains from %d links to %d, small links %s, worst %.1f ps from the old arrival at %s" \
+    [llength $chains] $before $after $link_master $worst $slow]
+}

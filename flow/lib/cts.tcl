@@ -127,6 +127,10 @@ foreach bterm $port_clocks {
   puts "cts: clock port $name buffered at its pin"
 }
 
+if {[info exists ::clock_delay_link]} {
+  shrink_delay_chains $::clock_delay_link
+}
+
 if {[llength [info procs balance_clock_branches]]} {
   balance_clock_branches
 }

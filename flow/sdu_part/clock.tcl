@@ -9,10 +9,19 @@ set_wire_rc -clock -layer M5
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
-set ::clock_buffers         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set ::clock_root_buffer     BUFx12f_ASAP7_75t_L
-set ::clock_cluster_size    20
-set ::clock_cluster_um      20.0
+set ::clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ::clock_root_buffer      BUFx12f_ASAP7_75t_L
+set ::clock_cluster_size     20
+set ::clock_cluster_um       20.0
+
+# The tree builder's delay chains, which hold the ungated branches level
+# with the gated ones, are made of its root buffer. They drew 1.7 mW of the
+# chip's 11.6 mW idle standard-cell power in a development power run on
+# run part-10, so their inner links are made small and then trimmed, and
+# their last links sized, to the chains' old arrivals.
+set ::clock_delay_link       BUFx2_ASAP7_75t_L
+set ::clock_delay_trim_links {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set ::clock_delay_end_links  {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Gates clocked straight from these ports are root gates and stand beside
 # the clock pin. The other gates (the unpackers' extraction gates) stay
