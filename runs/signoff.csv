@@ -5,19 +5,19 @@ sdu_part,bench_idle_to_ns,14622.6
 sdu_part,bench_load_from_ns,11755.6
 sdu_part,bench_load_to_ns,16732.4
 sdu_part,bench_stubs_per_crossing,20
-sdu_part,cell_area_um2,3189.4
+sdu_part,cell_area_um2,3190.69
 sdu_part,core_area_um2,9339.25
 sdu_part,die_area_um2,9787.96
-sdu_part,excepted_endpoints,145
-sdu_part,exceptions,7
-sdu_part,hold_slack_ns,-0.009045
+sdu_part,excepted_endpoints,201
+sdu_part,exceptions,8
+sdu_part,hold_slack_ns,0.006148
 sdu_part,max_delays_ns,2.727
 sdu_part,period_ns,0.909
-sdu_part,power_mw,46.1897
-sdu_part,setup_slack_ns,-0.012114
+sdu_part,power_mw,46.1895
+sdu_part,setup_slack_ns,0.013283
 sdu_part,synth_cells,20648
 sdu_part,timed_endpoints,14600
-sdu_part,wire_length_um,139162
+sdu_part,wire_length_um,138794
 sdu_top,bench_dropped_stubs,0
 sdu_top,bench_idle_from_ns,10873
 sdu_top,bench_idle_to_ns,14622.6
