@@ -18,17 +18,19 @@ east column mirrored, the merge spine between them with its wires on M7
 over the partitions' inner corridors, the select band across the middle
 and the bands for the link buffers, the output stage and the register
 port. The placed top (run top-07) is in `doc/images/sdu_top_place.png`,
-the routed partition (run part-10) in `doc/images/sdu_part_routed.png`.*
+the signed-off partition (run part-11) in `doc/images/sdu_part_routed.png`.*
 
 The design is **not signed off**. The partition, built from the RTL with
-clock gating, is routed to GDS with no DRC or LVS error (run part-10). Its
-whole sign-off passes 25 checks. It misses setup by 12.1 ps on one scan
-input crossing and shift-mode hold by 9.0 ps at FF, and six slew pins keep
-its electrical check open. Its last layout without clock gating (run
-part-08) met timing in both modes. The top with clock gating is placed,
-its clock tree built and globally routed (run top-11), but not yet
-detail-routed. The latest routed top (run top-10, before the gating) passes
-21 checks of its whole sign-off. Its hold is met, its setup misses by 127.7
+clock gating, signs off: its whole sign-off gives SIGNOFF PASS with 28
+checks (run part-11), with setup +13.3 ps at SS and hold +6.1 ps at FF in
+both modes, no slew or capacitance pin over its limit, and DRC and LVS
+clean. It continues the layout of run part-10 with a second route ECO round
+and a shift-mode exception on the synchronizers' D pins, so the earlier
+stages of a clean build now differ from its own. The top with clock gating
+is placed, its clock tree built and globally routed (run top-11), and its
+detailed route was started on the part-10 databases in this build. The
+latest routed and signed-off top (run top-10, before the gating) passes 21
+checks of its whole sign-off. Its hold is met, its setup misses by 127.7
 ps on the lane chain, and its route leaves 1,716 violations in the spine,
 which keep routing, DRC and LVS open. Its IR drop (4.80% and 8.00% with
 the partitions' current) and slew checks also fail (see Status). The top's
@@ -36,12 +38,11 @@ M8 and M9 mesh has since been made dense for the IR target.
 
 The clock gating brought the idle-to-load power ratio from 35.4% to 17.8%
 (development figure, top not routed), still above the 15% target, so RTL
-freeze is not declared. `make signoff` from a clean checkout has run through
-the partition's route. Its route ECO stage was then fixed and run again on
-that build, followed by the partition's sign-off and the top's global
-route. These runs found seven faults in the RTL, the flow and the sign-off
-configuration, which are fixed and listed in the record of runs part-10
-and top-11.
+freeze is not declared. Since that figure, the partition's clock tree
+builds its latency-balancing delay chains of small links, and the merges'
+lane picks and truncated crossings are gated. Neither has been through a
+layout or a power run yet. `make signoff` from a clean checkout has run
+through the partition's route (runs part-10 and top-11).
 
 ## Targets and measured figures
 
@@ -53,23 +54,23 @@ typical-only models.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup -12.1 ps at SS in func (2 endpoints, scan_in[4] crossing), hold -9.0 ps at FF in shift (19 endpoints); before the clock gating +11.0 ps and +2.4 ps (part-08) | part-10 |
+| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup +13.3 ps at SS, hold +6.1 ps at FF, both modes, SIGNOFF PASS | part-11 |
 | Core clock, top | 909 ps at SS and FF, every mode | sign-off: setup -127.7 ps at SS in func (151 endpoints, lane chain and scan_in paths), hold +4.2 ps at FF, both modes | top-10 |
 | Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-10 (bench) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
-| Partition cells | about 21,000 | 20,648 at synthesis, 22,922 placed and routed (LINKS = 3) | part-10 |
+| Partition cells | about 21,000 | 20,648 at synthesis, 22,929 placed and routed (LINKS = 3) | part-11 |
 | Top cells | about 16,000 | 14,429 placed, 17,020 routed with the clock tree before the gating | top-11, top-10 |
 | Partition utilization | 50% at RTL freeze | 49.9% at floorplan, 54% routed | part-10 |
 | Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 9.99 um (select band) | top-11 |
-| SLVT share | <= 28% at each level | partition 14.2% routed, top 20.4% placed (17.8% routed before the gating) | part-10, top-11 |
-| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition, and the final partition netlist flushes every chain; 8 x 327 to 333 of the top's own cells | part-10, top-11 |
+| SLVT share | <= 28% at each level | partition 14.2% routed, top 20.4% placed (17.8% routed before the gating) | part-11, top-11 |
+| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition, and the final partition netlist flushes every chain; 8 x 327 to 333 of the top's own cells | part-11, top-11 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.5% / 99.6%, branches 99.0% / 99.3% (top / partition); mutants 29 and 28 of 30, 19 and 20 of 20 in control logic | CI's function checks (commit dbd6ce6) |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists) | checks-01 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; the partition's sdc, clocks and constrained checks pass | part-07 |
 | Core skew and insertion | 100 ps and 595 ps through the hierarchy | 61.6 ps and 524.3 ps at SS, both levels routed and extracted, before the clock gating; with the gating the partition's tree is 298.8 ps (flow) and the top's clock tree stage reads 481.7 ps, skew 89.0 ps, not yet measured through the hierarchy | part-08, top-10, part-10, top-11 |
 | Idle power | <= 15% of sustained load | 17.8% with the RTL clock gating: idle 11.6 mW, load 65.2 mW, standard cells at TT, final partition netlist and the top's clock tree netlist with *estimated* placement parasitics; 35.4% before the gating (part-08, top-08) | part-10, top-11 |
 | Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | sum 5.08% VDD, 8.32% VSS: partition 0.275% / 0.320% fed at the top's M7 via points, top 4.80% / 8.00% on the old M8 and M9 mesh with the partitions' 410 mW; the dense mesh read 1.91% / 1.67% in a trial analysis, not signed off | part-10, top-10, top-11 |
-| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | no wide cell unpadded and no wire in the M7 reserve (20 stripes) at either level; clock trunk nets off their layers beyond pin access: 67 of 133 in the partition, 43 at the top | part-10, top-10 |
+| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | no wide cell unpadded and no wire in the M7 reserve (20 stripes) at either level; clock trunk nets off their layers beyond pin access: 73 of 133 in the partition, 43 at the top | part-11, top-10 |
 
 ## Status
 
@@ -80,10 +81,10 @@ Closed:
 * Self-checking testbench of twelve runs against a reference model, with
   the three cases that the protocol models asked for. Sign-off's lock,
   design, bench, coverage and mutant checks pass on both levels.
-* Partition with clock gating routed to GDS: DRC, LVS, router check,
-  equivalence, gate-level simulation, crossings, structure, clocks, power
-  and IR drop pass in sign-off (run part-10; crossings after its
-  configuration was fixed, in a run of that check alone).
+* Partition with clock gating signed off (run part-11, SIGNOFF PASS, 28
+  checks): timing in both modes at every corner, slew and capacitance,
+  DRC, LVS, router check, equivalence, gate-level simulation, crossings,
+  structure, clocks, power and IR drop.
 * Own checks: scan shift through every chain, four-state reset, flat timing
   and the clock tree through the hierarchy, idle-to-load power ratio, IR
   sum per rail, the manufacturability rule report, Vt share and floorplan
@@ -104,16 +105,16 @@ Open, with the reason:
   against 4.80% and 8.00%). None of these has been through a routed
   sign-off. Flat timing misses hold by 10.9 ps in shift, because clk_core
   reaches the partitions up to 21 ps after clk_link (top-10).
-* Partition sign-off (run part-10): setup -12.1 ps on the scan_in[4]
-  crossing, shift-mode hold -9.0 ps at FF on the Gray pointer
-  synchronizers, six slew pins and one capacitance pin. The route ECO's
-  repair met all of them on the route stage's wires, and the full route
-  that follows it brought them back. 67 of 133 clock trunk nets leave
-  M5-M6.
+* The partition's clock trunks: 73 of 133 trunk nets leave M5-M6 beyond
+  0.5 um of a pin (run part-11), against the manufacturability rule.
 * Idle power: 17.8% of load against 15% with the RTL clock gating
-  (development figure). Of the idle 11.6 mW, 7.7 mW is in combinational
-  cells, the clock buffers among them, so the ungated upper trees and the
-  top's delay chains are next.
+  (development figure). A breakdown of that run by cell put 6.1 mW of the
+  idle 11.6 mW in clock tree cells, 1.7 mW of it in the partitions'
+  latency-balancing delay chains of BUFx12f, and 1.1 mW in top registers
+  clocked at the full rate. The chains are now built of small links and
+  the merges' lane picks are gated, which by estimate (cell powers of that
+  run) leaves the ratio near 16%. The partitions' ungated register trees
+  (1.5 mW) are next.
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
   stack of two 128x64 SRAMs fixes its height at 67.8 um and 50% utilization
   fixes its area.
