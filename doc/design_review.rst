@@ -58,7 +58,7 @@ R6 long credit stall   A region held without credit for 1,900   medium   A regio
                        about 1,680 more crossings.
 R7 IR split            The partition was signed off fed over    high     A mesh of M7 straps every 10.8 um a rail     ir check at the via
                        all of its M6, while the chip feeds it            crosses each partition M6 strap, with M8 and points (part-06 to
-                       at via stacks 90 um apart. The drop               M9 meshed at 5 um and bumps at 50 um. The    part-10); IR sum
+                       at via stacks 90 um apart. The drop               M9 meshed at 5 um and bumps at 50 um. The    part-11); IR sum
                        along M6, about 10 mV, was counted at             partition's drop is measured fed at those    check (top-10, not
                        neither level, and the top's 1.6% did             via points.                                  met)
                        not close with feeds 64 to 90 um apart.
