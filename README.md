@@ -27,8 +27,10 @@ both modes, no slew or capacitance pin over its limit, and DRC and LVS
 clean. It continues the layout of run part-10 with a second route ECO round
 and a shift-mode exception on the synchronizers' D pins, so the earlier
 stages of a clean build now differ from its own. The top with clock gating
-is placed, its clock tree built and globally routed (run top-11), and its
-detailed route was started on the part-10 databases in this build. The
+is placed, its clock tree built and globally routed (run top-11). Its
+detailed route still had 4,952 violations after 14 of its 15 passes, most
+of them M3 shorts in the spine, whose horizontal tracks the global route
+had already overfilled. The
 latest routed and signed-off top (run top-10, before the gating) passes 21
 checks of its whole sign-off. Its hold is met, its setup misses by 127.7
 ps on the lane chain, and its route leaves 1,716 violations in the spine,
@@ -94,8 +96,11 @@ Closed:
 
 Open, with the reason:
 
-* The top's closure. The top with clock gating (run top-11) has not been
-  detail-routed, which takes about three hours. In the last routed top (run
+* The top's closure. The detailed route of the top with clock gating (run
+  top-11) still had 4,952 violations after 14 of its 15 passes, mostly M3
+  shorts and spacing in the spine, where the global route had put nearly
+  all of its horizontal overflow. The spine needs fewer horizontal nets or
+  more tracks, a floorplan change. In the last signed-off top (run
   top-10) the detailed route leaves 1,716 violations in the spine, where
   rows 0 and 1 meet and at the select band, which sign-off sees as routing,
   DRC and LVS faults (105 shorts), and setup misses by 127.7 ps on the lane
