@@ -100,7 +100,7 @@ Open, with the reason:
   top-11) still had 4,952 violations after 14 of its 15 passes, mostly M3
   shorts and spacing in the spine, where the global route had put nearly
   all of its horizontal overflow. The spine needs fewer horizontal nets or
-  more tracks, a floorplan change. In the last signed-off top (run
+  more tracks, a floorplan change. In the last top with a whole sign-off run (run
   top-10) the detailed route leaves 1,716 violations in the spine, where
   rows 0 and 1 meet and at the select band, which sign-off sees as routing,
   DRC and LVS faults (105 shorts), and setup misses by 127.7 ps on the lane
