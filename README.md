@@ -21,12 +21,12 @@ port. The placed top (run top-07) is in `doc/images/sdu_top_place.png`,
 the signed-off partition (run part-11) in `doc/images/sdu_part_routed.png`.*
 
 The design is **not signed off**. The partition, built from the RTL with
-clock gating, signs off: its whole sign-off gives SIGNOFF PASS with 28
-checks (run part-11), with setup +13.3 ps at SS and hold +6.1 ps at FF in
-both modes, no slew or capacitance pin over its limit, and DRC and LVS
-clean. It continues the layout of run part-10 with a second route ECO round
-and a shift-mode exception on the synchronizers' D pins, so the earlier
-stages of a clean build now differ from its own. The top with clock gating
+clock gating, signs off. A clean build of the committed flow (commit
+6d3f440, `make build-part`) gives SIGNOFF PASS with 29 checks (run
+part-12), with setup +7.1 ps at SS and hold +5.0 ps at FF in both modes, no
+slew or capacitance pin over its limit, and DRC and LVS clean. Run part-11,
+which continued the part-10 layout with the second route ECO round, passed
+first (28 checks, its figures recorded in `runs/signoff.csv`). The top with clock gating
 is placed, its clock tree built and globally routed (run top-11). Its
 detailed route still had 4,952 violations after 14 of its 15 passes, most
 of them M3 shorts in the spine, whose horizontal tracks the global route
@@ -56,7 +56,7 @@ typical-only models.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup +13.3 ps at SS, hold +6.1 ps at FF, both modes, SIGNOFF PASS | part-11 |
+| Core clock, partition | 909 ps at SS and FF, every mode | sign-off: setup +7.1 ps at SS, hold +5.0 ps at FF, both modes, SIGNOFF PASS from a clean build (part-12); +13.3 ps and +6.1 ps in part-11 | part-12, part-11 |
 | Core clock, top | 909 ps at SS and FF, every mode | sign-off: setup -127.7 ps at SS in func (151 endpoints, lane chain and scan_in paths), hold +4.2 ps at FF, both modes | top-10 |
 | Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-10 (bench) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
@@ -83,8 +83,8 @@ Closed:
 * Self-checking testbench of twelve runs against a reference model, with
   the three cases that the protocol models asked for. Sign-off's lock,
   design, bench, coverage and mutant checks pass on both levels.
-* Partition with clock gating signed off (run part-11, SIGNOFF PASS, 28
-  checks): timing in both modes at every corner, slew and capacitance,
+* Partition with clock gating signed off from a clean build of the flow
+  (run part-12, SIGNOFF PASS, 29 checks; run part-11 before it): timing in both modes at every corner, slew and capacitance,
   DRC, LVS, router check, equivalence, gate-level simulation, crossings,
   structure, clocks, power and IR drop.
 * Own checks: scan shift through every chain, four-state reset, flat timing
