@@ -23,14 +23,14 @@ what is left (``route_keep_violations``). The violations fell slowly after
 the first passes, which took 11 to 28 minutes each.
 
 ============ ============ ============ ============ ============ ============
-Pass         0            1            4            8            13
+Pass         0            1            4            8            14
 ============ ============ ============ ============ ============ ============
-violations   29,694       14,876       7,785        6,364        4,952
+violations   29,694       14,876       7,785        6,364        4,625
 ============ ============ ============ ============ ============ ============
 
-The last pass had not ended when the session's work had to land, so the
-stage wrote no database and the top has no final layout or sign-off of its
-own with clock gating.
+The route ended with 4,625 violations after its 15 passes, kept for
+sign-off. The final stage and the sign-off of the top were not run, because
+the route ended too late for them before the work had to land.
 
 At pass 12 the violations were mostly on M3 (1,384 shorts, 311 spacing,
 316 end-of-line keep-outs) and M4 (781 end-of-line keep-outs), in the

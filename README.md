@@ -28,7 +28,7 @@ slew or capacitance pin over its limit, and DRC and LVS clean. Run part-11,
 which continued the part-10 layout with the second route ECO round, passed
 first (28 checks, its figures recorded in `runs/signoff.csv`). The top with clock gating
 is placed, its clock tree built and globally routed (run top-11). Its
-detailed route still had 4,952 violations after 14 of its 15 passes, most
+detailed route ended with 4,625 violations after its 15 passes, most
 of them M3 shorts in the spine, whose horizontal tracks the global route
 had already overfilled. The
 latest routed and signed-off top (run top-10, before the gating) passes 21
@@ -97,7 +97,7 @@ Closed:
 Open, with the reason:
 
 * The top's closure. The detailed route of the top with clock gating (run
-  top-11) still had 4,952 violations after 14 of its 15 passes, mostly M3
+  top-11) ended with 4,625 violations after its 15 passes, mostly M3
   shorts and spacing in the spine, where the global route had put nearly
   all of its horizontal overflow. The spine needs fewer horizontal nets or
   more tracks, a floorplan change. In the last top with a whole sign-off run (run
