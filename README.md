@@ -31,8 +31,8 @@ is placed, its clock tree built and globally routed (run top-11). Its
 detailed route ended with 4,625 violations after its 15 passes, most
 of them M3 shorts in the spine, whose horizontal tracks the global route
 had already overfilled. The
-latest routed and signed-off top (run top-10, before the gating) passes 21
-checks of its whole sign-off. Its hold is met, its setup misses by 127.7
+latest top with a whole sign-off run (run top-10, before the gating) passes
+21 checks. Its hold is met, its setup misses by 127.7
 ps on the lane chain, and its route leaves 1,716 violations in the spine,
 which keep routing, DRC and LVS open. Its IR drop (4.80% and 8.00% with
 the partitions' current) and slew checks also fail (see Status). The top's
@@ -42,9 +42,10 @@ The clock gating brought the idle-to-load power ratio from 35.4% to 17.8%
 (development figure, top not routed), still above the 15% target, so RTL
 freeze is not declared. Since that figure, the partition's clock tree
 builds its latency-balancing delay chains of small links, and the merges'
-lane picks and truncated crossings are gated. Neither has been through a
-layout or a power run yet. `make signoff` from a clean checkout has run
-through the partition's route (runs part-10 and top-11).
+lane picks and truncated crossings are gated. The delay chains are in the
+part-12 layout, and neither change has been through a power run yet. The
+partition half of `make signoff` (its build and sign-off) has run from a
+clean checkout (run part-12). The top half has not.
 
 ## Targets and measured figures
 
