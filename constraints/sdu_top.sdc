@@ -122,7 +122,7 @@ set_output_delay {*}$reg_clock -min 0         [get_ports {reg_ack reg_rdata[*]}]
 # Scan
 # ----------------------------------------------------------------------------
 # The tester's chains take half of the clock period on each side.
-set scan_port          [expr {$core_period / 2}]
+set scan_port          [expr {$core_period / 2.0}]
 
 # Every top chain starts on a register-clock flip-flop. In func mode the
 # scan inputs reach only those SI pins, so they are referred to clk_reg.

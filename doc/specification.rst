@@ -1163,6 +1163,14 @@ every 5.4 um, reached each SRAM with one or two straps of a rail, some of
 which only grazed its pins, and dropped 1.26% fed over all of its M6
 (run part-05).
 
+Over the corridor every second pair of M6 straps stops at the corridor's
+west edge, with its M5 vias there, so that the corridor's straps stand at
+5.4 um a rail and the top's M7 straps still meet one of each rail every
+5.4 um. At full density the straps took half of the corridor's M6 tracks,
+which the top's wires need to climb from the spine to M7. In the top's
+trial global routes this took the overflow from 11,278 to 5,737 (top-12
+trials).
+
 5.7 IR budget
 -------------
 

@@ -179,7 +179,8 @@ define_pdn_grid -name core_grid -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.216 -spacing 0.120 -pitch 1.35 -offset 0.300
-add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -spacing 0.224 -pitch 2.70 -offset 0.513
+set m6_strap_pitch 2.70
+add_pdn_stripe -grid core_grid -layer M6 -width 0.544 -spacing 0.224 -pitch $m6_strap_pitch -offset 0.513
 add_pdn_connect -grid core_grid -layers {M1 M2}
 add_pdn_connect -grid core_grid -layers {M2 M5}
 add_pdn_connect -grid core_grid -layers {M5 M6}
@@ -217,3 +218,84 @@ foreach {south north} [list 0 $band_south $band_north $die_height] {
 }
 puts [format "floorplan: M6 corridor of %.1f um at the inner edge, open from %.1f to %.1f um" \
   $corridor_width $band_south $band_north]
+
+# Every second pair of M6 straps stops at the corridor, with its M5 vias
+# there. The top's wires climb from the spine to M7 over the corridor on
+# M6, and with the straps taking half of its tracks those jogs overflowed
+# the top's global route (top-12 trials). The top's M7 straps still cross
+# a strap of each rail every 5.4 um there.
+proc corridor_straps {net_name} {
+  global corridor_west dbu
+  set net [[ord::get_db_block] findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M6" && [$sbox xMax] > round($corridor_west * $dbu)} {
+        lappend straps $sbox
+      }
+    }
+  }
+  return $straps
+}
+
+proc via_top_layer {sbox} {
+  set via [$sbox getTechVia]
+  if {$via eq "NULL"} {
+    set via [$sbox getBlockVia]
+  }
+  return [$via getTopLayer]
+}
+
+set corridor_x  [expr {round($corridor_west * $dbu)}]
+set strap_pitch [expr {round($m6_strap_pitch * $dbu)}]
+set first_strap [tcl::mathfunc::min {*}[lmap sbox [corridor_straps VDD] {$sbox yMin}]]
+set shortened   0
+set vias        0
+foreach net_name {VDD VSS} {
+  set ends {}
+  foreach sbox [corridor_straps $net_name] {
+    if {(([$sbox yMin] - $first_strap) / $strap_pitch) % 2 == 0} continue
+    set swire [$sbox getSWire]
+    lassign [list [$sbox xMin] [$sbox yMin] [$sbox yMax]] strap_west strap_south strap_north
+    foreach via [$swire getWires] {
+      if {![$via isVia] || [[via_top_layer $via] getName] ne "M6"} continue
+      set x [expr {([$via xMin] + [$via xMax]) / 2}]
+      set y [expr {([$via yMin] + [$via yMax]) / 2}]
+      if {$x > $corridor_x && $y > $strap_south && $y < $strap_north} {
+        odb::dbSBox_destroy $via
+        incr vias
+      }
+    }
+    set layer [$sbox getTechLayer]
+    set shape [$sbox getWireShapeType]
+    odb::dbSBox_destroy $sbox
+    if {$strap_west < $corridor_x} {
+      odb::dbSBox_create $swire $layer $strap_west $strap_south $corridor_x $strap_north $shape
+    }
+    lappend ends [list $strap_south $strap_north]
+    incr shortened
+  }
+
+  # The supply pins copy the straps, so they are drawn again
+  set bterm [$block findBTerm $net_name]
+  foreach bpin [$bterm getBPins] {
+    set status [$bpin getPlacementStatus]
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      set shape [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {[[$box getTechLayer] getName] eq "M6" && [$box xMax] > $corridor_x && [list [$box yMin] [$box yMax]] in $ends} {
+        lset shape 3 $corridor_x
+      }
+      if {[lindex $shape 1] < [lindex $shape 3]} {
+        lappend boxes $shape
+      }
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $boxes {
+      odb::dbBox_create $bpin {*}$shape
+    }
+    $bpin setPlacementStatus $status
+  }
+}
+puts "floorplan: $shortened M6 straps stop at the corridor, $vias of their vias removed"
