@@ -136,9 +136,9 @@ reason = "the read data is held on the clk_core side while the answer level is u
 
 [[crossing]]
 scheme = "other"
-from   = ["core_reset_n", "link_reset_n"]
-to     = ["u_part_*.rst_core_n", "u_part_*.rst_link_n"]
-reason = "the synchronized resets enter each hardened partition, which takes each into its other clock only through the reset synchronizers of its deskew FIFOs, checked in the partition's own sign-off"
+from   = ["link_reset_n"]
+to     = ["u_part_*.rst_link_n"]
+reason = "the synchronized link reset enters each hardened partition, whose views time it against both clocks because the partition takes it into the core clock only through the reset synchronizers of its deskew FIFOs, checked in the partition's own sign-off"
 
 [[crossing]]
 scheme = "static"
