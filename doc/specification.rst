@@ -532,7 +532,11 @@ spine beside their row, so that the 384 lane bits pass each row once. Each
 partition's two lane picks are registered four times at stage 2, one copy
 for every 12 bits of the row, and the copies are placed beside the row that
 they drive. With one register a pick, the register and its buffers took 400
-ps to reach the 48 gates of its row (run top-09). The
+ps to reach the 48 gates of its row (run top-09). A marker beat's crossing
+number and truncation flag are ORed into lane 0 after the last row, beside
+the lane registers. Entered at the chain's south end, as at first, their
+path ran from the select band to the south row and back up the whole chain,
+the worst setup path of run top-11 (-167.5 ps). The
 lane and output data registers of each merge are clocked through an
 ``sdu_clock_gate`` only while a beat enters or is held, and during reset, so
 they read 0 between beats as if ungated. The crossings of stage 2 of the beat

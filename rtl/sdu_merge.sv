@@ -482,7 +482,7 @@ module sdu_merge (
   logic             mismatch_q;
 
   assign marker_crossing = {12{stage2_eoc_q}} & stage2_crossing_q;
-  assign lane0_chain[0]  = {35'd0, stage2_truncated_q, marker_crossing};
+  assign lane0_chain[0]  = 48'd0;
   assign lane1_chain[0]  = 48'd0;
 
   for (genvar row = 0; row < 4; row++) begin : g_row
@@ -502,7 +502,10 @@ module sdu_merge (
     );
   end
 
-  assign lane0_data = lane0_chain[4];
+  // The marker joins lane 0 after the last row, beside the lane registers.
+  // At the chain's south end its path from the select band crossed the die
+  // twice (run top-11, the worst setup path).
+  assign lane0_data = lane0_chain[4] | {35'd0, stage2_truncated_q, marker_crossing};
   assign lane1_data = lane1_chain[4];
 
   // Marker crossing check
