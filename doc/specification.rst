@@ -1153,11 +1153,16 @@ strap of the partitions below, so every partition M6 strap is fed every
 10.8 um a rail. Two straps in 10.8 um take about 10% of the M7 tracks.
 The stacks from M2 to M7 are built with a cut pitch of 78 nm, which the V6
 spacing rule needs. The spine's rails are 12 um long and meet one of these
-straps a rail. More straps in the spine would shorten the rails' feed, but
-each strap's stacks at every rail block the spine's M3 to M6 tracks: in
-global-route trials on the clock tree database of run top-10, two straps of
-0.16 um raised the overflow from 9,301 to 10,430 and three of 0.288 um to
-13,270, so the spine has none.
+straps a rail. The mesh's offset puts the VSS strap 3.1 um and the VDD strap
+8.5 um from the spine's west edge, and the next straps over the
+partitions, so that no rail lies more than 8.8 um from its stack. With the
+first offset a third strap crossed the spine, and moving it out took the
+trial global route's overflow from 6,277 to 5,601 (top-12 trials). More
+straps in the spine would shorten the rails' feed, but each strap's stacks
+at every rail block the spine's M3 to M6 tracks: in global-route trials on
+the clock tree database of run top-10, two extra straps of 0.16 um raised
+the overflow from 9,301 to 10,430 and three of 0.288 um to 13,270, so the
+spine has no straps of its own.
 
 The partition's grid has M1 and M2 rails, M5 straps of 0.216 um at a pitch
 of 1.35 um and M6 straps of 0.544 um at 2.7 um, each pitch holding one VDD

@@ -75,7 +75,9 @@ D     B, register file in the select band beside the        11,420     7,408   8
 E     B, corridor straps 0.144 um wide, no partition M6     5,287      2,776   3,083       2,204
       wires in the corridor
 F     B, every second strap pair stops at the corridor      5,737      3,296   3,660       2,077
-G     F built by the partition floorplan                    see below
+G     F built by the partition floorplan (commit 746bd6d)   6,277      3,627   3,986       2,291
+H     G, two mesh stack columns in the spine instead of     5,601      3,393   3,750       1,851
+      three, marker after the last row (commit 09133cb)
 ===== ===================================================== ========== ======= =========== =========
 
 C and D empty the spine of cells. The spine's rows went from 58 to 64%
@@ -89,7 +91,18 @@ E and F halve the overflow. F keeps the corridor straps at their width and
 stops every second pair of them at the corridor's edge, so that the top's
 M7 straps still meet a strap of each rail every 5.4 um there. Its M6
 overflow fell from 8,256 to 3,296. F is what the partition floorplan now
-does.
+does. G is that floorplan through the partition's own floorplan and
+placement stages and its placed abstract. The placed abstract keeps out the
+whole open band of the corridor, which the routed abstract does not, so G
+was routed with the routed abstract's keep-outs of run part-12. G ends at
+6,277 against F's 5,737. The two differ in their placements and in the
+straps' ends, and the difference was not analysed further.
+
+H moves the M7 mesh by 1.6 um so that two of its straps cross the spine
+instead of three. Each strap's stacks at every rail block M3 to M6 across
+its width. The vertical overflow fell from 2,291 to 1,851 and the total to
+5,601. H also has the merge's marker after the chain's last row, which
+takes 13 nets a merge off the spine's south half.
 
 4 Also found
 ============
@@ -101,8 +114,8 @@ the 909 ps period in integer arithmetic. It now divides by 2.0.
 5 Not done
 ==========
 
-The partition change has not been through a partition route or sign-off,
-and the top has not been routed on it. The remaining overflow (about 5,700)
-is still in the spine and its corridor, at the second row and at the select
-band. A further step is to clear one of the three mesh straps that cross
-the spine, so that only two stack columns stand in it.
+The top has not been routed on the rebuilt partition. The remaining
+overflow (about 5,600) is still in the spine and its corridor, at the
+second row and at the select band. The spine's rails now reach a stack of
+their own net within 8.8 um instead of 5.4 um, and the top's drop has not
+been analysed with the moved mesh.
