@@ -108,9 +108,9 @@ rule report        68 top clock trunk nets off M6-M7, no padding or reserve     
                    violation
 ================== ============================================================ =======
 
-The top registers' latency spreads over 127 ps because their branches were
-balanced to part-10's views, and the route's detours in the spine lengthen
-some leaf nets. The shift-mode hold misses of flat timing lie on the first
+The top registers' branches were balanced to part-10's views at the tree
+stage, where their skew read 88.7 ps. On the routed wires it is 127.3 ps,
+which was not analysed further. The shift-mode hold misses of flat timing lie on the first
 stage of the partitions' Gray synchronizers (clk_link to clk_core). The
 partition's SDC excepts these D pins from hold in shift mode, where the
 flip-flops take SI, but the flat check times the hierarchy with the top's
