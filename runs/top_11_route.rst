@@ -101,7 +101,8 @@ clock hierarchy    clk_core insertion 626.0 ps, skew 127.3 ps at SS             
                    (partition sinks 520.8 to 590.7 ps, top registers 498.7 to
                    626.0 ps)
 flat timing        func setup -168.7 ps at SS, hold -21.5 ps at FF, shift       fail
-                   hold -35.1 ps at SS
+                   hold -35.1 ps at SS (-21.5 ps at FF with the partition's
+                   shift exception, see below)
 scan flush         8 top chains through the eight partitions, 0 failures        pass
 SLVT share         17.6% of 17,742 top cells                                    pass
 rule report        68 top clock trunk nets off M6-M7, no padding or reserve     fail
@@ -114,8 +115,11 @@ which was not analysed further. The shift-mode hold misses of flat timing lie on
 stage of the partitions' Gray synchronizers (clk_link to clk_core). The
 partition's SDC excepts these D pins from hold in shift mode, where the
 flip-flops take SI, but the flat check times the hierarchy with the top's
-SDC alone, which cannot name pins inside the partition. This is a gap of
-the flat check, not yet closed. Of the idle power, 4.42 mW lies in the
+SDC alone, which cannot name pins inside the partition. The flat check now
+sets the partition's exception on the partitions' flip-flops in shift mode.
+Run again on the same netlists in shift mode, it reads +6.3 ps of hold at
+SS and -21.5 ps at FF, on the top's register file paths that sign-off
+reports too. Of the idle power, 4.42 mW lies in the
 partitions' clock tree cells (the ungated register branch 1.01 mW, the
 delay chains 0.93 mW, of which about 0.65 mW in the chains' remaining
 BUFx12f links), 2.68 mW in the partitions' flip-flops, 1.27 mW in the top's

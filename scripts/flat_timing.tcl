@@ -243,6 +243,25 @@ set_propagated_clock [all_clocks]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
+# In shift mode the partition's SDC removes the hold check of a path between
+# the link and core clocks that ends on a scan flip-flop's D pin, which
+# captures SI while scan_en is 1. The same exception is set here on the
+# partitions' flip-flops.
+if {$mode eq "shift"} {
+  foreach {from to} {clk_link clk_core clk_core clk_link} {
+    set scan_flops {}
+    foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*" [all_registers -clock $to -cells]] {
+      if {[string match u_part_* [get_full_name $cell]]} {
+        lappend scan_flops $cell
+      }
+    }
+    if {[llength $scan_flops]} {
+      set_false_path -hold -from [get_clocks $from] \
+        -to [get_pins -of_objects $scan_flops -filter "lib_pin_name == D"]
+    }
+  }
+}
+
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
 # the shift mode every gated register would go unclocked. The gates' own SE
 # pins are held at 0 instead: the clock arc is the same, and the enable

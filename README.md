@@ -108,10 +108,10 @@ Open, with the reason:
   registers between 498.7 and 626.0 ps, over the 595 ps and 100 ps targets
   through the hierarchy. They were balanced to part-10's views, with 88.7 ps
   of skew at the tree stage, and the spread grew on the routed wires for
-  reasons not yet analysed. Flat timing also misses shift
-  hold by 35.1 ps on the partitions' synchronizer inputs, which the
-  partition's SDC excepts in shift mode and the flat check, timed with the
-  top's SDC alone, does not.
+  reasons not yet analysed. Flat timing agrees with the top's sign-off
+  (setup -168.7 ps, hold -21.5 ps at FF) once it carries the partition's
+  shift-mode hold exception on its synchronizers' D pins, which it lacked
+  before this run (-35.1 ps).
 * The partition's clock trunks: 73 of 133 trunk nets leave M5-M6 beyond
   0.5 um of a pin (run part-11), against the manufacturability rule.
 * Idle power: 17.0% of load against 15%, on the final netlists of runs
