@@ -1153,16 +1153,16 @@ strap of the partitions below, so every partition M6 strap is fed every
 10.8 um a rail. Two straps in 10.8 um take about 10% of the M7 tracks.
 The stacks from M2 to M7 are built with a cut pitch of 78 nm, which the V6
 spacing rule needs. The spine's rails are 12 um long and meet one of these
-straps a rail. The mesh's offset puts the VSS strap 3.1 um and the VDD strap
-8.5 um from the spine's west edge, and the next straps over the
-partitions, so that no rail lies more than 8.8 um from its stack. With the
-first offset a third strap crossed the spine, and moving it out took the
-trial global route's overflow from 6,277 to 5,601 (top-12 trials). More
-straps in the spine would shorten the rails' feed, but each strap's stacks
-at every rail block the spine's M3 to M6 tracks: in global-route trials on
-the clock tree database of run top-10, two extra straps of 0.16 um raised
-the overflow from 9,301 to 10,430 and three of 0.288 um to 13,270, so the
-spine has no straps of its own.
+straps a rail. More straps in the spine would shorten the rails' feed, but
+each strap's stacks at every rail block the spine's M3 to M6 tracks: in
+global-route trials on the clock tree database of run top-10, two extra
+straps of 0.16 um raised the overflow from 9,301 to 10,430 and three of
+0.288 um to 13,270, so the spine has no straps of its own. A mesh offset
+with two straps across the spine instead of three took a trial global
+route's overflow from 6,277 to 5,601, but it moved the partitions' feed
+points, which raised the partition's VDD drop from 0.28% to 0.35% in an
+analysis of the part-12 layout, and left the spine's rails up to 8.7 um
+from a stack, so the offset was kept (top-12 trials).
 
 The partition's grid has M1 and M2 rails, M5 straps of 0.216 um at a pitch
 of 1.35 um and M6 straps of 0.544 um at 2.7 um, each pitch holding one VDD
@@ -1191,9 +1191,10 @@ each bump as three points along every M9 strap of its rail under its 16 um
 pad. The
 partition is fed at the via points where the top's M7 straps cross its M6
 straps, not over all of its M6 pins, so that the drop along its straps is
-counted. Sign-off takes the 325 points of each rail over ``u_part_0``. The
-mirrored instances see other points, and a trial analysis on the placed
-tree read 0.29% for ``u_part_4`` against 0.36% for ``u_part_0``. SRAM power
+counted. Sign-off takes the points over ``u_part_0``, 276 of VDD and 299 of
+VSS since every second strap pair stops at the corridor. The mirrored
+instances see other points, and a trial analysis on the placed tree read
+0.29% for ``u_part_4`` against 0.36% for ``u_part_0`` (run part-08). SRAM power
 is taken at 1.6 mW per 128x64 and 1.0 mW per 64x64 at full load. Sign-off
 adds these figures to the SRAM models' own Liberty power, about 3.6 mW and
 5.7 mW in the workload window (run part-05), so the drop is judged at about

@@ -77,7 +77,7 @@ E     B, corridor straps 0.144 um wide, no partition M6     5,287      2,776   3
 F     B, every second strap pair stops at the corridor      5,737      3,296   3,660       2,077
 G     F built by the partition floorplan (commit 746bd6d)   6,277      3,627   3,986       2,291
 H     G, two mesh stack columns in the spine instead of     5,601      3,393   3,750       1,851
-      three, marker after the last row (commit 09133cb)
+      three (not kept), marker after the last row
 ===== ===================================================== ========== ======= =========== =========
 
 C and D empty the spine of cells. The spine's rows went from 58 to 64%
@@ -98,11 +98,19 @@ was routed with the routed abstract's keep-outs of run part-12. G ends at
 6,277 against F's 5,737. The two differ in their placements and in the
 straps' ends, and the difference was not analysed further.
 
-H moves the M7 mesh by 1.6 um so that two of its straps cross the spine
-instead of three. Each strap's stacks at every rail block M3 to M6 across
-its width. The vertical overflow fell from 2,291 to 1,851 and the total to
-5,601. H also has the merge's marker after the chain's last row, which
-takes 13 nets a merge off the spine's south half.
+H changes the M7 mesh's offset from 1.0 to 8.9 um, so that two of its
+straps cross the spine instead of three. Each strap's stacks at every rail
+block M3 to M6 across its width. The vertical overflow fell from 2,291 to
+1,851 and the total to 5,601. H also has the merge's marker after the
+chain's last row, which takes 13 nets a merge off the spine's south half.
+The offset was not kept. A review of the change repeated the partition's
+drop analysis on the part-12 layout with sign-off's powers and resistances
+(it reproduced sign-off's 0.27% and 0.32%) and found that the moved feed
+points raise the partition's VDD drop from 0.28% to 0.35%. The spine's
+rails would also reach a stack of their own net only within 8.7 um instead
+of 5.4 um, which it estimated at about 11 to 12.5 mV along the rails
+against the top's 11.2 mV share. With the IR sum already over its limit
+(2.015% and 2.039%), the spine keeps its three straps.
 
 4 Also found
 ============
@@ -115,7 +123,8 @@ the 909 ps period in integer arithmetic. It now divides by 2.0.
 ==========
 
 The top has not been routed on the rebuilt partition. The remaining
-overflow (about 5,600) is still in the spine and its corridor, at the
-second row and at the select band. The spine's rails now reach a stack of
-their own net within 8.8 um instead of 5.4 um, and the top's drop has not
-been analysed with the moved mesh.
+overflow (about 6,300 with the mesh as it was) is still in the spine and
+its corridor, at the second row and at the select band. The partition's
+drop with every second corridor strap pair stopped read 0.28% (VDD) and
+0.32% (VSS) in the review's analysis of the part-12 layout, against 0.27%
+and 0.32% before.

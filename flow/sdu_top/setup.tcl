@@ -54,8 +54,7 @@ set reserve_stripes       10
 set reserve_spine_clear   28.0
 set mesh_m7_width         0.544
 set mesh_m7_pitch         10.8
-# Two stack columns in the spine, 3.1 and 8.5 um from its west edge
-set mesh_m7_offset        8.9
+set mesh_m7_offset        1.0
 set mesh_upper_width      1.5
 set mesh_upper_pitch      5.0
 set mesh_m8_offset        1.0

@@ -39,10 +39,9 @@ limit, and the drop is 1.74% (VDD) and 1.72% (VSS) against the top's 1.6%
 through the spine, about 900 a row against about 650 vertical tracks, and
 to the partitions' M6 straps over their corridors, which took half of the
 tracks by which those nets climb to M7. The partition grid now stops every
-second strap pair at the corridor and the top's mesh crosses the spine
-with two straps instead of three, which together took the trial overflow
-from 11,278 to 5,601. The marker now joins the lane chain after its last
-row. The top has not yet been routed with these changes.
+second strap pair at the corridor, which took the trial overflow from
+11,278 to 6,277. The marker now joins the lane chain after its last row.
+The top has not yet been routed with these changes.
 
 The idle-to-load power ratio, measured on the final netlists of both
 levels (runs part-12 and top-11), is 17.0% against the 15% target, so RTL
@@ -102,9 +101,9 @@ Open, with the reason:
 
 * The top's closure. The top with clock gating (run top-11) is routed to
   GDS with 4,625 router violations in the spine, and its whole sign-off
-  fails (see above). The partition's corridor straps and the top's mesh
-  have since been changed for the spine's congestion, and the marker for
-  the worst setup path (top-12 trials). The top's clock reaches its own
+  fails (see above). The partition's corridor straps have since been
+  changed for the spine's congestion, and the marker for the worst setup
+  path (top-12 trials). The top's clock reaches its own
   registers between 498.7 and 626.0 ps, over the 595 ps and 100 ps targets
   through the hierarchy. They were balanced to part-10's views, with 88.7 ps
   of skew at the tree stage, and the spread grew on the routed wires for
