@@ -749,7 +749,17 @@ in the skew like registers. The tree builder balances the ungated branches with
 chains of its root buffer. Every link of such a chain but the last is made a
 BUFx2, and links are taken off each chain until its output arrives within half
 a link of the time it had before, so that the chains draw a fraction of their
-clock power.
+clock power. The links below a fork, where one link feeds two chains, form
+chains of their own. The ungated register branches of both clocks clock few
+flip-flops, mostly synchronizers, and the tree builder gives them its
+largest buffer, which toggles at the full rate in idle. Each of their
+buffers therefore takes the smallest of BUFx4, BUFx6f and BUFx8 that keeps
+the slew at its loads within 40 ps at SS on estimated wires, and the chain
+above the branch is trimmed so that the branch's registers keep their mean
+arrival. An analysis of the final netlists of runs part-12 and top-11, with
+masters swapped in the timer, put the saving of such changes at about
+0.12 mW a partition in idle and load alike. The flow's variant keeps the
+chains' last links at their size and has not been measured.
 
 4.3 Port timing reference
 -------------------------

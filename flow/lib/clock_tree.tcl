@@ -362,13 +362,16 @@ proc is_delay_link {inst} {
   return [string match delaybuf_* [$inst getName]]
 }
 
+# A chain starts at a link that no single-load link drives, so that the
+# links below a fork form chains of their own. Left out, the seven links
+# below the two forks of part-12's tree kept their BUFx12f masters.
 proc delay_chains {} {
   set chains {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![is_delay_link $inst]} continue
     set input [[$inst findITerm A] getNet]
     set driver [net_driver_inst $input]
-    if {$driver ne "" && [is_delay_link $driver]} continue
+    if {$driver ne "" && [is_delay_link $driver] && [llength [delay_chain_loads $driver]] == 1} continue
     set chain [list $inst]
     while {1} {
       set loads [delay_chain_loads [lindex $chain end]]
@@ -381,15 +384,100 @@ proc delay_chains {} {
 }
 
 proc slow_rise_arrival {inst corner} {
+  return [pin_rise_arrival [string map {\\ {}} [$inst getName]]/Y $corner]
+}
+
+proc pin_rise_arrival {pin_name corner} {
   sta::worst_slack_cmd max
-  set pin [get_pins [string map {\\ {}} [$inst getName]]/Y]
+  set pin [get_pins $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
   dict for {clock corners} $times {
     if {[dict exists $corners $corner]} {
       return [expr {[dict get $corners $corner] * 1e12}]
     }
   }
-  error "clock_tree: no clock arrival at [$inst getName]/Y"
+  error "clock_tree: no clock arrival at $pin_name"
+}
+
+# Mean delay from each chain's last link to the sinks below it, through
+# tree buffers, in ps. A chain that feeds only other chains has none.
+proc chain_downstream_delays {chains corner} {
+  set delays {}
+  foreach entry $chains {
+    set last [lindex $entry 1 end]
+    set times {}
+    set nets [list [net_output $last]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_delay_link $inst]} continue
+        if {[is_tree_cell $inst]} {
+          # the tree builder's dummy loads drive nothing
+          if {[net_output $inst] ne "NULL"} {
+            lappend nets [net_output $inst]
+          }
+          continue
+        }
+        set name [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+        lappend times [pin_rise_arrival $name $corner]
+      }
+    }
+    if {[llength $times]} {
+      set mean [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+      dict set delays [$last getName] [expr {$mean - [slow_rise_arrival $last $corner]}]
+    }
+  }
+  return $delays
+}
+
+# The ungated register branches clock few sinks, yet the tree builder gives
+# them its largest buffer, which toggles at the full rate in idle. Each of
+# their buffers, leaves first, takes the smallest master that keeps the slew
+# at its loads within the limit at the slow corner on estimated wires.
+proc downsize_branch_buffers {patterns sizes slew_limit corner} {
+  set buffers {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_tree_cell $inst] || [is_delay_link $inst]} continue
+    set name [$inst getName]
+    foreach pattern $patterns {
+      if {[string match *$pattern* $name] && [regexp {^clkbuf_(\d+)_} $name -> level]} {
+        lappend buffers [list $level $inst]
+        break
+      }
+    }
+  }
+  set saved 0
+  foreach entry [lsort -integer -decreasing -index 0 $buffers] {
+    set inst [lindex $entry 1]
+    set own [[$inst getMaster] getName]
+    foreach size $sizes {
+      if {$size eq $own} break
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      estimate_parasitics -placement
+      if {[load_slew $inst] <= $slew_limit} {
+        incr saved
+        break
+      }
+      $inst swapMaster [[ord::get_db] findMaster $own]
+    }
+  }
+  estimate_parasitics -placement
+  puts "cts: $saved of [llength $buffers] register branch buffers downsized, slew within $slew_limit ps at $corner"
+}
+
+# Worst slew at the loads of a cell's output, in ps
+proc load_slew {inst} {
+  sta::worst_slack_cmd max
+  set worst 0.0
+  foreach iterm [[net_output $inst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set worst [expr {max($worst, [get_property [get_pins $name] slew_max])}]
+  }
+  return $worst
 }
 
 # Gives inst the master of candidates, or keeps its own, that brings the
@@ -420,6 +508,24 @@ proc shrink_delay_chains {link_master} {
   set chains {}
   foreach chain [delay_chains] {
     lappend chains [list [slow_rise_arrival [lindex $chain end] $slow] $chain]
+  }
+
+  # A chain whose branch buffers shrink ends earlier by what its branch
+  # gained, so that its sinks keep their arrival.
+  if {[info exists ::clock_branch_downsize]} {
+    set before [chain_downstream_delays $chains $slow]
+    downsize_branch_buffers $::clock_branch_downsize $::clock_branch_sizes $::clock_branch_slew $slow
+    set after [chain_downstream_delays $chains $slow]
+    set retargeted {}
+    foreach entry $chains {
+      lassign $entry target chain
+      set key [[lindex $chain end] getName]
+      if {[dict exists $before $key] && [dict exists $after $key]} {
+        set target [expr {$target - ([dict get $after $key] - [dict get $before $key])}]
+      }
+      lappend retargeted [list $target $chain]
+    }
+    set chains $retargeted
   }
 
   set master [[ord::get_db] findMaster $link_master]

@@ -23,6 +23,15 @@ set ::clock_delay_link       BUFx2_ASAP7_75t_L
 set ::clock_delay_trim_links {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set ::clock_delay_end_links  {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# The ungated register branches, mostly synchronizers, sit on BUFx12f
+# trees that drew 1.5 mW of the chip's 11.2 mW idle power (final netlists
+# of runs part-12 and top-11). Their buffers are made as small as a slew
+# of 40 ps at SS on estimated wires allows, and the chains above them are
+# trimmed to keep the branches' arrival.
+set ::clock_branch_downsize  {clk_core_regs clk_link_regs}
+set ::clock_branch_sizes     {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set ::clock_branch_slew      40.0
+
 # Gates clocked straight from these ports are root gates and stand beside
 # the clock pin. The other gates (the unpackers' extraction gates) stay
 # where placement put them, among their registers.
