@@ -743,7 +743,14 @@ skew         30 ps        50 ps        80 ps        20 ps of the 100 ps are left
 ============ ============ ============ ============ ============================================
 
 The top's own registers are balanced to the partitions' internal latency, so
-they see the same 595 ps. In the partition, the gated and ungated branches are
+they see the same 595 ps. At the top, the registers and the clock gates of
+each row hang on branches with delay chains from the row's tap, balanced by
+their registers' mean latency. The gates of one branch drive subtrees of 12
+to 322 registers, whose means lay up to 70 ps apart, so each gate that is
+early against the latest of its branch gets delay links of its own before
+its clock pin, and the chains are balanced again. In a trial on the top-12
+placement this took the top's skew at the tree stage from 85.3 to 59.2 ps
+with 50 such links. In the partition, the gated and ungated branches are
 balanced to the same insertion delay, and the clock pins of the 56 SRAMs count
 in the skew like registers. The tree builder balances the ungated branches with
 chains of its root buffer. Every link of such a chain but the last is made a

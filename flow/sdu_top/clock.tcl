@@ -487,59 +487,64 @@ proc balance_clock_branches {} {
   }
 
   set count 0
-  set step {}
-  set added {}
-  set last {}
-  for {set round 0} {$round < $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set means [branch_means]
-    set changed 0
-    foreach entry $::clock_branch_nets {
-      lassign $entry clock tap_net branch
-      set name [$branch getName]
-      if {![dict exists $means $name $slow]} continue
-      set mean [dict get $means $name $slow]
-      set target [dict get $targets $clock $slow]
-      if {[dict exists $last $name] && [dict get $added $name] != 0} {
-        set measured [expr {($mean - [dict get $last $name]) / [dict get $added $name]}]
-        if {$measured > 5.0} {
-          dict set step $name $measured
+  foreach pass {chains trimmed} {
+    set step {}
+    set added {}
+    set last {}
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+      estimate_parasitics -placement
+      set means [branch_means]
+      set changed 0
+      foreach entry $::clock_branch_nets {
+        lassign $entry clock tap_net branch
+        set name [$branch getName]
+        if {![dict exists $means $name $slow]} continue
+        set mean [dict get $means $name $slow]
+        set target [dict get $targets $clock $slow]
+        if {[dict exists $last $name] && [dict get $added $name] != 0} {
+          set measured [expr {($mean - [dict get $last $name]) / [dict get $added $name]}]
+          if {$measured > 5.0} {
+            dict set step $name $measured
+          }
         }
+        if {![dict exists $step $name]} {
+          dict set step $name 18.0
+        }
+        dict set last $name $mean
+        dict set added $name 0
+        set short [expr {$target - $mean}]
+        puts [format "cts: round %d %s mean %.1f ps, target %.1f ps, %.1f ps a chain buffer" \
+          $round $name $mean $target [dict get $step $name]]
+        set buffers [expr {int(round($short / [dict get $step $name]))}]
+        if {$buffers == 0} continue
+        set box [[chain_head $tap_net $branch] getBBox]
+        for {set i 0} {$i < $buffers} {incr i} {
+          set head [chain_head $tap_net $branch]
+          set inst [place_clock_cell $delay_buffer [format "%s_delay_%d" $name [incr count]] [$box xMin] [$box yMin]]
+          set net [clock_net [$inst getName]_clk]
+          [$head findITerm A] disconnect
+          [$head findITerm A] connect $net
+          [$inst findITerm A] connect $tap_net
+          [$inst findITerm Y] connect $net
+        }
+        for {set i 0} {$i > $buffers} {incr i -1} {
+          set head [chain_head $tap_net $branch]
+          if {$head eq $branch} break
+          set output [net_output $head]
+          set load [lindex [net_loads $output] 0]
+          $load disconnect
+          odb::dbInst_destroy $head
+          odb::dbNet_destroy $output
+          $load connect $tap_net
+        }
+        dict set added $name $buffers
+        set changed 1
       }
-      if {![dict exists $step $name]} {
-        dict set step $name 18.0
-      }
-      dict set last $name $mean
-      dict set added $name 0
-      set short [expr {$target - $mean}]
-      puts [format "cts: round %d %s mean %.1f ps, target %.1f ps, %.1f ps a chain buffer" \
-        $round $name $mean $target [dict get $step $name]]
-      set buffers [expr {int(round($short / [dict get $step $name]))}]
-      if {$buffers == 0} continue
-      set box [[chain_head $tap_net $branch] getBBox]
-      for {set i 0} {$i < $buffers} {incr i} {
-        set head [chain_head $tap_net $branch]
-        set inst [place_clock_cell $delay_buffer [format "%s_delay_%d" $name [incr count]] [$box xMin] [$box yMin]]
-        set net [clock_net [$inst getName]_clk]
-        [$head findITerm A] disconnect
-        [$head findITerm A] connect $net
-        [$inst findITerm A] connect $tap_net
-        [$inst findITerm Y] connect $net
-      }
-      for {set i 0} {$i > $buffers} {incr i -1} {
-        set head [chain_head $tap_net $branch]
-        if {$head eq $branch} break
-        set output [net_output $head]
-        set load [lindex [net_loads $output] 0]
-        $load disconnect
-        odb::dbInst_destroy $head
-        odb::dbNet_destroy $output
-        $load connect $tap_net
-      }
-      dict set added $name $buffers
-      set changed 1
+      if {!$changed} break
     }
-    if {!$changed} break
+    if {$pass eq "chains"} {
+      trim_gate_branches $slow
+    }
   }
 
   # branch buffer size
@@ -575,6 +580,64 @@ proc balance_clock_branches {} {
     }
   }
   puts "cts: $chains delay buffers on the branches after $round rounds"
+}
+
+# The gates on one branch differ in the depth of their subtrees, from 12 to
+# 322 registers, and their registers' means lay up to 70 ps apart around the
+# branch's mean (run top-11). Each gate that is early against the latest
+# gate of its branch gets delay links of its own before its clock pin, and
+# the branches' chains are then balanced again. One chain a gate, balanced
+# from the tap, did as well but took 253 links against 68 in a trial on the
+# top-12 placement, where these trims took 50.
+proc trim_gate_branches {corner} {
+  global delay_buffer
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set links 0
+  foreach entry $::clock_branch_nets {
+    lassign $entry clock tap_net branch
+    set gates {}
+    foreach net [tree_nets [net_output $branch]] {
+      lappend gates {*}[clock_gates_on $net]
+    }
+    if {[llength $gates] < 2} continue
+    set means {}
+    foreach gate $gates {
+      set registers [branch_registers $gate]
+      set values {}
+      dict for {pin corners} [dict get $latencies $clock] {
+        if {![dict exists $corners $corner]} continue
+        set name [string map {\\ {}} [file dirname [sta::get_full_name $pin]]]
+        if {$name in $registers} {
+          lappend values [expr {[dict get $corners $corner] * 1e12}]
+        }
+      }
+      if {[llength $values]} {
+        dict set means [$gate getName] [mean $values]
+      }
+    }
+    if {![dict size $means]} continue
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    foreach gate $gates {
+      if {![dict exists $means [$gate getName]]} continue
+      set early [expr {$latest - [dict get $means [$gate getName]]}]
+      set count [expr {int(round($early / 18.0))}]
+      if {$count < 1} continue
+      set pin [$gate findITerm CLK]
+      set input [$pin getNet]
+      set box [$gate getBBox]
+      $pin disconnect
+      for {set i 0} {$i < $count} {incr i} {
+        set link [place_clock_cell $delay_buffer [format "%s_trim_%d" [$branch getName] [incr links]] [$box xMin] [$box yMin]]
+        set net [clock_net [$link getName]_clk]
+        [$link findITerm A] connect $input
+        [$link findITerm Y] connect $net
+        set input $net
+      }
+      $pin connect $input
+      puts [format "cts: %s %.1f ps early on %s, %d trim links" [$gate getName] $early [$branch getName] $count]
+    }
+  }
+  puts "cts: $links trim links before the clock gates"
 }
 
 # ============================================================================
