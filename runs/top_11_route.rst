@@ -95,7 +95,7 @@ the drop sum.
 ================== ============================================================ =======
 Check              Figure                                                       Verdict
 ================== ============================================================ =======
-power ratio        idle 11.20 mW, load 65.70 mW, 17.0% (at most 15%)           fail
+power ratio        idle 11.20 mW, load 65.70 mW, 17.0% (at most 15%)            fail
 IR sum             VDD 0.275% + 1.740% = 2.015%, VSS 0.320% + 1.719% = 2.039%   fail
 clock hierarchy    clk_core insertion 626.0 ps, skew 127.3 ps at SS             fail
                    (partition sinks 520.8 to 590.7 ps, top registers 498.7 to

@@ -34,17 +34,17 @@ spine's 12 um once the three mesh straps are counted.
 The table lists the nets that cross a cut through the second and third
 rows of partitions, by their source.
 
-======================================== ================= ================
+======================================== ================== =================
 Source                                   Second row (y 135) Third row (y 197)
-======================================== ================= ================
-Lane chain (row outputs)                 398               396
-Other logic                              140               97
-Register bus rows (data, address, valid) 145               114
-Marker check crossing                    48                56
-Partition head status and pop            70                60
-Lane pick copies                         8                 30
-Scan, resets and lockups                 42                46
-======================================== ================= ================
+======================================== ================== =================
+Lane chain (row outputs)                 398                396
+Other logic                              140                97
+Register bus rows (data, address, valid) 145                114
+Marker check crossing                    48                 56
+Partition head status and pop            70                 60
+Lane pick copies                         8                  30
+Scan, resets and lockups                 42                 46
+======================================== ================== =================
 
 The lane chain alone fills more than half of the spine's tracks, and its
 width (two lanes of 48 bits for each of four regions) is set by the route
@@ -63,22 +63,22 @@ change the partition's supply straps in its abstract only (a scratch edit
 of the LEF, not a partition build). G is the partition floorplan change
 that was committed, through a real partition floorplan and placement.
 
-===== ===================================================== ========== ======= =========== =========
-Trial Change                                                Overflow   M6      Horizontal  Vertical
-===== ===================================================== ========== ======= =========== =========
-A     run top-11's placement (RTL of commit a88ac74)        10,038     7,296   7,836       2,202
-B     RTL and flow at f9edf53, part-12 views                11,278     8,256   8,684       2,594
-C     B, register block in a south band region, output      17,610     8,967   9,635       7,975
+===== ====================================================== ======== ===== ========== ========
+Trial Change                                                 Overflow M6    Horizontal Vertical
+===== ====================================================== ======== ===== ========== ========
+A     run top-11's placement (RTL of commit a88ac74)         10,038   7,296 7,836      2,202
+B     RTL and flow at f9edf53, part-12 views                 11,278   8,256 8,684      2,594
+C     B, register block in a south band region, output       17,610   8,967 9,635      7,975
       stage in a north band region
-D     B, register file in the select band beside the        11,420     7,408   8,013       3,407
+D     B, register file in the select band beside the         11,420   7,408 8,013      3,407
       select, register port south, output stage north
-E     B, corridor straps 0.144 um wide, no partition M6     5,287      2,776   3,083       2,204
+E     B, corridor straps 0.144 um wide, no partition M6      5,287    2,776 3,083      2,204
       wires in the corridor
-F     B, every second strap pair stops at the corridor      5,737      3,296   3,660       2,077
-G     F built by the partition floorplan (commit 746bd6d)   6,277      3,627   3,986       2,291
-H     G, two mesh stack columns in the spine instead of     5,601      3,393   3,750       1,851
+F     B, every second strap pair stops at the corridor       5,737    3,296 3,660      2,077
+G     F built by the partition floorplan (commit 746bd6d)    6,277    3,627 3,986      2,291
+H     G, two mesh stack columns in the spine instead of      5,601    3,393 3,750      1,851
       three (not kept), marker after the last row
-===== ===================================================== ========== ======= =========== =========
+===== ====================================================== ======== ===== ========== ========
 
 C and D empty the spine of cells. The spine's rows went from 58 to 64%
 full to 28 to 42%, and the overflow did not fall. C added the register
@@ -112,14 +112,40 @@ of 5.4 um, which it estimated at about 11 to 12.5 mV along the rails
 against the top's 11.2 mV share. With the IR sum already over its limit
 (2.015% and 2.039%), the spine keeps its three straps.
 
-4 Also found
+4 Clock tree trials
+===================
+
+The placement of G with the marker change (commit 804ec9f) went
+through the top's tree stage three times with the routed views of run
+part-12, which stand in for the rebuilt partition's. In run top-11 the
+registers below the gates of one branch had means up to 70 ps apart,
+because the gates drive subtrees of 12 to 322 registers and the branch's
+chain balances only their mean.
+
+=========================================== ============ ========= ===========
+Tree stage                                  Skew at SS   Links     Setup at SS
+=========================================== ============ ========= ===========
+gates of a row on one branch (as before)    85.3 ps      68        -101.9 ps
+one branch and chain a gate                 59.0 ps      253       -151.4 ps
+one branch a row, trim links before the     59.2 ps      64 + 50   -138.0 ps
+early gates
+=========================================== ============ ========= ===========
+
+The links are the chains' and the trims' BUFx2 cells.
+
+The setup figures are those of the tree stage before its repair, on
+estimated wires. The third form is the one committed: it reaches the same
+skew with a quarter of the extra links, which toggle at the full rate in
+idle. Each trim link is a BUFx2 of about 18 ps.
+
+5 Also found
 ============
 
 The whole sign-off of run top-11 failed the sdc check on the scan inputs'
 func-mode budget: 0.454 ns against at least 0.4545 ns. The SDC took half of
 the 909 ps period in integer arithmetic. It now divides by 2.0.
 
-5 Not done
+6 Not done
 ==========
 
 The top has not been routed on the rebuilt partition. The remaining
