@@ -15,7 +15,12 @@ changes of the first full pass (the partition's M6 corridor, the M7
 reserve between mesh straps and the denser partition grid) to a reader who
 had no part in them (F1 to F5). A fourth review put the register bus rows,
 the select band, the wider corridor and its keep-out file to a reader who
-had no part in them (G1 to G7).
+had no part in them (G1 to G7). A fifth review put the partition's
+shortened corridor straps, a new offset of the top's M7 mesh, the merge
+marker's move to the end of the lane chain and the flat check's shift-mode
+exception to a reader who had no part in them (H1 and H2). It proved the
+marker change equivalent on every register and output, and found no fault
+in the straps or the exception.
 
 The findings are listed below with their fixes and the testbench run or
 check that covers each of them.
@@ -129,6 +134,13 @@ G6 stale documents     Access time "about five" clk_reg cycles  low      Five or
 G7 dead bus stages     Kept whole, each bus row registered all  low      The bus rows are no longer kept whole, so    synthesis of run
                        eight request bits, 12 of them without            synthesis removes the unused stages.         top-07
                        a load.
+H1 mesh offset drop    Two M7 straps across the spine instead   medium   The offset change was withdrawn, and the     top-12 trials
+                       of three moved the partitions' feed               spine keeps its three straps.
+                       points and raised the partition's VDD
+                       drop from 0.28% to 0.35%, with the spine
+                       rails' stacks up to 8.7 um away.
+H2 stale feed counts   The specification gave 325 feed points   low      The specification gives the current counts   review of the text
+                       a rail, the file now holds 276 and 299.           (276 VDD, 299 VSS).
 ====================== ======================================== ======== ============================================ ======================
 
 Later work that changes the architecture is reviewed in the same way.
