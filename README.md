@@ -45,7 +45,12 @@ The top has not yet been routed with these changes.
 
 The idle-to-load power ratio, measured on the final netlists of both
 levels (runs part-12 and top-11), is 17.0% against the 15% target, so RTL
-freeze is not declared. `make signoff` has run from a clean checkout for
+freeze is not declared. An analysis of those netlists found about 1 mW of
+clock buffers that toggle in idle without need. The partition's clock tree
+now gives its ungated register branches small buffers and shrinks the
+delay links below the chains' forks, and the top's tree trims its early
+clock gates (59.2 ps of skew at the tree stage against 85.3 ps). These
+flow changes have been through the tree stage only. `make signoff` has run from a clean checkout for
 the partition (run part-12), not yet for the top.
 
 ## Targets and measured figures
