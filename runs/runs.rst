@@ -48,6 +48,7 @@ part-11   routed, signed off    22,929     +13.3    0.0      +6.1 FF     0      
 top-11    routed, sign-off      17,742     -167.5   -1,616   -20.9 FF    10,635   4,625 2,449      top_11_route.rst
 part-12   clean build, signed   23,337     +7.1     0.0      +5.0 FF     0        0     3,216      part_12_signoff.rst
 top-12    trial global routes   --         --       --       --          6,277    --    --         top_12_trials.rst
+part-13   routed, sign-off      23,389     -27.0    -2,510   +1.8 FF     0        0     3,221      part_13_signoff.rst
 ========= ===================== ========== ======== ======== =========== ======== ===== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

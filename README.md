@@ -41,7 +41,11 @@ to the partitions' M6 straps over their corridors, which took half of the
 tracks by which those nets climb to M7. The partition grid now stops every
 second strap pair at the corridor, which took the trial overflow from
 11,278 to 6,277. The marker now joins the lane chain after its last row.
-The top has not yet been routed with these changes.
+The partition was rebuilt with the shortened straps (run part-13). Its
+drop stays at 0.282% and 0.320%, DRC, LVS and routing pass, and with its
+routed views the top's trial overflow is 6,406, but its setup misses by
+27.0 ps at SS on the core reset's tree, which part-12 met. The top has
+not yet been routed with these changes.
 
 The idle-to-load power ratio, measured on the final netlists of both
 levels (runs part-12 and top-11), is 17.0% against the 15% target, so RTL
