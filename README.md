@@ -22,8 +22,9 @@ the register port. The placed top (run top-07) is in
 `doc/images/sdu_part_routed.png`.*
 
 The design is **not signed off**. The partition, built from the RTL with
-clock gating, signs off. A clean build of the committed flow (commit
-6d3f440, `make build-part`) gives SIGNOFF PASS with 29 checks (run
+clock gating, signed off with the flow of commit 6d3f440, though not yet
+with the current one (run part-13, below). A clean build of that flow
+(`make build-part`) gives SIGNOFF PASS with 29 checks (run
 part-12), with setup +7.1 ps at SS and hold +5.0 ps at FF in both modes, no
 slew or capacitance pin over its limit, and DRC and LVS clean. Run part-11
 passed first (28 checks, its figures recorded in `runs/signoff.csv`).
@@ -54,8 +55,9 @@ clock buffers that toggle in idle without need. The partition's clock tree
 now gives its ungated register branches small buffers and shrinks the
 delay links below the chains' forks, and the top's tree trims its early
 clock gates (59.2 ps of skew at the tree stage against 85.3 ps). These
-flow changes have been through the tree stage only. `make signoff` has run from a clean checkout for
-the partition (run part-12), not yet for the top.
+flow changes have been through the tree stage only. `make signoff` has
+run from a clean checkout for the partition (run part-12), not yet for
+the top.
 
 ## Targets and measured figures
 
