@@ -63,7 +63,9 @@ The drop with the shortened straps is within 0.01 points of part-12's, as
 the review's analysis had found (0.28% and 0.32%), and the drop sum with
 top-11 is 2.022% and 2.039%. The setup miss is the flow's, less the 30 ps
 by which the flow holds the reset later: the core reset's tree into the
-converter's constant registers. The function, logic and project checks
+converter's constant registers. On the worst path the reset passes two
+repair buffers with 55 and 33 loads, 155 ps on the second alone, before
+the register's enable logic. The function, logic and project checks
 were not run, since the RTL and netlist structure are those of part-12.
 
 4 The top on the routed views
