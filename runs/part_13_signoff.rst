@@ -81,5 +81,10 @@ confirms the trials' figure for the real partition.
 ======
 
 The partition of commit 577dee9 and later, with the clock tree changes
-for idle power, was started from a clean checkout (``make build-part``)
-at 03:17 and had not ended when this work had to land.
+for idle power, was started from a clean checkout of commit 84bed5a
+(``make build-part``) at 03:17. Its tree stage gave the figures of the
+trial (23 of 26 branch buffers downsized, 10 delay chains from 34 links
+to 25, setup +9.0 ps and hold +21.0 ps at SS), and its route ended clean
+(route_repair -65.2 ps at SS in the flow). It was in its first ECO round
+when this work had to land, so its final figures and sign-off are not
+recorded.
