@@ -186,6 +186,99 @@ puts [format "floorplan: %d select registers and %d cells of their logic (%.0f u
   [llength $select_registers] [llength $select_logic] $select_area $select_width $select_south $select_north]
 
 # ----------------------------------------------------------------------------
+# Band regions
+# ----------------------------------------------------------------------------
+# Logic that serves no row of partitions is kept out of the spine. Left to
+# the placer, 608 output registers sat in row 3 of the spine and 130 of the
+# register port's in row 0, beside the lane chains (run top-18). The output
+# stage goes to the north band and the register port to the south band.
+# The top's counters stay free: held in the select band beside the select,
+# or in the south band with the register port, they drew their wires
+# through the spine or over the partitions, and the global route
+# overflowed more (runs top-19 and top-20).
+# Each group takes its registers and the logic that only they read, short
+# of the lane row modules, which would otherwise pull the whole lane chain
+# after the output registers.
+proc private_cone {registers} {
+  global grouped
+  set members {}
+  foreach inst $registers {
+    dict set members [$inst getName] 1
+  }
+  set frontier $registers
+  while {[llength $frontier]} {
+    set next {}
+    foreach inst $frontier {
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+          if {![$driver isOutputSignal]} continue
+          set cell [$driver getInst]
+          set name [$cell getName]
+          if {[dict exists $members $name] || [dict exists $grouped $name]} continue
+          if {[[$cell getMaster] isBlock] || [is_register $cell] || [string first / $name] >= 0} continue
+          set private 1
+          foreach output [$cell getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+            if {[llength [[$output getNet] getBTerms]]} {
+              set private 0
+            }
+            foreach load [[$output getNet] getITerms] {
+              if {[$load isInputSignal] && ![dict exists $members [[$load getInst] getName]]} {
+                set private 0
+              }
+            }
+          }
+          if {$private} {
+            dict set members $name 1
+            lappend next $cell
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $members]
+}
+
+set grouped {}
+foreach inst [concat $select_registers $select_logic] {
+  dict set grouped [$inst getName] 1
+}
+
+set band_west    $strip
+set band_east    [expr {$die_width - $strip}]
+set north_south  [expr {$south + 3 * $row_pitch + $band + $partition_height + $channel_halo}]
+set core_north   [expr {$die_height - $row_height}]
+set band_regions [list \
+  output_stage  {^(route_(data|valid|eoc)|u_merge_\d\.(lane[01]_q|lane_(valid|eoc)_q|route_eoc))\\?[\[$]} \
+                [list $band_west $north_south $band_east $core_north] \
+  register_port {^(u_reg_port\.|reg_(rdata|ack)\\?[\[$])} \
+                [list $band_west $row_height $band_east [expr {$south - $channel_halo}]]]
+
+foreach {group_name pattern box} $band_regions {
+  set registers {}
+  foreach inst [$block getInsts] {
+    if {[is_register $inst] && ![dict exists $grouped [$inst getName]] && [regexp -- $pattern [$inst getName]]} {
+      lappend registers $inst
+    }
+  }
+  if {![llength $registers]} {
+    error "floorplan: no register for the $group_name region"
+  }
+  set members [private_cone $registers]
+  set region [odb::dbRegion_create $block $group_name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+  set group [odb::dbGroup_create $region $group_name]
+  foreach name $members {
+    $group addInst [$block findInst $name]
+    dict set grouped $name 1
+  }
+  puts [format "floorplan: %s region, %d registers and %d cells of their logic, y %.1f to %.1f um" \
+    $group_name [llength $registers] [expr {[llength $members] - [llength $registers]}] [lindex $box 1] [lindex $box 3]]
+}
+
+# ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 # Each link pin faces the partition pin that it feeds, on the same M4 track,
