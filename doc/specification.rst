@@ -1055,7 +1055,6 @@ band adds 8.64 um for a channel of 9.99 um. The spine is 12 um, and every
 channel is within the limit of 12 um (Oskaloosa-SDU requirements, section
 4). The bands are as narrow as their cells allow, so that the die, 303.9 x
 321.3 um, stays within 6% of square. The select band holds the merges' select, ``head_pop`` and credit
-registers and their later beat stages with the crossing and check
 registers across the spine, where the rows give the select's logic room in
 both directions. The select's region is placed at 40% density, below the
 55% of the rest, because at 7.83 um and 55% it held 466 of the 511 detailed
@@ -1064,8 +1063,7 @@ band holds the lane and output registers and the credit input registers.
 Placement regions keep the select, the output stage and the register port
 in their bands until timing repair. Without them the placer left 608
 output registers in row 3 of the spine and the register port's registers
-in row 0, and the merges' second beat stage in row 2 (runs top-18 and
-top-21).
+in row 0 (run top-18).
 Its 18.1 um give about 660 horizontal tracks on M4 and M6 for the 400
 wires that fan out from the top of the spine to their pins. The south band
 holds the register port, the fast control, the reset synchronizers and the

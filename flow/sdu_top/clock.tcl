@@ -208,38 +208,6 @@ proc arrange_placement {} {
     $inst setLocation $x $y
   }
   puts "place: [dict size $rows] lane chain, lane select and register bus cells moved beside their rows ([dict size $glue] inverters and buffers), $aligned to the height of their pins"
-
-  # clock gates beside their registers
-  # The access gate of the top's registers lay 70 um from them, at the edge
-  # of the select region that holds part of its enable logic, and its
-  # branch spread from 468.8 to 587.2 ps at the tree stage (run top-22).
-  # A gate more than 5 um outside its loads' bounding box moves to the
-  # middle of it.
-  set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-  set gates  0
-  set worst  0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master findMTerm GCLK] eq "NULL" || [$master findMTerm ENA] eq "NULL"} continue
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net eq "NULL"} continue
-    set boxes [lmap load [$net getITerms] {expr {[$load isInputSignal] ? [$load getBBox] : [continue]}}]
-    if {![llength $boxes]} continue
-    set x_min [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
-    set x_max [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
-    set y_min [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
-    set y_max [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
-    set box [$inst getBBox]
-    if {[$box xMax] > $x_min - $margin && [$box xMin] < $x_max + $margin &&
-        [$box yMax] > $y_min - $margin && [$box yMin] < $y_max + $margin} continue
-    lassign [$inst getLocation] old_x old_y
-    set x [expr {($x_min + $x_max - [$master getWidth]) / 2}]
-    set y [expr {($y_min + $y_max - [$master getHeight]) / 2}]
-    set worst [expr {max($worst, (abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron]))}]
-    $inst setLocation $x $y
-    incr gates
-  }
-  puts [format "place: %d clock gates moved to their registers, at most %.1f um" $gates $worst]
 }
 
 # ============================================================================

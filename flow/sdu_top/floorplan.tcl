@@ -115,13 +115,89 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # about equally long. They lie in the select band across the spine rather
 # than in the spine itself: placed in the 12 um spine, the merges' logic
 # spread along its height, every net between its cells ran vertically, and
-# the spine's global route overflowed (run top-05).
+# the spine's global route overflowed (run top-05). The lane and output
+# registers are left to the placer.
 proc is_register {inst} {
   return [expr {[[$inst getMaster] findMTerm CLK] ne "NULL"}]
 }
 
-# A group takes its registers and the logic that only they read, short of
-# the lane row modules, which would otherwise pull the whole lane chain
+set frontier {}
+foreach name $partitions {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {[regexp {^head_(next_)?(valid|eoc)\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend frontier [$iterm getNet]
+    }
+  }
+}
+set select_registers {}
+set select_logic {}
+set seen {}
+while {[llength $frontier]} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set name [$inst getName]
+      if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} continue
+      dict set seen $name 1
+      if {[is_register $inst]} {
+        lappend select_registers $inst
+        continue
+      }
+      # Repair may remove a buffer, which must then not be left in a group
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        lappend select_logic $inst
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+  }
+  set frontier $next
+}
+if {![llength $select_registers]} {
+  error "floorplan: the head status reaches no register"
+}
+# The select's logic goes into the region with its registers, because the
+# placer keeps every other cell out of a region: left outside, the logic
+# piled up at both ends of it (run top-05). The region is sized for the
+# cells at the placement density.
+set select_area 0.0
+foreach inst [concat $select_registers $select_logic] {
+  set master [$inst getMaster]
+  set select_area [expr {$select_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
+}
+set select_south [expr {$band_south + $channel_halo}]
+set select_north [expr {$band_north - $channel_halo}]
+set select_width [expr {max($spine, $select_area / ($select_density * ($select_north - $select_south)))}]
+set select_box [list \
+  [expr {round(($spine_centre - $select_width / 2) * $dbu)}] [expr {round($select_south * $dbu)}] \
+  [expr {round(($spine_centre + $select_width / 2) * $dbu)}] [expr {round($select_north * $dbu)}]]
+set region [odb::dbRegion_create $block merge_select]
+odb::dbBox_create $region {*}$select_box
+set group [odb::dbGroup_create $region merge_select]
+foreach inst [concat $select_registers $select_logic] {
+  $group addInst $inst
+}
+puts [format "floorplan: %d select registers and %d cells of their logic (%.0f um2) in a %.1f um wide region of the select band, y %.1f to %.1f um" \
+  [llength $select_registers] [llength $select_logic] $select_area $select_width $select_south $select_north]
+
+# ----------------------------------------------------------------------------
+# Band regions
+# ----------------------------------------------------------------------------
+# Logic that serves no row of partitions is kept out of the spine. Left to
+# the placer, 608 output registers sat in row 3 of the spine and 130 of the
+# register port's in row 0, beside the lane chains (run top-18). The output
+# stage goes to the north band and the register port to the south band.
+# The top's counters stay free: held in the select band beside the select,
+# or in the south band with the register port, they drew their wires
+# through the spine or over the partitions, and the global route
+# overflowed more (runs top-19 and top-20).
+# Each group takes its registers and the logic that only they read, short
+# of the lane row modules, which would otherwise pull the whole lane chain
 # after the output registers.
 proc private_cone {registers} {
   global grouped
@@ -165,108 +241,11 @@ proc private_cone {registers} {
   return [dict keys $members]
 }
 
-
-set frontier {}
-foreach name $partitions {
-  foreach iterm [[$block findInst $name] getITerms] {
-    if {[regexp {^head_(next_)?(valid|eoc)\[} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend frontier [$iterm getNet]
-    }
-  }
-}
-set select_registers {}
-set select_logic {}
-set seen {}
-while {[llength $frontier]} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set name [$inst getName]
-      if {[dict exists $seen $name] || [[$inst getMaster] isBlock]} continue
-      dict set seen $name 1
-      if {[is_register $inst]} {
-        lappend select_registers $inst
-        continue
-      }
-      # Repair may remove a buffer, which must then not be left in a group
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        lappend select_logic $inst
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend next [$output getNet]
-        }
-      }
-    }
-  }
-  set frontier $next
-}
-if {![llength $select_registers]} {
-  error "floorplan: the head status reaches no register"
-}
 set grouped {}
 foreach inst [concat $select_registers $select_logic] {
   dict set grouped [$inst getName] 1
 }
 
-# The merges' later beat stages and crossing registers join the select.
-# Left free, the second beat stage with its crossing and check registers
-# sat in row 2 of the spine, about 200 registers where the route overflowed
-# most (run top-21).
-set core_registers {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[is_register $inst] && ![dict exists $grouped $name] && [regexp {^u_merge_\d\.} $name]
-      && ![regexp {^u_merge_\d\.(g_pick|g_row|lane[01]_q|lane_(valid|eoc)_q|route_eoc)} $name]} {
-    lappend core_registers $inst
-  }
-}
-foreach name [private_cone $core_registers] {
-  set inst [$block findInst $name]
-  if {[is_register $inst]} {
-    lappend select_registers $inst
-  } elseif {![string match BUF* [[$inst getMaster] getName]]} {
-    lappend select_logic $inst
-  }
-  dict set grouped $name 1
-}
-# The select's logic goes into the region with its registers, because the
-# placer keeps every other cell out of a region: left outside, the logic
-# piled up at both ends of it (run top-05). The region is sized for the
-# cells at the placement density.
-set select_area 0.0
-foreach inst [concat $select_registers $select_logic] {
-  set master [$inst getMaster]
-  set select_area [expr {$select_area + [micron [$master getWidth]] * [micron [$master getHeight]]}]
-}
-set select_south [expr {$band_south + $channel_halo}]
-set select_north [expr {$band_north - $channel_halo}]
-set select_width [expr {max($spine, $select_area / ($select_density * ($select_north - $select_south)))}]
-set select_box [list \
-  [expr {round(($spine_centre - $select_width / 2) * $dbu)}] [expr {round($select_south * $dbu)}] \
-  [expr {round(($spine_centre + $select_width / 2) * $dbu)}] [expr {round($select_north * $dbu)}]]
-set region [odb::dbRegion_create $block merge_select]
-odb::dbBox_create $region {*}$select_box
-set group [odb::dbGroup_create $region merge_select]
-foreach inst [concat $select_registers $select_logic] {
-  $group addInst $inst
-}
-puts [format "floorplan: %d select registers and %d cells of their logic (%.0f um2) in a %.1f um wide region of the select band, y %.1f to %.1f um" \
-  [llength $select_registers] [llength $select_logic] $select_area $select_width $select_south $select_north]
-
-# ----------------------------------------------------------------------------
-# Band regions
-# ----------------------------------------------------------------------------
-# Logic that serves no row of partitions is kept out of the spine. Left to
-# the placer, 608 output registers sat in row 3 of the spine and 130 of the
-# register port's in row 0, beside the lane chains (run top-18). The output
-# stage goes to the north band and the register port to the south band.
-# The top's counters stay free: held in the select band beside the select,
-# or in the south band with the register port, they drew their wires
-# through the spine or over the partitions, and the global route
-# overflowed more (runs top-19 and top-20).
 set band_west    $strip
 set band_east    [expr {$die_width - $strip}]
 set north_south  [expr {$south + 3 * $row_pitch + $band + $partition_height + $channel_halo}]
