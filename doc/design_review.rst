@@ -152,11 +152,14 @@ H4 new gate level      The converter's gates add a clock level  medium   The tre
                        stage paths and q_entry into the queue            met at every corner after the ECO (+2.0 ps   slack and clocks)
                        SRAM face new skew.                               at FF). The skew through the hierarchy waits
                                                                          for a routed top.
-H5 spine demand        About 850 nets cross each row of         high     Open. The corridors' M6 is not the limit (a  runs top-13 to top-18
+H5 spine demand        About 850 nets cross each row of         high     Open. The corridors' M6 is not the limit (a  runs top-13 to top-25
                        partitions in the spine, 384 of them              smaller reserve gave more overflow), and
                        lane chain bits, against about 600                moving the pick inverters to their rows
-                       vertical tracks, so every top route               changed the count little. It needs fewer
-                       overflows in and beside the spine.                nets a row or more tracks.
+                       vertical tracks, so every top route               changed the count little. Placement regions
+                       overflows in and beside the spine.                for the output stage and the register port
+                                                                         took the overflow from 4,942 to 3,994, and
+                                                                         row 2 keeps most of it. It needs fewer nets
+                                                                         a row or more tracks.
 ====================== ======================================== ======== ============================================ ======================
 
 Later work that changes the architecture is reviewed in the same way.

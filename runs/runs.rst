@@ -55,6 +55,13 @@ part-15   swap stage, signed    23,649     +4.0     0.0      +2.0 FF     0      
 top-16    global route, stopped --         -95.8    -3,285   +7.7        5,763    --     --         top_16_18.rst
 top-17    global route, stopped --         -18.4    -18.4    -0.2        5,065    --     --         top_16_18.rst
 top-18    routed, sign-off      18,837     -114.3   -434     -7.5 FF     4,942    10,221 2,566      top_16_18.rst
+top-19    global route, stopped --         -188.5   -3,083   +24.7       46,392   --     --         top_19_25.rst
+top-20    global route, stopped --         +30.8    0.0      +10.9       5,764    --     --         top_19_25.rst
+top-21    DR pass 1, stopped    --         +41.0    0.0      +31.0       3,994    20,821 --         top_19_25.rst
+top-22    DR pass 1, stopped    --         +15.9    0.0      +23.3       2,930    --     --         top_19_25.rst
+top-23    tree stage, stopped   --         +20.6    0.0      +16.5       --       --     --         top_19_25.rst
+top-24    tree stage, stopped   --         +9.4     0.0      +29.8       --       --     --         top_19_25.rst
+part-16   make, signed off      23,649     +4.0     0.0      +2.0 FF     0        0      3,236      part_16_make.rst
 ========= ===================== ========== ======== ======== =========== ======== ====== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF
