@@ -76,13 +76,18 @@ proc port_domain {port} {
   return ""
 }
 
-# Clock roots of the registers and ports within a few gates of a D pin
+# Clock roots of the registers and ports within a few gates of a D pin.
+# Buffers and inverters count as no gate, because timing-driven global
+# placement buffers long nets before the stitch: four of its buffers on
+# the core reset hid a first stage in the register port from a search of
+# four levels, and a chain of the top ended on it (run top-25).
 proc source_domains {iterm levels} {
   set roots {}
   set frontier [list $iterm]
   for {set level 0} {$level < $levels} {incr level} {
     set next {}
-    foreach pin $frontier {
+    for {set index 0} {$index < [llength $frontier]} {incr index} {
+      set pin [lindex $frontier $index]
       set net [$pin getNet]
       if {$net eq "NULL"} continue
       set port [net_input_port $net]
@@ -98,8 +103,12 @@ proc source_domains {iterm levels} {
         continue
       }
       if {[[$inst getMaster] isBlock]} continue
+      set through [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
       foreach input [$inst getITerms] {
-        if {[$input isInputSignal]} {
+        if {![$input isInputSignal]} continue
+        if {$through} {
+          lappend frontier $input
+        } else {
           lappend next $input
         }
       }
