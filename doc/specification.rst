@@ -1038,8 +1038,8 @@ current netlist (5.1), as given below.
 ======== ================================================================== ========
 Size     Parts                                                              Total
 ======== ================================================================== ========
-width    6.0 um link strip, 140.0 um partition, 12.0 um spine, 140.0 um     303.9 um
-         partition, 6.0 um link strip
+width    5.4 um link strip, 139.8 um partition, 12.0 um spine, 139.8 um     302.3 um
+         partition, 5.4 um link strip
 height   10.8 um south band, 4 x 69.9 um partitions, 2 x 1.35 um channels,  321.3 um
          9.99 um select band, 18.1 um north band
 ======== ================================================================== ========
@@ -1053,8 +1053,13 @@ top's. The channel between two partitions is what rounds the partition height
 up to that grid, except between the second and third rows, where the select
 band adds 8.64 um for a channel of 9.99 um. The spine is 12 um, and every
 channel is within the limit of 12 um (Oskaloosa-SDU requirements, section
-4). The bands are as narrow as their cells allow, so that the die, 303.9 x
-321.3 um, stays within 6% of square. The select band holds the merges' select, ``head_pop`` and credit
+4). The bands are as narrow as their cells allow, so that the die, 302.3 x
+321.3 um, stays within 6% of square. The M7 mesh is laid out from the
+spine's centre line (5.6), so the link strips set where its outermost
+straps fall, and each strip is narrowed by sites until those straps lie
+at least 1 um from the die edge, clear of the link pins' access. With
+6.0 um strips a strap lay 0.54 um from the edge and the router left 735
+violations beside the link pins (run top-25). The select band holds the merges' select, ``head_pop`` and credit
 registers across the spine, where the rows give the select's logic room in
 both directions. The select's region is placed at 40% density, below the
 55% of the rest, because at 7.83 um and 55% it held 466 of the 511 detailed
@@ -1071,7 +1076,7 @@ clock entry. The floorplan is shown in figure 2.
 
 .. code-block:: text
 
-   Figure 2. Top floorplan (302 x 319 um)
+   Figure 2. Top floorplan (302 x 321 um)
 
    +--------------------------------------------------------------+
    |       north band (18 um): lane and output registers          |

@@ -30,6 +30,21 @@ set partition_grid   2.16
 
 set strip            [snap_to $link_strip $site_width]
 set spine            [expr {floor($spine_width / $site_width) * $site_width}]
+
+# The M7 mesh is laid out from the spine's centre line (below), so the
+# strips set where its outermost straps fall. A strap 0.54 um from the
+# die edge put its via stacks beside the link pins, and the router left
+# 735 violations there (run top-25). Each strip narrows by sites until the
+# outermost straps keep their distance from the edge.
+set site_dbu         [expr {round($site_width * $dbu)}]
+set strip_dbu        [expr {round($strip * $dbu)}]
+set half_pitch_dbu   [expr {round($mesh_m7_pitch * $dbu / 2)}]
+set centre_dbu       [expr {round(($partition_width + $spine / 2) * $dbu)}]
+while {($strip_dbu + $centre_dbu) % $half_pitch_dbu < round($mesh_edge_clear * $dbu)} {
+  incr strip_dbu -$site_dbu
+}
+set strip            [expr {$strip_dbu / double($dbu)}]
+
 set south            [snap_to $south_band $partition_grid]
 set north            [snap_to $north_band $row_height]
 set row_pitch        [expr {ceil(($partition_height + $partition_channel) / $partition_grid - 1e-6) * $partition_grid}]
@@ -47,8 +62,8 @@ initialize_floorplan \
   -site      $site_name
 source $platform_dir/openRoad/make_tracks.tcl
 
-puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, spine %.3f um, channels %.3f and %.3f um" \
-  $die_width $die_height $partition_width $partition_height $spine $channel [expr {$channel + $band}]]
+puts [format "floorplan: die %.3f x %.3f um, partition %.3f x %.3f um, link strips %.3f um, spine %.3f um, channels %.3f and %.3f um" \
+  $die_width $die_height $partition_width $partition_height $strip $spine $channel [expr {$channel + $band}]]
 
 # ----------------------------------------------------------------------------
 # Partitions

@@ -54,6 +54,7 @@ set reserve_stripes       10
 set reserve_spine_clear   28.0
 set mesh_m7_width         0.544
 set mesh_m7_pitch         10.8
+set mesh_edge_clear       1.0
 set mesh_upper_width      1.5
 set mesh_upper_pitch      5.0
 set mesh_m8_offset        1.0
