@@ -105,7 +105,107 @@ top-23.
 Top-25 is the top of commit b05f9c0 (the regions of top-21) at the pinned
 eight threads, on part-15's routed views, with the detailed route cut to
 three passes in the run's checkout, as in top-18, so that it reaches its
-sign-off within the day.
+sign-off within the day. Synthesis and the partition's views were held
+(``make -o``). Its stages up to the tree equal those of top-21.
+
+.. code-block:: text
+
+   place SS  setup WNS      8.8 ps  TNS        0.0 ps  hold WNS     17.1 ps
+   cts clk_core SS  insertion  464.7 ps  skew  66.3 ps  sinks  2608  budget 595 / 30 ps
+   cts SS  setup WNS     93.0 ps  TNS        0.0 ps  hold WNS     19.9 ps
+   Total          3093105        609778           19.71%            10 / 16 / 3994
+   route_repair SS  setup WNS     41.0 ps  TNS        0.0 ps  hold WNS     31.0 ps
+   route_repair FF  setup WNS    238.6 ps  TNS        0.0 ps  hold WNS     -1.4 ps
+   route: detailed routing ended with 8428 violations, kept for sign-off
+   final clk_core SS  insertion  598.1 ps  skew 103.8 ps  sinks  2608  budget 595 / 30 ps
+   final SS  setup WNS   -100.0 ps  TNS     -520.7 ps  hold WNS     31.5 ps
+   final FF  setup WNS    236.2 ps  TNS        0.0 ps  hold WNS    -11.4 ps
+
+The table compares it with top-18.
+
+=============================== ========== ==========
+Figure                          top-18     top-25
+=============================== ========== ==========
+Hold buffers, tree stage        2,885      2,469
+Global route overflow           4,942      3,994
+Router violations, pass 1       23,775     20,821
+Router violations, pass 2       10,591     8,961
+Router violations, pass 3       10,221     8,428
+of them in the spine            9,338      6,766
+Setup at SS, final              -114.3 ps  -100.0 ps
+Hold at FF, final               -7.5 ps    -11.4 ps
+Cells, routed                   18,837     14,775
+=============================== ========== ==========
+
+Of the 1,057 violations outside the spine and its corridors, 867 lie in
+the link strips, 735 of them 0.3 um from the die's west and east edges,
+beside the link pins. The
+mesh, now laid out from the spine's centre line (commit 86f5a80), put a
+VSS strap 0.54 um from each edge, and its via stacks to the rails block
+the pins' access (shorts and cut spacing of VSS against ``link_data``
+nets). Top-18's mesh, laid out from the core's edge, had its edge strap
+at 1.0 um, and top-18 left 68 violations outside the spine and its
+corridors. Commit e6c0a66 narrows the link
+strips from 6.0 to 5.4 um, which moves the outermost straps to 5.35 um
+from the edges, and regenerates the partition's feed points. That has
+run to the floorplan stage only, where the partition's IR check on the
+new feed points reads 0.32% (VDD) and 0.28% (VSS).
+
+4 Sign-off of top-25
+====================
+
+The whole sign-off ran on the final database in the run's checkout, with
+part-16's sign-off report beside it. It gave SIGNOFF FAIL with 20 checks
+passed; lock was not applicable, because the checkout had no locked
+limits beside it.
+
+============ ======== =================================================================
+Check        Verdict  Main figure
+============ ======== =================================================================
+slack        open     setup -100.0 ps at SS in func (14 endpoints, TNS -0.52 ns), hold -11.4 ps at FF in both modes (11 endpoints)
+electrical   open     263 pins over the 0.32 ns slew limit at SS, worst 0.493 ns, on lane row cells
+clocks       open     clock pin slew 135.0 ps at TT on 65 of 2,712 pins (limit 60 ps)
+lvs          open     254 shorts from the router's violations, one of them VDD to VSS
+routing      open     the router's 8,428 violations
+drc          open     16 of 19 rule items fail on the 205 windows that the deck ran, among them 4,043 M4.W.3 markers on the register files' pins
+ir           fail     passes (VDD 1.20%, VSS 1.48% against 1.6%); fails because the pending row of top-18's miss was left
+crossings    fail     a scan chain ends on the first stage of the register port's core-ready synchronizer
+record       fail     the run's figures were not recorded
+levels       pass     (failed in top-18's first run)
+============ ======== =================================================================
+
+The crossings miss is new. Timing-driven global placement had put four
+buffers on the core reset ahead of that synchronizer, and the scan
+stitch's search for synchronizer stages, four levels deep, did not reach
+the reset through them, so the stage was taken for a plain register and
+ended the chain's clk_reg segment. The search now walks through buffers
+and inverters without counting them (commit e675018). In a placement of
+the top with the change the stage lies inside its segment, and the
+partition's placed database is the same file as before.
+
+5 Own checks of top-25
+======================
+
+The project's checks ran on the final netlists and layouts of top-25 and
+of part-15, whose files part-16 reproduced.
+
+======================== ======== ==============================================================
+Check                    Verdict  Figure
+======================== ======== ==============================================================
+scan shift, top          pass     8 chains through the top and all eight partitions, 3,564 to 3,579 shift cycles
+SLVT share, top          pass     19.2% of 14,775 cells (limit 28%)
+rules, top               fail     74 clock trunk nets off M6-M7 beyond pin access; padding and M7 reserve clean
+flat timing              fail     setup -101.06 ps at SS in func, hold -11.83 ps at FF in both modes
+clock hierarchy          fail     clk_core at SS: insertion 488.6 to 597.5 ps (target 595), skew 108.9 ps (target 100)
+idle power ratio         pass     14.2% (idle 9.460 mW, load 66.441 mW, standard cells at TT, target 15%)
+IR sum                   pass     VDD 0.318% + 1.197% = 1.516%, VSS 0.281% + 1.481% = 1.761% (limit 2% each)
+======================== ======== ==============================================================
+
+The reset check was not run again, since it simulates the synthesized
+netlists, which top-25 shares with top-18. The top's own registers had
+66.3 ps of skew at the tree stage and 103.8 ps on the routed wires, which
+take detours in the spine, so the top's tree is the late end of the
+hierarchy's skew, as in top-18.
 
 4 What is left in the spine
 ===========================

@@ -11,15 +11,16 @@ SRAMs and is hardened once and placed eight times. The top `sdu_top` holds the
 per-region merge, the register port and the clock, reset and fast-control
 distribution.
 
-![Routed top level, run top-18](doc/images/sdu_top_routed.png)
+![Routed top level, run top-25](doc/images/sdu_top_routed.png)
 
-*The routed top level of the frozen RTL (run top-18): two columns of four
+*The routed top level of the frozen RTL (run top-25): two columns of four
 partitions, the east column mirrored, the merge spine between them, whose
 wires fill M7 over the spine and over the partitions' inner corridors, the
-select band across the middle and the bands for the link buffers, the
-output stage and the register port. The placed top (run top-07) is in
-`doc/images/sdu_top_place.png`, the routed partition of the frozen RTL
-(run part-15) in `doc/images/sdu_part_routed.png`.*
+select band across the middle, the output stage in the north band and the
+register port in the south band, and the link strips at the west and east
+edges. The placed top (run top-07) is in `doc/images/sdu_top_place.png`,
+the routed partition of the frozen RTL (run part-15) in
+`doc/images/sdu_part_routed.png`.*
 
 The design is **not signed off**: its partition is, its top is not. The
 RTL is frozen at commit 8b93cc7 (specification, section 9), and the
@@ -29,36 +30,42 @@ after one ECO round and a Vt swap stage: setup +4.0 ps at SS and hold
 DRC, LVS, equivalence, gate-level simulation, clocks and IR (0.318%)
 clean. Its core skew is 62.3 ps at SS, over the flow's 50 ps budget for
 the partition, because the converter's clock gates add a level (design
-review, H4). Its build ran stage by stage over held earlier stages. The
-partition of the RTL before the last gating passed from a clean build of
-the flow (run part-12, SIGNOFF PASS with 29 checks).
+review, H4). `make build-part` from a clean checkout reproduced part-15
+file for file (equal MD5 sums of the final netlist and GDS), and
+`make signoff-part` on that build gave SIGNOFF PASS with 28 checks (run
+part-16; the lock check had no locked limits beside the clone).
 
-The top of the frozen RTL (run top-18, on part-15's views) went to GDS
+The top of the frozen RTL (run top-25, on part-15's views) went to GDS
 with its detailed route cut to three passes, and through a whole
-sign-off: SIGNOFF FAIL with 22 checks passed on the signed-off
-partition's views (the levels check included), where only the record
-check fails outright, because this run's figures were not recorded, and
-every other miss is on the pending list. The router left 10,221 violations, 9,338
-of them in the spine (13,252 after three passes in top-13). Setup misses by 114.3
-ps at SS on 12 lane chain endpoints and hold by 7.5 ps at FF on 3 scan
-inputs, 276 pins are over the slew limit, the pick registers' clock pins
-see 131 ps of slew at TT, and LVS finds 368 shorts. The VDD drop reads
-2.28% at the spine's east edge, because the mesh lost its via stacks
-there on the narrower outline, while VSS (1.09%) meets the top's 1.6%. The floorplan now lays the mesh out from
-the spine's centre and checks the stacks, which has not yet been built
-through sign-off. About 850 nets cross each row of partitions in the spine
-against about 600 vertical tracks (design review, H5), so the top's route
-needs fewer nets a row or more tracks before it can close.
+sign-off in both modes: SIGNOFF FAIL with 20 checks passed. The levels check passes on part-16's
+sign-off; ir fails only because its pending row had outlived the miss,
+and record because this run's figures, from a checkout with a cut route,
+were not recorded.
+Placement regions now keep the output stage in the north band and the
+register port in the south band, which took the global route overflow
+from 4,942 to 3,994 and the router's violations after three passes from
+10,221 to 8,428 (6,766 of them in the spine). Setup misses by 100.0 ps at
+SS on 14 lane chain endpoints and hold by 11.4 ps at FF on 11 scan
+inputs, 263 pins are over the slew limit, 65 clock pins see up to 135 ps
+of slew at TT, and LVS finds 254 shorts. The top's static drop now meets
+its 1.6% (VDD 1.20%, VSS 1.48%), with the mesh laid out from the spine's
+centre. Two faults found in this run are fixed in the flow and not yet
+built: a scan chain ended on a synchronizer's first stage, which failed
+the crossings check, and the mesh's outermost straps lay 0.54 um from the
+die edge, where 735 of the router's violations sat beside the link pins.
+About 830 nets cross each row of partitions in the spine against about
+600 vertical tracks (design review, H5), so the top's route needs fewer
+nets a row or more tracks before it can close.
 
-On the final netlists of top-18 and of part-15 (from its first swap
-stage, one flop short of the signed-off netlist's SLVT cells) with their
-extracted parasitics, the idle-to-load power ratio is 14.2% (idle 9.444 mW, load
-66.611 mW, target 15%). Through the hierarchy the core clock reaches every
-sink between 485.3 and 585.7 ps at SS, inside the 595 ps target, with
-100.4 ps of skew against 100 ps. `make signoff` has run from a clean
-checkout for the partition (run part-12), not yet for the top, and not
-for the frozen RTL: part-15 and top-18 were built stage by stage with
-`make -o` over held stages (their records say which).
+On the final netlists of top-25 and of part-15 with their extracted
+parasitics, the idle-to-load power ratio is 14.2% (idle 9.460 mW, load
+66.441 mW, target 15%). Through the hierarchy the core clock reaches its
+sinks between 488.6 and 597.5 ps at SS, 2.5 ps over the 595 ps target,
+with 108.9 ps of skew against 100 ps, because the top's own registers
+gained 37 ps of skew on the route's detours in the spine. `make signoff`
+has not yet run through the top in one build: the partition's half is
+part-16, and the top's stages up to the clock tree ran in the same build
+folder at commit b05f9c0, before the last floorplan change.
 
 ## Targets and measured figures
 
@@ -71,22 +78,22 @@ typical-only models.
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 909 ps at SS and FF, every mode | SIGNOFF PASS on the frozen RTL: setup +4.0 ps at SS, hold +2.0 ps at FF, both modes (part-15); from a clean build on the RTL before the last gating +7.1 ps and +5.0 ps (part-12) | part-15, part-12 |
-| Core clock, top | 909 ps at SS and FF, every mode | sign-off of the frozen RTL: setup -114.3 ps at SS in func (12 endpoints, lane chain paths from the pick registers), hold -7.5 ps at FF in both modes (3 scan inputs), on a route cut to three passes; +62.9 ps and +2.9 ps after the route stage's repair on global-route wires | top-18 |
+| Core clock, top | 909 ps at SS and FF, every mode | sign-off of the frozen RTL: setup -100.0 ps at SS in func (14 endpoints, lane chain paths from the pick registers), hold -11.4 ps at FF in both modes (11 endpoints, scan inputs), on a route cut to three passes; +41.0 ps and -1.4 ps after the route stage's repair on global-route wires | top-25 |
 | Sustained throughput | >= 20 stubs a crossing a partition | 20.0 stubs a crossing, 0 dropped | part-10 (bench) |
 | Latency, deskew read to queue write | <= 9 core cycles | 7 stages, 6 periods (pipeline count, not measured by the bench) | specification 6.2 |
 | Partition cells | about 21,000 | 20,607 at synthesis, 23,649 placed and routed (LINKS = 3) | part-15 |
-| Top cells | about 16,000 | 18,837 routed with the clock tree and its hold buffers (2,885 inserted at the tree stage) | top-18 |
+| Top cells | about 16,000 | 14,775 routed with the clock tree and its hold buffers (2,469 inserted at the tree stage); 18,837 in top-18 | top-25 |
 | Partition utilization | 50% at RTL freeze | outline 139.752 x 69.93 um sized for 50% from the frozen RTL's netlist, 54.5% routed (cells and macros over the core, sign-off's figure) | part-15 |
-| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 9.99 um (select band) | top-18 |
-| SLVT share | <= 28% at each level | partition 13.1% routed (part-15), top 16.9% routed (top-18) | part-15, top-18 |
-| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition, and the final partition netlist flushes every chain; 8 x 328 to 333 of the top's own cells with 56 lockup latches, and the final top netlist flushes its 8 chains through all eight partitions (3,565 to 3,569 shift cycles) | part-15, top-18 |
+| Top channels | <= 12 um | spine 11.99 um, channels 1.35 um (no rows) and 9.99 um (select band) | top-25 |
+| SLVT share | <= 28% at each level | partition 13.1% routed (part-15), top 19.2% routed (top-25) | part-15, top-25 |
+| Scan | 8 chains a partition, 8 at the top | 8 x 404 to 406 a partition, and the final partition netlist flushes every chain; 8 x 329 to 332 of the top's own cells with 56 lockup latches, and the final top netlist flushes its 8 chains through all eight partitions (3,564 to 3,579 shift cycles) | part-15, top-25 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 mutants | lines 99.54% / 99.62%, branches 98.80% / 98.93% (top / partition); mutants 29 and 28 of 30, 19 and 20 of 20 in control logic | sign-off's function checks on the RTL of commit 7a32be2 |
 | Known state after reset | no control output unknown | known in the 400 cycles after reset at both levels (Icarus, synthesized netlists of the frozen RTL) | part-15, top-18 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; the partition's sdc, clocks and constrained checks pass | part-07 |
-| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 100.4 ps and 585.7 ps at SS on the final netlists: partition sinks 485.3 to 566.2 ps, the top's registers up to 585.7 ps (127.3 ps and 626.0 ps in top-11) | part-15, top-18 |
-| Idle power | <= 15% of sustained load | 14.2%: idle 9.444 mW, load 66.611 mW, standard cells at TT, final netlists of both levels with extracted parasitics (17.0% on part-12 and top-11, 35.4% before the clock gating) | part-15, top-18 |
-| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | VSS 0.269% + 1.093% = 1.362%, met; VDD 0.288% + 2.277% = 2.564%, the top's figure from the lost via stacks of the spine's east VDD strap, since fixed at the floorplan; 1.740% / 1.719% at the top in top-11 | part-15, top-18 |
-| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | no wide cell unpadded and no wire in the M7 reserve (20 stripes) at either level; clock trunk nets off their layers beyond pin access: 55 in the partition, 58 at the top | part-15, top-18 |
+| Core skew and insertion | 100 ps and 595 ps through the hierarchy | 108.9 ps and 597.5 ps at SS on the final netlists, both missed: partition sinks 488.6 to 565.4 ps, the top's registers 493.7 to 597.5 ps (100.4 ps and 585.7 ps in top-18) | part-15, top-25 |
+| Idle power | <= 15% of sustained load | 14.2%: idle 9.460 mW, load 66.441 mW, standard cells at TT, final netlists of both levels with extracted parasitics (14.2% on top-18, 17.0% on part-12 and top-11) | part-15, top-25 |
+| Static IR drop | <= 2% per rail (0.4% partition, 1.6% top) | VDD 0.318% + 1.197% = 1.516%, VSS 0.281% + 1.481% = 1.761%, both met (the top's VDD read 2.277% in top-18, before the mesh was laid out from the spine's centre) | part-16, top-25 |
+| Manufacturability rules | trunks on M5-M6 / M6-M7, padding, M7 reserve | no wide cell unpadded and no wire in the M7 reserve (20 stripes) at either level; clock trunk nets off their layers beyond pin access: 55 in the partition, 74 at the top | part-15, top-25 |
 
 ## Status
 
@@ -99,10 +106,10 @@ Closed:
   the three cases that the protocol models asked for. Sign-off's lock,
   design, bench, coverage and mutant checks pass on both levels.
 * Partition of the frozen RTL signed off (run part-15, SIGNOFF PASS, 29
-  checks), and the partition before the last gating from a clean build of
-  the flow (run part-12).
+  checks), and rebuilt file for file by `make` from a clean checkout and
+  signed off again (run part-16, SIGNOFF PASS, 28 checks).
 * Both levels of the frozen RTL through GDS and a whole sign-off in both
-  modes (runs part-15 and top-18), and every own check run on their final
+  modes (runs part-15 and top-25), and every own check run on their final
   netlists and layouts: scan shift through every chain, four-state reset,
   flat timing and the clock tree through the hierarchy, idle-to-load
   power ratio (14.2%, met), IR sum per rail, the manufacturability rule
@@ -115,24 +122,24 @@ Closed:
 
 Open, with the reason:
 
-* The top's closure (run top-18, see above). The spine carries about 850
+* The top's closure (run top-25, see above). The spine carries about 830
   nets a row against about 600 vertical tracks, so its route cannot end
   clean, and most of the router's violations lie there, as do the worst
-  slew pins. The fix needs fewer nets a row (the lane chain and the stage 2
-  crossing broadcast, the register file counters' read data) or more
-  tracks (a wider corridor in the partition), both for the next builds.
-* The top's drop: 2.28% (VDD) in top-18 from the lost spine stacks, now
-  prevented at the floorplan; the partitions' own nodes read 1.74% and
-  1.72% in top-11, and the new M7 straps over the partitions' strap
-  midpoints took a probe of the VDD figure from 1.64% to 1.14%. VSS has no
-  fix yet.
+  slew pins. Of the nets that the RTL could shed, the register bus is the
+  largest share (about 130 to 160 a row, run top-21); more tracks would
+  need a wider corridor in the partition. Both are for the next builds.
+* The two faults of top-25 fixed in the flow and not yet built: the scan
+  chain end on a synchronizer's first stage (crossings) and the mesh's
+  edge straps beside the link pins.
 * The partition's core skew (62.3 ps) is over the flow's 50 ps budget,
-  though the hierarchy's 100 ps nearly holds (100.4 ps).
-* The clock trunks: 55 trunk nets in the partition and 58 at the top leave
+  and through the hierarchy the core clock misses both targets (597.5 ps
+  and 108.9 ps in top-25).
+* The clock trunks: 55 trunk nets in the partition and 74 at the top leave
   their layers beyond pin access, against the manufacturability rule.
-* `make signoff` from a clean checkout of the frozen RTL. A full run takes
-  longer than a working day here, and its stages resume from the build
-  folder, so it has to span sessions.
+* `make signoff` through both levels in one build. Its partition half ran
+  (part-16). The scan stitch change of commit e675018 makes the
+  next run place the partition again, which gives the same placed
+  database (checked at the placement stage).
 * The partition's aspect ratio is 2.03:1, not about 2.2:1, because the
   stack of two 128x64 SRAMs fixes its height at 67.8 um and 50% utilization
   fixes its area.
