@@ -1210,7 +1210,8 @@ partition's outline. Laid out from the core's edge, it put the east VDD
 strap over the edge of part-15's narrower outline, where pdngen kept 74 of
 its 594 via stacks to the rails, and the spine's east rails read 2.28% of
 drop (run top-18). The floorplan stops if a strap over the spine reaches
-fewer than half of its rails.
+fewer than half of its rails. Laid out from the centre line, the mesh
+gives the top 1.20% of drop on VDD and 1.48% on VSS (run top-25).
 
 Sign-off draws each partition's current at the midpoints of its M6 supply
 straps, and drop along the strap to the nearest M7 strap of its rail
