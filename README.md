@@ -37,11 +37,10 @@ part-16; the lock check had no locked limits beside the clone).
 
 The top of the frozen RTL (run top-25, on part-15's views) went to GDS
 with its detailed route cut to three passes, and through a whole
-sign-off in both modes: SIGNOFF FAIL with 20 checks passed. The levels check passes on part-16's
-sign-off; ir fails only because its pending row had outlived the miss,
-and record because this run's figures, from a checkout with a cut route,
-were not recorded.
-Placement regions now keep the output stage in the north band and the
+sign-off in both modes: SIGNOFF FAIL with 20 checks passed. The levels
+check passes on part-16's sign-off, ir fails only because its pending row
+had outlived the miss, and record fails because this run's figures, from
+a checkout with a cut route, were not recorded. Placement regions now keep the output stage in the north band and the
 register port in the south band, which took the global route overflow
 from 4,942 to 3,994 and the router's violations after three passes from
 10,221 to 8,428 (6,766 of them in the spine). Setup misses by 100.0 ps at
