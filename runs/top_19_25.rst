@@ -234,3 +234,30 @@ the request (53 wires) and of the answer (33 wires) crosses each row, and
 the partitions' own ``cfg_`` pins lie across the middle of their inner
 edge. Row 2's spine also keeps 2,224 cells, 646 of them unnamed logic of
 the merges and 299 hold buffers.
+
+6 Top-26: the narrower link strips, one routing pass
+====================================================
+
+Top-26 ran the flow of commit 87bb542 (5.4 um link strips, the scan
+stitch's deeper search) from the floorplan to the first detailed routing
+pass, on part-15's views, with synthesis held and the route cut to one
+pass in the run's checkout. It checks the edge straps, not the whole
+route.
+
+=============================== ========== ==========
+Figure                          top-25     top-26
+=============================== ========== ==========
+Setup after placement, SS       +8.8 ps    -10.5 ps
+Setup after the tree, SS        +93.0 ps   +82.2 ps
+Hold buffers, tree stage        2,469      2,643
+Global route overflow           3,994      4,715
+Setup after the route's repair  +41.0 ps   +34.0 ps
+Router violations, pass 1       20,821     20,929
+of them within 1 um of the edge --         0
+in the link strips              867 (3)    182 (1)
+=============================== ========== ==========
+
+The bracketed figures give the passes after which the strips were
+counted. No violation lies beside the link pins any more. The global
+route overflowed 721 more than top-25's, on a floorplan whose partitions
+sit 0.594 um further west; the cause was not traced in this session.
