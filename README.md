@@ -127,9 +127,11 @@ Open, with the reason:
   slew pins. Of the nets that the RTL could shed, the register bus is the
   largest share (about 130 to 160 a row, run top-21); more tracks would
   need a wider corridor in the partition. Both are for the next builds.
-* The two faults of top-25 fixed in the flow and not yet built: the scan
-  chain end on a synchronizer's first stage (crossings) and the mesh's
-  edge straps beside the link pins.
+* The two faults of top-25 fixed in the flow and not yet built through
+  sign-off: the scan chain end on a synchronizer's first stage (crossings)
+  and the mesh's edge straps beside the link pins. One routing pass on the
+  new floorplan left no violation beside the link pins, but its global
+  route overflowed 4,715 against 3,994, not yet traced (run top-26).
 * The partition's core skew (62.3 ps) is over the flow's 50 ps budget,
   and through the hierarchy the core clock misses both targets (597.5 ps
   and 108.9 ps in top-25).
