@@ -52,6 +52,16 @@ run_stage = mkdir -p $(FLOW_BUILD_ROOT)/$(1)/logs && \
             $(call flow_env,$(1)) $(3) > $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log 2>&1 || \
             { tail -n 40 $(FLOW_BUILD_ROOT)/$(1)/logs/$(2).log; exit 1; }
 
+# keep_date_before FILE and keep_date_after FILE, HASH wrap a stage's recipe.
+# A stage that is run again for a changed input but writes the same database
+# keeps the database's old date, and its input hash is dated just before it,
+# so that the later stages, whose inputs are unchanged, are not run again.
+keep_date_before = if [ -f $(1) ]; then sha256sum < $(1) > $(1).before && touch -r $(1) $(1).before; \
+                   else rm -f $(1).before; fi
+keep_date_after  = if [ -f $(1).before ] && sha256sum < $(1) | cmp -s - $(1).before; then \
+                     touch -r $(1).before $(1) && touch -d @$$(( $$(stat -c %Y $(1)) - 1 )) $(2) && \
+                     echo "$(notdir $(1)) unchanged, its earlier date kept"; fi; rm -f $(1).before
+
 # stage_hash BLOCK, STAGE, FILES: rewritten only when the content changes.
 # The new sums go to a file of the shell's own, because make signoff runs
 # two makes on one build folder at once.
@@ -104,22 +114,28 @@ abstract-part:  $(ABSTRACT)/sdu_part.lef
 
 $(PART)/1_synth.v: $(PART)/hash/synth.sha256 $(FLOW_KIT_DIR)/lib.stamp
 	@echo "synth sdu_part"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_part,1_synth,$(YOSYS) flow/lib/synth.tcl)
 	@grep -h "^synth:" $(PART)/logs/1_synth.log
+	@$(call keep_date_after,$@,$(PART)/hash/synth.sha256)
 
 $(PART)/2_floorplan.odb: $(PART)/1_synth.v $(PART)/hash/floorplan.sha256
 	@echo "floorplan sdu_part"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_part,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
 	@grep -h "^floorplan" $(PART)/logs/2_floorplan.log
+	@$(call keep_date_after,$@,$(PART)/hash/floorplan.sha256)
 
 $(PART)/3_place.odb: $(PART)/2_floorplan.odb $(PART)/hash/place.sha256
 	@echo "place sdu_part"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_part,3_1_place,$(OPENROAD) flow/lib/place.tcl)
 	@$(call run_stage,sdu_part,3_2_repair,$(OPENROAD) flow/lib/repair.tcl)
 	@grep -h "^place\|^scan_stitch" $(PART)/logs/3_1_place.log $(PART)/logs/3_2_repair.log
 	@cat $(PART)/reports/place_timing.txt
 	@$(PYTHON_EXE) scripts/flow_image.py --def $(PART)/3_place.def $(addprefix --lef ,$(IMAGE_LEFS)) \
 	  --out $(PART)/3_place.png
+	@$(call keep_date_after,$@,$(PART)/hash/place.sha256)
 
 # One corner a session, so that each view has its own corner's arcs
 $(ABSTRACT)/sdu_part.lef: $(PART)/3_place.odb $(PART)/hash/abstract.sha256
@@ -138,22 +154,28 @@ place-top:     $(TOP)/3_place.odb
 
 $(TOP)/1_synth.v: $(ABSTRACT)/sdu_part.lef $(TOP)/hash/synth.sha256 $(FLOW_KIT_DIR)/lib.stamp
 	@echo "synth sdu_top"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_top,1_synth,$(YOSYS) flow/lib/synth.tcl)
 	@grep -h "^synth:" $(TOP)/logs/1_synth.log
+	@$(call keep_date_after,$@,$(TOP)/hash/synth.sha256)
 
 $(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(ABSTRACT)/sdu_part.lef $(TOP)/hash/floorplan.sha256
 	@echo "floorplan sdu_top"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_top,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
 	@grep -h "^floorplan" $(TOP)/logs/2_floorplan.log
+	@$(call keep_date_after,$@,$(TOP)/hash/floorplan.sha256)
 
 $(TOP)/3_place.odb: $(TOP)/2_floorplan.odb $(TOP)/hash/place.sha256
 	@echo "place sdu_top"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_top,3_1_place,$(OPENROAD) flow/lib/place.tcl)
 	@$(call run_stage,sdu_top,3_2_repair,$(OPENROAD) flow/lib/repair.tcl)
 	@grep -h "^place\|^scan_stitch" $(TOP)/logs/3_1_place.log $(TOP)/logs/3_2_repair.log
 	@cat $(TOP)/reports/place_timing.txt
 	@$(PYTHON_EXE) scripts/flow_image.py --def $(TOP)/3_place.def $(addprefix --lef ,$(IMAGE_LEFS) $(ABSTRACT)/sdu_part.lef) \
 	  --out $(TOP)/3_place.png
+	@$(call keep_date_after,$@,$(TOP)/hash/place.sha256)
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -207,15 +229,19 @@ final-part: $(PART)/6_final.gds
 
 $(PART)/4_cts.odb: $(PART)/3_place.odb $(PART)/hash/cts.sha256
 	@echo "cts sdu_part"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_part,4_cts,$(OPENROAD) flow/lib/cts.tcl)
 	@$(call run_stage,sdu_part,4_cts_shift,$(OPENROAD) flow/lib/hold_shift.tcl)
 	@grep -h "^cts" $(PART)/logs/4_cts.log $(PART)/logs/4_cts_shift.log
+	@$(call keep_date_after,$@,$(PART)/hash/cts.sha256)
 
 $(PART)/5_route.odb: $(PART)/4_cts.odb $(PART)/hash/route.sha256
 	@echo "route sdu_part"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_part,5_route,$(OPENROAD) flow/lib/route.tcl)
 	@grep -h "^route\|^Total  \+[0-9]" $(PART)/logs/5_route.log
 	@grep -h "Number of violations" $(PART)/logs/5_route.log | tail -n 1
+	@$(call keep_date_after,$@,$(PART)/hash/route.sha256)
 
 # The SRAMs have no layout in the kit and stay black boxes in the GDS
 $(PART)/6_final.gds: $(call routed_db,sdu_part) $(PART)/hash/final.sha256
@@ -269,15 +295,19 @@ final-top: $(TOP)/6_final.gds
 
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(ABSTRACT_ROUTED)/sdu_part.lef $(TOP)/hash/cts.sha256
 	@echo "cts sdu_top"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_top,4_cts,$(top_views) $(OPENROAD) flow/lib/cts.tcl)
 	@$(call run_stage,sdu_top,4_cts_shift,$(top_views) $(OPENROAD) flow/lib/hold_shift.tcl)
 	@grep -h "^cts" $(TOP)/logs/4_cts.log $(TOP)/logs/4_cts_shift.log
+	@$(call keep_date_after,$@,$(TOP)/hash/cts.sha256)
 
 $(TOP)/5_route.odb: $(TOP)/4_cts.odb $(TOP)/hash/route.sha256
 	@echo "route sdu_top"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_top,5_route,$(top_views) $(OPENROAD) flow/lib/route.tcl)
 	@grep -h "^route\|^Total  \+[0-9]" $(TOP)/logs/5_route.log
 	@grep -h "Number of violations" $(TOP)/logs/5_route.log | tail -n 1
+	@$(call keep_date_after,$@,$(TOP)/hash/route.sha256)
 
 # ----------------------------------------------------------------------------
 # Repair on the routed database
@@ -298,10 +328,12 @@ eco_shift_round1  = $(shell grep -Eqs '^set +(::)?route_eco_shift +1' flow/$(1)/
 
 $(PART)/5_eco.odb: $(PART)/5_route.odb $(PART)/hash/eco.sha256
 	@echo "eco sdu_part"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_part,5_eco_extract,FLOW_ECO_EXTRACT=1 $(OPENROAD) flow/lib/eco_route.tcl)
 	$(if $(call eco_shift_round1,sdu_part),@$(call run_stage,sdu_part,5_eco_shift,FLOW_ECO_SHIFT=1 $(OPENROAD) flow/lib/eco_route.tcl))
 	@$(call run_stage,sdu_part,5_eco,$(OPENROAD) flow/lib/eco_route.tcl)
 	@grep -h "^eco" $(if $(call eco_shift_round1,sdu_part),$(PART)/logs/5_eco_shift.log) $(PART)/logs/5_eco.log
+	@$(call keep_date_after,$@,$(PART)/hash/eco.sha256)
 
 # The second round repairs hold under the shift constraints in a session of
 # its own, then the functional misses, and routes only the changed nets.
@@ -312,20 +344,26 @@ eco_last_round    = $(FLOW_BUILD_ROOT)/$(1)/$(if $(shell grep -Eqs '^set +(::)?r
 
 $(PART)/5_swap.odb: $(call eco_last_round,sdu_part) $(PART)/hash/swap.sha256
 	@echo "swap sdu_part"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_part,5_swap,$(OPENROAD) flow/lib/eco_swap.tcl)
 	@grep -h "^swap" $(PART)/logs/5_swap.log
+	@$(call keep_date_after,$@,$(PART)/hash/swap.sha256)
 
 $(PART)/5_eco2.odb: $(PART)/5_eco.odb $(PART)/hash/eco.sha256
 	@echo "eco round 2 sdu_part"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_part,5_eco2_shift,FLOW_ECO_ROUND=2 FLOW_ECO_SHIFT=1 $(OPENROAD) flow/lib/eco_route.tcl)
 	@$(call run_stage,sdu_part,5_eco2,FLOW_ECO_ROUND=2 $(OPENROAD) flow/lib/eco_route.tcl)
 	@grep -h "^eco" $(PART)/logs/5_eco2_shift.log $(PART)/logs/5_eco2.log
+	@$(call keep_date_after,$@,$(PART)/hash/eco.sha256)
 
 $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/hash/eco.sha256
 	@echo "eco sdu_top"
+	@$(call keep_date_before,$@)
 	@$(call run_stage,sdu_top,5_eco_extract,$(top_views) FLOW_ECO_EXTRACT=1 $(OPENROAD) flow/lib/eco_route.tcl)
 	@$(call run_stage,sdu_top,5_eco,$(top_views) $(OPENROAD) flow/lib/eco_route.tcl)
 	@grep -h "^eco" $(TOP)/logs/5_eco.log
+	@$(call keep_date_after,$@,$(TOP)/hash/eco.sha256)
 
 $(TOP)/6_final.gds: $(call routed_db,sdu_top) $(PART)/6_final.gds $(TOP)/hash/final.sha256
 	@echo "final sdu_top"

@@ -63,13 +63,13 @@ set ::cts_hold_margin       16
 set ::route_congestion_iterations 4
 set ::route_allow_congestion      1
 
-# The detailed router stalled at about 23,000 violations after its third
-# pass on the overflow that the global route leaves (run top-07). It stops
-# after a fixed number of passes, so that the stage ends within a session,
-# and the top goes on to its final views with what is left, which its
-# sign-off counts. Passes past the fifteenth took 15 to 37 minutes each
-# and gained little (702 violations after 17, 511 after 21 in run top-09).
-set ::route_drc_iterations        14
+# The detailed router stops after a fixed number of passes, so that the
+# stage ends within a session, and the top goes on to its final views with
+# what is left, which its sign-off counts. The fourth pass removes about
+# half of the violations (10,022 to 5,754 in run top-10) and the next eight
+# about 60% of the rest in 65 minutes. From the thirteenth on each pass took
+# 20 to 29 minutes for under 15% (2,349 violations after 12, 1,716 after 15).
+set ::route_drc_iterations        11
 set ::route_keep_violations       1
 
 # ============================================================================
