@@ -260,4 +260,30 @@ in the link strips              867 (3)    182 (1)
 The bracketed figures give the passes after which the strips were
 counted. No violation lies beside the link pins any more. The global
 route overflowed 721 more than top-25's, on a floorplan whose partitions
-sit 0.594 um further west; the cause was not traced in this session.
+sit 0.594 um further west. The congestion reports of both runs, summed by
+row and by area, place the difference as follows.
+
+============== ========== ========== ==========
+Row            Area       top-25     top-26
+============== ========== ========== ==========
+row 0          spine      106        173
+row 0          corridors  174        234
+row 1          spine      46         155
+row 1          corridors  404        815
+select band    partitions 0          108
+row 2          corridors  2,473      2,193
+row 2          partitions 0          180
+other                     575        643
+total                     3,778      4,501
+============== ========== ========== ==========
+
+The reports list 3,778 and 4,501 of the totals' 3,994 and 4,715. No gcell
+within 8 um of the die edge overflows in either run, so the link strips do
+not add to the overflow. The new overflow over the partitions lies at x =
+113 to 122 um at the select band's height, beside the west end of the
+select region, where top-25 had none, and row 1's corridors took twice
+top-25's, while row 2's corridors took 280 less. Every input change moves
+the global placement, and top-26 also has the deeper scan stitch, so the
+difference is read as a new placement of the select's logic and row 1's
+spine cells, not as an effect of the strips; the placements themselves
+were not compared cell by cell.
