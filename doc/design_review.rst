@@ -20,7 +20,10 @@ shortened corridor straps, a new offset of the top's M7 mesh, the merge
 marker's move to the end of the lane chain and the flat check's shift-mode
 exception to a reader who had no part in them (H1 and H2). It proved the
 marker change equivalent on every register and output, and found no fault
-in the straps or the exception.
+in the straps or the exception. A sixth review put a proposed
+change, which moves the lane chain from the spine into the partitions, to
+a reader who had no part in it (I1 to I8). Its path delays are estimates
+from the kit's tables without placement, and the change is not yet built.
 
 The findings are listed below with their fixes and the testbench run or
 check that covers each of them.
@@ -152,14 +155,59 @@ H4 new gate level      The converter's gates add a clock level  medium   The tre
                        stage paths and q_entry into the queue            met at every corner after the ECO (+2.0 ps   slack and clocks)
                        SRAM face new skew.                               at FF). The skew through the hierarchy waits
                                                                          for a routed top.
-H5 spine demand        About 850 nets cross each row of         high     Open. The corridors' M6 is not the limit (a  runs top-13 to top-25
+H5 spine demand        About 850 nets cross each row of         high     Open. The corridors' M6 is not the limit (a  runs top-13 to top-26
                        partitions in the spine, 384 of them              smaller reserve gave more overflow), and
                        lane chain bits, against about 600                moving the pick inverters to their rows
                        vertical tracks, so every top route               changed the count little. Placement regions
                        overflows in and beside the spine.                for the output stage and the register port
                                                                          took the overflow from 4,942 to 3,994, and
-                                                                         row 2 keeps most of it. It needs fewer nets
-                                                                         a row or more tracks.
+                                                                         row 2 keeps most of it. With the lane chain
+                                                                         moved into the partitions, about 360 to 380
+                                                                         nets would cross a row (review I1 to I8).
+                                                                         That change is not yet built.
+I1 pick path           With the lane chain in the partitions,   high     The stage 1 picks go to the partition and    not yet built
+                       the stage 2 pick passes the partition's           are registered there, one copy for every 12
+                       port buffer and fans out to 48 gates.             bits, on a gate that opens on the pin's pick
+                       For region 0 of u_part_0 it reaches the           or a held copy (about 770 ps).
+                       lane register at 833 to 862 ps against
+                       about 810 ps.
+I2 chain budgets       One input and one output delay for       medium   Pin-to-pin max and min delays bound lane_in  not yet built
+                       lane_in and lane_out must cover the               and head_pick to lane_out, the output delay
+                       chain's latest arrival (u_part_3, about           applies to register paths only, and flat
+                       418 ps) and longest remainder (u_part_0,          timing closes the chain. lane_in is not
+                       about 556 ps), which leaves -92 ps for a          buffered.
+                       feedthrough that needs 113 to 133 ps.
+I3 late check          A compare of the chain's OR of the       medium   Both ORs are registered and compared one     not yet built
+                       crossings and of their complements after          cycle later, which the register port cannot
+                       the last row takes about 181 ps, and the          see.
+                       check beat's path 855 to 1,007 ps
+                       against about 810 ps.
+I4 forced marker       Forcing lane 0 to the current crossing   medium   Lane 0 is forced to the stage 2 marker       not yet built
+                       sends {1, 105} for a truncated marker of          content, as the marker crossing is today,
+                       crossing 100, and after a stub beat in            and the check uses the stage 2 check
+                       the cycle before a discarded marker it            crossing.
+                       puts a crossing on route_data with
+                       route_valid 00.
+I5 check and valid     A check carried in the pick registers    medium   head_pick comes from registers that hold the not yet built
+                       makes every marker beat leave with                pick or the check, the valid flags stay on
+                       route_valid 11. A separate flag that the          the picks, and stage 1's check joins the
+                       pick gate's enable leaves out asserts no          pick gate's enable.
+                       pick, so every marker counts as a
+                       mismatch.
+I6 partition tracks    M5 has a 0.048 um pitch, and the M5      medium   Regions 2 and 3 take the head strip and      not yet built
+                       straps block 52.5% of its tracks. The             regions 0 and 1 the queue channel, with the
+                       head strip has 229 free tracks for 384            M6 crossings counted before the change is
+                       lane wires, so at least 250 lanes lie             built.
+                       west of the east queue stack and must
+                       cross it on M6.
+I7 partition outline   384 OR cells and 392 port buffers add    low      lane_in is left unbuffered (about 1.2 um     not yet built
+                       about 80 um2, which widens the outline            less), and the new outline is stated with
+                       by about 2.4 um and the die by about 4.8          its reason.
+                       um.
+I8 M5 pin grid         The west column's M5 tracks lie 0.024 um low      Strip and spine widths are set so that both  not yet built
+                       and the east column's 0.012 um off the            columns meet the top's M5 tracks, and the
+                       top's, and M5 wires may run only on the           floorplan stops otherwise.
+                       track grid.
 ====================== ======================================== ======== ============================================ ======================
 
 Later work that changes the architecture is reviewed in the same way.
