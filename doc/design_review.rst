@@ -155,16 +155,17 @@ H4 new gate level      The converter's gates add a clock level  medium   The tre
                        stage paths and q_entry into the queue            met at every corner after the ECO (+2.0 ps   slack and clocks)
                        SRAM face new skew.                               at FF). The skew through the hierarchy waits
                                                                          for a routed top.
-H5 spine demand        About 850 nets cross each row of         high     Open. The corridors' M6 is not the limit (a  runs top-13 to top-26
+H5 spine demand        About 850 nets cross each row of         high     Open. The corridors' M6 is not the limit (a  runs top-13 to top-28
                        partitions in the spine, 384 of them              smaller reserve gave more overflow), and
                        lane chain bits, against about 600                moving the pick inverters to their rows
                        vertical tracks, so every top route               changed the count little. Placement regions
                        overflows in and beside the spine.                for the output stage and the register port
                                                                          took the overflow from 4,942 to 3,994, and
-                                                                         row 2 keeps most of it. With the lane chain
-                                                                         moved into the partitions, about 360 to 380
-                                                                         nets would cross a row (review I1 to I8).
-                                                                         That change is not yet built.
+                                                                         row 2 keeps most of it. With the lane row
+                                                                         modules removed, the global route overflowed
+                                                                         130 against 4,715 (run top-28), so the lane
+                                                                         chain is to move into the partitions (review
+                                                                         I1 to I8). That change is not yet built.
 I1 pick path           With the lane chain in the partitions,   high     The stage 1 picks go to the partition and    not yet built
                        the stage 2 pick passes the partition's           are registered there, one copy for every 12
                        port buffer and fans out to 48 gates.             bits, on a gate that opens on the pin's pick

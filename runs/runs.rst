@@ -64,6 +64,8 @@ top-24    tree stage, stopped   --         +9.4     0.0      +29.8       --     
 part-16   make, signed off      23,649     +4.0     0.0      +2.0 FF     0        0      3,236      part_16_make.rst
 top-25    routed, sign-off      14,775     -100.0   -521     -11.4 FF    3,994    8,428  2,555      top_19_25.rst
 top-26    DR pass 1, trial      --         +34.0    0.0      +22.8       4,715    20,929 --         top_19_25.rst
+part-17   make, signed off      23,649     +4.0     0.0      +2.0 FF     0        0      3,236      top_27_28.rst
+top-28    global route, trial   --         --       --       --          130      --     --         top_27_28.rst
 ========= ===================== ========== ======== ======== =========== ======== ====== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF
