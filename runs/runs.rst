@@ -66,6 +66,7 @@ top-25    routed, sign-off      14,775     -100.0   -521     -11.4 FF    3,994  
 top-26    DR pass 1, trial      --         +34.0    0.0      +22.8       4,715    20,929 --         top_19_25.rst
 part-17   make, signed off      23,649     +4.0     0.0      +2.0 FF     0        0      3,236      top_27_28.rst
 top-28    global route, trial   --         --       --       --          130      --     --         top_27_28.rst
+part-18   global route, trial   21,288     -10.9    -186.8   +20.0       7        --     3,039      top_27_28.rst
 ========= ===================== ========== ======== ======== =========== ======== ====== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

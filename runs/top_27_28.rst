@@ -2,9 +2,9 @@
 .. top_27_28.rst : make signoff through both levels, lane chain trial
 .. ===========================================================================
 
-#############################################################################
-part-17, top-27 and top-28: one make signoff, and the spine without its chain
-#############################################################################
+####################################################################
+part-17, top-27, top-28 and part-18: make signoff and the lane chain
+####################################################################
 
 1 What was run
 ==============
@@ -81,3 +81,56 @@ region (41). The review's estimate of about 360 to 380 nets a row in
 the spine after the change agrees with this. The change itself moves 384
 feedthrough wires into each partition, whose head strip has 229 free M5
 tracks (I6), so the partition's route is the next thing to judge.
+
+4 The partition with the lane chain (part-18)
+=============================================
+
+Part-18 tried the partition's side of the change in a scratch checkout of
+commit ad5810b, which was not landed. The popped data of each region
+feeds a new lane stage with the 32 pick copies on one clock gate and the
+lane AND-OR, the check beat included. The head_data outputs gave way to
+``head_pick[7:0]``, ``lane_in[383:0]`` on the south edge and
+``lane_out[383:0]`` on the north edge, each lane_out pin at the x of its
+lane_in pin, on M5 tracks 0.072 um clear of the straps. The lanes of
+regions 2 and 3 took 192 of the head strip's 232 free M5 tracks. The
+channel between the queue stacks has only 169 free tracks, so regions 0
+and 1 were tried twice: packed into the channel with 23 lanes over the
+stacks' edges, and spread over both stacks and the channel. The delays of
+the new ports were trial values (a 130 ps feedthrough, 250 ps from the
+popped-data register to the pin). Placement ran at six threads, and a
+global route with the route stage's layers, on the placed database
+without a clock tree.
+
+The table compares it with part-17's placement, routed globally in the
+same way.
+
+=============================== ========== ========== ==========
+Figure                          part-17    channel    spread
+=============================== ========== ========== ==========
+Cells at placement, no taps     19,902     21,183     21,288
+Cell area at placement (um2)    2,879.3    2,999.0    3,038.6
+Outline width (um)              139.752    141.048    141.048
+Setup at placement, SS (ps)     -0.2       -12.3      -10.9
+Global route overflow           0          10         7
+M3 usage                        37.5%      52.0%      53.4%
+M5 usage                        11.0%      30.5%      30.7%
+Setup after global route (ps)   -5.8       -213.4     -500.2
+=============================== ========== ========== ==========
+
+Every setup miss at placement is a lane_in to lane_out path, where the
+input buffer, the AND-OR, a repair buffer and the wire exceed the trial's
+102.7 ps after uncertainty. The whole overflow lies in one band at y =
+40.5 to 41.6 um across the queue channel, the south edge of the north
+queue stack, where two thirds of the lane gates sit beside the popped data
+at y = 20 to 40 um and their lane_out wires cross with the queues' own pin
+nets. The global router's detours around that band made the setup figures
+after it: register bus answer nets of 23 to 28 um routed over 243 to 304
+um. Regions 2 and 3 fit the head strip without overflow.
+
+The partition can carry the change only with a wider queue channel or
+with the lane gates of regions 0 and 1 moved out of that band, and its
+feedthrough needs lane_in without an input buffer (review, I7). Not run:
+the tree, the route stage's repair and detailed route, the views, the
+top, the bench and sign-off. The floorplan check fails on the new pins,
+which it allows only on the west and east edges, and the top does not yet
+build against this partition.
