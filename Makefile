@@ -58,11 +58,12 @@ model:
 # the final layouts. The partition's sign-off runs while the top is built,
 # and the own checks while the top is signed off. A failing step does not
 # stop the others; the summary lists each step and the target fails if any
-# of them did.
+# of them did. Each level's rule report is a step of its own, since within
+# one make a failing partition report kept the top's from running.
 SIGNOFF_BUILD := build/signoff
 SIGNOFF_OWN   := check-scan-part check-scan-top check-reset-part check-reset-top check-vt-part check-vt-top \
                  check-floorplan-part check-floorplan-top check-flat-timing check-clock-hier \
-                 check-power-ratio check-rules
+                 check-power-ratio check-rules-part check-rules-top
 
 signoff:
 	@mkdir -p $(SIGNOFF_BUILD)
