@@ -62,9 +62,10 @@ top-22    DR pass 1, stopped    --         +15.9    0.0      +23.3       2,930  
 top-23    tree stage, stopped   --         +20.6    0.0      +16.5       --       --     --         top_19_25.rst
 top-24    tree stage, stopped   --         +9.4     0.0      +29.8       --       --     --         top_19_25.rst
 part-16   make, signed off      23,649     +4.0     0.0      +2.0 FF     0        0      3,236      part_16_make.rst
-top-25    routed, sign-off      14,775     -100.0   -521     -11.4 FF    3,994    8,428  2,555      top_19_25.rst
+top-25    routed, sign-off      18,695     -100.0   -521     -11.4 FF    3,994    8,428  2,555      top_19_25.rst
 top-26    DR pass 1, trial      --         +34.0    0.0      +22.8       4,715    20,929 --         top_19_25.rst
 part-17   make, signed off      23,649     +4.0     0.0      +2.0 FF     0        0      3,236      top_27_28.rst
+top-27    make, sign-off        18,494     -70.5    -624     -0.5 FF     4,715    786    2,543      top_27_28.rst
 top-28    global route, trial   --         --       --       --          130      --     --         top_27_28.rst
 part-18   global route, trial   21,288     -10.9    -186.8   +20.0       7        --     3,039      top_27_28.rst
 ========= ===================== ========== ======== ======== =========== ======== ====== ========== ========================

@@ -5,35 +5,35 @@ sdu_part,bench_idle_to_ns,14622.6
 sdu_part,bench_load_from_ns,11755.6
 sdu_part,bench_load_to_ns,16732.4
 sdu_part,bench_stubs_per_crossing,20
-sdu_part,cell_area_um2,3190.69
-sdu_part,core_area_um2,9339.25
-sdu_part,die_area_um2,9787.96
+sdu_part,cell_area_um2,3235.89
+sdu_part,core_area_um2,9324.61
+sdu_part,die_area_um2,9772.86
 sdu_part,excepted_endpoints,201
 sdu_part,exceptions,8
-sdu_part,hold_slack_ns,0.006148
+sdu_part,hold_slack_ns,0.002034
 sdu_part,max_delays_ns,2.727
 sdu_part,period_ns,0.909
-sdu_part,power_mw,46.1895
-sdu_part,setup_slack_ns,0.013283
-sdu_part,synth_cells,20648
-sdu_part,timed_endpoints,14600
-sdu_part,wire_length_um,138794
+sdu_part,power_mw,46.1145
+sdu_part,setup_slack_ns,0.003992
+sdu_part,synth_cells,20600
+sdu_part,timed_endpoints,14610
+sdu_part,wire_length_um,139132
 sdu_top,bench_dropped_stubs,0
 sdu_top,bench_idle_from_ns,10873
 sdu_top,bench_idle_to_ns,14622.6
 sdu_top,bench_load_from_ns,11755.6
 sdu_top,bench_load_to_ns,16732.4
 sdu_top,bench_stubs_per_crossing,20
-sdu_top,cell_area_um2,2408.94
-sdu_top,core_area_um2,96928.5
-sdu_top,die_area_um2,97091.7
-sdu_top,excepted_endpoints,598
+sdu_top,cell_area_um2,2543
+sdu_top,core_area_um2,96963.2
+sdu_top,die_area_um2,97126.4
+sdu_top,excepted_endpoints,566
 sdu_top,exceptions,17
-sdu_top,hold_slack_ns,0.004184
+sdu_top,hold_slack_ns,-0.000483
 sdu_top,max_delays_ns,14.034
 sdu_top,period_ns,0.909
-sdu_top,power_mw,410.469
-sdu_top,setup_slack_ns,-0.127678
-sdu_top,synth_cells,12443
-sdu_top,timed_endpoints,13976
-sdu_top,wire_length_um,349325
+sdu_top,power_mw,378.606
+sdu_top,setup_slack_ns,-0.070499
+sdu_top,synth_cells,12522
+sdu_top,timed_endpoints,14096
+sdu_top,wire_length_um,363105

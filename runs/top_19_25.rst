@@ -134,7 +134,7 @@ Router violations, pass 3       10,221     8,428
 of them in the spine            9,338      6,766
 Setup at SS, final              -114.3 ps  -100.0 ps
 Hold at FF, final               -7.5 ps    -11.4 ps
-Cells, routed                   18,837     14,775
+Cells, routed                   18,837     18,695
 =============================== ========== ==========
 
 Of the 1,057 violations outside the spine and its corridors, 867 lie in
@@ -187,13 +187,18 @@ partition's placed database is the same file as before.
 ======================
 
 The project's checks ran on the final netlists and layouts of top-25 and
-of part-15, whose files part-16 reproduced.
+of part-15, whose files part-16 reproduced, except the scan and Vt
+checks. Those were started without ``CHECK_STAGE=6_final`` and read the
+top's placed netlist and scan definition, which a placement of commit
+e675018 had rewritten in the same build folder minutes before, so their
+rows stand for that placement and not for top-25 (run top-27, section
+6). Top-25's final netlist has 18,695 cells, 17.2% of them SLVT.
 
 ======================== ======== ==============================================================
 Check                    Verdict  Figure
 ======================== ======== ==============================================================
-scan shift, top          pass     8 chains through the top and all eight partitions, 3,564 to 3,579 shift cycles
-SLVT share, top          pass     19.2% of 14,775 cells (limit 28%)
+scan shift, top          --       withdrawn: ran on a later placement (8 chains passed there)
+SLVT share, top          pass     17.2% of 18,695 cells (limit 28%), counted later; 19.2% of 14,775 on the later placement
 rules, top               fail     74 clock trunk nets off M6-M7 beyond pin access; padding and M7 reserve clean
 flat timing              fail     setup -101.06 ps at SS in func, hold -11.83 ps at FF in both modes
 clock hierarchy          fail     clk_core at SS: insertion 488.6 to 597.5 ps (target 595), skew 108.9 ps (target 100)

@@ -39,7 +39,95 @@ check was not applicable, since the clone had no locked limits beside it,
 and the record check wrote the run's figures to ``runs/signoff.csv``
 instead of comparing them.
 
-3 The spine without the lane chain (top-28)
+3 Top (top-27)
+==============
+
+The top went from synthesis to GDS in 2 h 26 min. Its stages up to the
+global route equal top-26's, line for line, and the detailed route ran
+twelve passes (commit b898bd3) in place of top-25's three.
+
+.. code-block:: text
+
+   place SS  setup WNS    -10.5 ps  TNS      -19.5 ps  hold WNS     17.6 ps
+   cts clk_core SS  insertion  468.9 ps  skew  63.2 ps  sinks  2608  budget 595 / 30 ps
+   Total          3040738        623004           20.49%            14 / 16 / 4715
+   route_repair SS  setup WNS     34.0 ps  TNS        0.0 ps  hold WNS     22.8 ps
+   route: detailed routing ended with 786 violations, kept for sign-off
+   final clk_core SS  insertion  602.0 ps  skew  95.4 ps  sinks  2608  budget 595 / 30 ps
+   final SS  setup WNS    -70.5 ps  TNS     -623.8 ps  hold WNS     28.4 ps
+   final FF  setup WNS    206.2 ps  TNS        0.0 ps  hold WNS     -0.5 ps
+
+The router's violations after each pass were 20,929, 8,884, 8,385, 2,977,
+2,071, 1,647, 1,363, 1,211, 1,147, 1,046, 897 and 786. The fourth pass
+took two thirds of what the third left, as in top-10, and the last passes
+took 10 to 15 minutes each.
+
+The top's sign-off gave SIGNOFF OPEN with 22 checks passed: every
+check that failed stands on the pending list. Crossings, which failed in
+top-25 on a chain that ended on a synchronizer's first stage, now passes,
+and so do ir (VDD 1.196%, VSS 1.483% against 1.6%) and levels. The drc
+check ran the deck on 205 of the die's 1,023 windows. The table compares
+the main figures with top-25.
+
+.. code-block:: text
+
+   PASS  crossings    10 of 10 items passed, 34 s
+   OPEN  slack        27 of 30 items passed, 258 s
+   OPEN  routing      4 of 36 items passed, 651 s
+   OPEN  drc          3 of 12 items passed, 2741 s
+   SIGNOFF OPEN sdu_top (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+=============================== ========== ==========
+Figure                          top-25     top-27
+=============================== ========== ==========
+Router passes                   3          12
+Router violations at the end    8,428      786
+Setup at SS, final              -100.0 ps  -70.5 ps
+Endpoints over, setup           14         25
+Hold at FF, final               -11.4 ps   -0.5 ps
+Pins over the slew limit, SS    263        270
+Clock pin slew at TT            135.0 ps   155.8 ps
+LVS shorts                      254        30
+Cells, routed                   18,695     18,494
+=============================== ========== ==========
+
+Every setup miss runs from a lane pick copy (``g_pick``) through its row's
+AND-OR to a lane register, the path that the review of the lane chain's
+move found critical (I1). The one hold miss is a pick copy's scan input.
+Both cell counts are the Vt check's count of the final netlist. For
+top-25 it was taken in this session from its final netlist, since its
+recorded 14,775 came from a later placement (section 6). The slew misses stand on
+register bus row and pick registers in the spine, and the 30 shorts, one
+of them between VDD and VSS, on the router's violations there.
+
+The own checks ran on the final netlists and layouts of top-27 and
+part-17 (part-15's files), and the reset check on their synthesized
+netlists.
+
+======================== ======== ==============================================================
+Check                    Verdict  Figure
+======================== ======== ==============================================================
+scan shift, both levels  pass     8 chains a level; the top's through all eight partitions in 3,564 to 3,578 shift cycles
+reset, both levels       pass     no control output unknown in the 400 cycles after reset (Icarus)
+SLVT share               pass     partition 13.2% of 23,649 cells, top 17.6% of 18,494 (limit 28%)
+floorplan, both levels   pass     utilization, keep-outs, pin sides, macros and chains (0 misses)
+flat timing              fail     setup -71.63 ps at SS in func, hold -0.48 ps at FF in both modes
+clock hierarchy          fail     clk_core at SS: insertion 494.3 to 601.4 ps (target 595), skew 107.1 ps (target 100)
+idle power ratio         pass     14.3% (idle 9.491 mW, load 66.510 mW, standard cells at TT, target 15%)
+rules, partition         fail     55 of 125 clock trunk nets off M5-M6 beyond pin access; padding clean
+rules, top               fail     88 of 225 clock trunk nets off M6-M7 beyond pin access; padding and M7 reserve clean
+IR sum                   pass     VDD 0.318% + 1.196% = 1.514%, VSS 0.281% + 1.483% = 1.764% (limit 2% each)
+======================== ======== ==============================================================
+
+In ``make signoff`` the rule report stopped at the partition's failure
+and the top's report did not run, since both were one make target. The
+top's report was run by hand on the same layout, and each level's report
+is now a step of its own (commit 6b6b687). Through the hierarchy the
+partitions' sinks lie at 494.3 to 575.2 ps and the top's registers at
+505.4 to 601.4 ps, whose tree had 63.2 ps of skew at the tree stage, so
+the top's own registers are again the late end.
+
+4 The spine without the lane chain (top-28)
 ===========================================
 
 A sixth design review put a change to a reader who had no part in it:
@@ -82,7 +170,7 @@ the spine after the change agrees with this. The change itself moves 384
 feedthrough wires into each partition, whose head strip has 229 free M5
 tracks (I6), so the partition's route is the next thing to judge.
 
-4 The partition with the lane chain (part-18)
+5 The partition with the lane chain (part-18)
 =============================================
 
 Part-18 tried the partition's side of the change in a scratch checkout of
@@ -134,3 +222,19 @@ the tree, the route stage's repair and detailed route, the views, the
 top, the bench and sign-off. The floorplan check fails on the new pins,
 which it allows only on the west and east edges, and the top does not yet
 build against this partition.
+
+6 A correction to top-25's own checks
+=====================================
+
+Top-25's record gave its scan shift through the top and its Vt share
+(19.2% of 14,775 cells) as figures of its final netlists. Its checks were
+started by hand without ``CHECK_STAGE=6_final``, so both read
+``3_place.v`` and the scan definition of the top's build folder, which a
+placement of commit e675018 had rewritten there minutes before, to see
+the deeper scan stitch. Those two rows stand for that placement, not for
+top-25. Top-25's final netlist has 18,695 cells with an SLVT share of
+17.2%, counted in this session. Its scan shift cannot be repeated, since
+its scan definition was overwritten, and the run on its final netlist
+against the later definition fails on the chain order, as it must. The
+top-25 record and the README now say so. Top-27 ran both checks on its
+final netlists through ``make signoff``, which sets the stage.
