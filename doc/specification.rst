@@ -1059,7 +1059,9 @@ spine's centre line (5.6), so the link strips set where its outermost
 straps fall, and each strip is narrowed by sites until those straps lie
 at least 1 um from the die edge, clear of the link pins' access. With
 6.0 um strips a strap lay 0.54 um from the edge and the router left 735
-violations beside the link pins (run top-25). The select band holds the merges' select, ``head_pop`` and credit
+violations beside the link pins (run top-25). With 5.4 um strips none of
+the 768 violations that sign-off reads lies within 8 um of either edge
+(run top-27). The select band holds the merges' select, ``head_pop`` and credit
 registers across the spine, where the rows give the select's logic room in
 both directions. The select's region is placed at 40% density, below the
 55% of the rest, because at 7.83 um and 55% it held 466 of the 511 detailed

@@ -98,7 +98,10 @@ Both cell counts are the Vt check's count of the final netlist. For
 top-25 it was taken in this session from its final netlist, since its
 recorded 14,775 came from a later placement (section 6). The slew misses stand on
 register bus row and pick registers in the spine, and the 30 shorts, one
-of them between VDD and VSS, on the router's violations there.
+of them between VDD and VSS, on the router's violations there. Of the
+768 violations that sign-off's routing check reads, 744 lie in the spine
+and its corridors and none within 8 um of the west or east die edge,
+where top-25 had 735 beside the link pins.
 
 The own checks ran on the final netlists and layouts of top-27 and
 part-17 (part-15's files), and the reset check on their synthesized
