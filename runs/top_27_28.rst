@@ -2,9 +2,9 @@
 .. top_27_28.rst : make signoff through both levels, lane chain trial
 .. ===========================================================================
 
-####################################################################
-part-17, top-27, top-28 and part-18: make signoff and the lane chain
-####################################################################
+######################################################################
+part-17, top-27 and top-28 to part-19: make signoff and the lane chain
+######################################################################
 
 1 What was run
 ==============
@@ -241,3 +241,37 @@ its scan definition was overwritten, and the run on its final netlist
 against the later definition fails on the chain order, as it must. The
 top-25 record and the README now say so. Top-27 ran both checks on its
 final netlists through ``make signoff``, which sets the stage.
+
+7 The partition with the lane chain, second round (part-19)
+===========================================================
+
+Part-19 acted on part-18's two causes in the same scratch checkout, not
+landed. Trial A leaves lane_in without an input buffer, by marking its
+nets dont_touch around the port buffering only, and moves the lanes of
+regions 0 and 1 off the queue channel onto the 164 free M5 tracks over
+the two queue stacks and the 28 nearest west of them. Trial B is A with
+the queue channel widened from 17 to 23 um, which widens the outline to
+147.096 um.
+
+=============================== ========== ========== ==========
+Figure                          part-18    A          B
+=============================== ========== ========== ==========
+Cells at placement, no taps     21,288     20,907     20,951
+Input buffers                   542        158        158
+Setup at placement, SS (ps)     -10.9      -1.1       -6.6
+Global route overflow           7          0          0
+M3 usage                        53.4%      50.4%      46.6%
+M5 usage                        30.7%      31.4%      28.9%
+Setup after global route (ps)   -500.2     -382.1     -175.4
+=============================== ========== ========== ==========
+
+The partition's global route is now clean, and its placement all but
+meets timing. After the global route, register bus reads of 14 to 77 um
+half perimeter route over 241 to 270 um. The lane gates fill the rows
+between the queue SRAMs and push the converter's setting registers north
+into the channel, while the register read logic sits west of the north
+west queue SRAM, so their nets cross that SRAM on M6, its only horizontal
+layer there (129 nets against 55 in part-17's layout). A placement region
+for the converter's settings and the read logic, or lane gates kept out
+from under that stack, is the next step. Not run: the tree, detailed
+route, the views, the top and sign-off.

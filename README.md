@@ -60,10 +60,12 @@ With the lane row modules taken out of the tree database, the top's
 global route overflows 130 against 4,715 (run top-28), so the next
 change moves the lane chain into the partitions, each ORing its picked
 popped data into a chain that runs from its south edge to its north edge.
-It has been reviewed (design review, I1 to I8) and is not yet built. A
-trial of the partition's side, not landed, overflowed 7 to 10 in one band
-at the north queue stack and carried the lanes of two regions over the
-head strip (run part-18).
+It has been reviewed (design review, I1 to I8) and is not yet built. In
+trials of the partition's side, not landed, the lanes of two regions fit
+over the head strip, and with lane_in unbuffered and the other two
+regions' lanes over the queue stacks the partition's global route was
+clean, while its register bus reads then detoured over a queue SRAM and
+missed setup (runs part-18 and part-19).
 
 On the final netlists of top-27 and part-17 with their extracted
 parasitics, the idle-to-load power ratio is 14.3% (idle 9.491 mW, load
@@ -138,8 +140,9 @@ Open, with the reason:
   global route's overflow from 4,715 to 130 (run top-28) and has been
   reviewed (design review, I1 to I8). It changes the partition's ports
   and floorplan, which needs the partition built and signed off again,
-  and a trial of the partition's side still overflows at its north queue
-  stack (run part-18).
+  and in trials of the partition's side the global route is clean but
+  the register bus reads detour over a queue SRAM (runs part-18 and
+  part-19).
 * The partition's core skew (62.3 ps) is over the flow's 50 ps budget,
   and through the hierarchy the core clock misses both targets (601.4 ps
   and 107.1 ps in top-27).
