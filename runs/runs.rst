@@ -69,6 +69,7 @@ top-27    make, sign-off        18,494     -70.5    -624     -0.5 FF     4,715  
 top-28    global route, trial   --         --       --       --          130      --     --         top_27_28.rst
 part-18   global route, trial   21,288     -10.9    -186.8   +20.0       7        --     3,039      top_27_28.rst
 part-19   global route, trial   20,907     -1.1     -1.4     +20.1       0        --     2,999      top_27_28.rst
+part-20   global route, trial   20,866     -8.9     -17.9    --          16       --     2,991      top_27_28.rst
 ========= ===================== ========== ======== ======== =========== ======== ====== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ######################################################################
-part-17, top-27 and top-28 to part-19: make signoff and the lane chain
+part-17, top-27 and top-28 to part-20: make signoff and the lane chain
 ######################################################################
 
 1 What was run
@@ -275,3 +275,34 @@ layer there (129 nets against 55 in part-17's layout). A placement region
 for the converter's settings and the read logic, or lane gates kept out
 from under that stack, is the next step. Not run: the tree, detailed
 route, the views, the top and sign-off.
+
+8 A region for the register block (part-20)
+===========================================
+
+Part-20 is trial A of part-19 with a placement region for the
+converter's 361 setting registers, the 28 read-data registers and the
+logic that only they read (1,606 cells, 306 um2), at x = 64.6 to 81.2 um
+and y = 19.4 to 50.5 um between the deskew stacks and the west queue
+stack, where a query of trial A found the read logic's sources. The group
+is removed before the port buffering, as at the top.
+
+=============================== ========== ==========
+Figure                          part-19 A  part-20
+=============================== ========== ==========
+Cells at placement, no taps     20,907     20,866
+Setup at placement, SS (ps)     -1.1       -8.9
+Global route overflow           0          16
+Setup after global route (ps)   -382.1     -67.9
+Register read data, after GR    -382.1     +133.2
+Lane in to lane out, after GR   -39.8      -67.9
+Popped data to lane out         -9.8       -43.2
+Pick copy to lane out           -31.3      -51.1
+=============================== ========== ==========
+
+The register reads are short again (67 M6 nets over the north west queue
+SRAM, 129 in trial A), and every failure after the global route is a lane
+or head status path. The region covers the rows under the 28 lanes west
+of the queue stacks, so 62 of the 192 lane gates of regions 0 and 1 moved
+to y = 0 to 20 um, and the global route overflows 16 in eleven small spots
+at the queue stacks' corners. The region should end west of those lanes.
+Not run: the tree, detailed route, the views, the top and sign-off.

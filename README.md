@@ -65,7 +65,9 @@ trials of the partition's side, not landed, the lanes of two regions fit
 over the head strip, and with lane_in unbuffered and the other two
 regions' lanes over the queue stacks the partition's global route was
 clean, while its register bus reads then detoured over a queue SRAM and
-missed setup (runs part-18 and part-19).
+missed setup (runs part-18 and part-19). A placement region for the
+register block mends the reads, and the lane paths then miss by up to
+68 ps after the global route (run part-20).
 
 On the final netlists of top-27 and part-17 with their extracted
 parasitics, the idle-to-load power ratio is 14.3% (idle 9.491 mW, load
@@ -140,9 +142,8 @@ Open, with the reason:
   global route's overflow from 4,715 to 130 (run top-28) and has been
   reviewed (design review, I1 to I8). It changes the partition's ports
   and floorplan, which needs the partition built and signed off again,
-  and in trials of the partition's side the global route is clean but
-  the register bus reads detour over a queue SRAM (runs part-18 and
-  part-19).
+  and in trials of the partition's side the lane paths still miss by up
+  to 68 ps after the global route (runs part-18 to part-20).
 * The partition's core skew (62.3 ps) is over the flow's 50 ps budget,
   and through the hierarchy the core clock misses both targets (601.4 ps
   and 107.1 ps in top-27).
