@@ -15,6 +15,7 @@ module sdu_aligner
   input  logic [9:0]           timeout,
   input  logic                 queue_stop,
   input  logic [LINKS-1:0]     rd_valid,
+  input  logic [LINKS-1:0]     rd_held,
   input  logic [64*LINKS-1:0]  rd_entry,
   output logic [LINKS-1:0]     rd_pop,
   output logic [LINKS-1:0]     rd_flush,
@@ -108,7 +109,7 @@ module sdu_aligner
   // --------------------------------------------------------------------------
 
   logic        all_passed_q;
-  logic        timeout_q;
+  logic        all_cleared_q;
   logic        allowed_q;
   logic        block_q;
   logic [12:0] lag;
@@ -128,23 +129,29 @@ module sdu_aligner
   assign timeout_due    = lag[12] ? (($signed(lag) <= -13'sd1783) && !beyond_wrapped[13]) : (!beyond[13] && (lag <= 13'(LATER_LIMIT)));
   assign ahead          = lag[12] ? ($signed(lag) >= -13'sd1781) : (lag >= 13'd1783);
 
+  // A timeout passes only links whose FIFO holds nothing, so data that has
+  // reached the core side is never made late by a stall or a stop.
+  logic [LINKS-1:0] cleared;
+
+  assign cleared = passed | ({LINKS{timeout_due}} & ~rd_held);
+
   // The flags are one cycle old, so a change of the current crossing blocks
   // the next cycle's release until they have been computed again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      all_passed_q <= 1'b0;
-      timeout_q    <= 1'b0;
-      allowed_q    <= 1'b0;
-      block_q      <= 1'b0;
+      all_passed_q  <= 1'b0;
+      all_cleared_q <= 1'b0;
+      allowed_q     <= 1'b0;
+      block_q       <= 1'b0;
     end else begin
-      all_passed_q <= &passed;
-      timeout_q    <= timeout_due;
-      allowed_q    <= !ahead;
-      block_q      <= crossing_change;
+      all_passed_q  <= &passed;
+      all_cleared_q <= &cleared;
+      allowed_q     <= !ahead;
+      block_q       <= crossing_change;
     end
   end
 
-  assign crossing_release = run_seen_q && !block_q && !queue_stop && allowed_q && (all_passed_q || timeout_q);
+  assign crossing_release = run_seen_q && !block_q && !queue_stop && allowed_q && all_cleared_q;
   assign crossing_change  = start || crossing_release;
   assign timeout_release  = crossing_release && !all_passed_q;
 

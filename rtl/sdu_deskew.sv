@@ -20,6 +20,7 @@ module sdu_deskew (
   input  logic        rst_core_n,
   input  logic        reset_open,
   output logic        rd_valid,
+  output logic        rd_held,
   output logic [63:0] rd_entry,
   output logic        rd_next_valid,
   output logic [63:0] rd_next_entry,
@@ -367,6 +368,7 @@ module sdu_deskew (
   end
 
   assign rd_valid      = head_valid_q;
+  assign rd_held       = head_valid_q || macro_valid_q || sram_pending;
   assign rd_entry      = head_q;
   assign rd_next_valid = next_valid_q;
   assign rd_next_entry = next_q;

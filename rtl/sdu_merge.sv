@@ -43,6 +43,7 @@ module sdu_merge (
   logic [7:0]  priority_q;
   logic [8:0]  credits_q;
   logic [11:0] current_q;
+  logic [11:0] current_plus;
   logic        aged_q;
   logic        discard_q;
   logic        sent_q;
@@ -225,38 +226,46 @@ module sdu_merge (
   assign credits = credits_q;
 
   // Current crossing
+  assign current_plus = (current_q == LAST_CROSSING) ? 12'd0 : current_q + 12'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current_q <= 12'd0;
     end else if (run_rise) begin
       current_q <= crossing;
     end else if (marker_beat) begin
-      if (current_q == LAST_CROSSING) begin
-        current_q <= 12'd0;
-      end else begin
-        current_q <= current_q + 12'd1;
-      end
+      current_q <= current_plus;
     end
   end
 
   // Age of the current crossing
   // The age counts only while the local counter is later than the current
   // crossing, because the current crossing may lead the counter by one.
-  logic [12:0] age_difference;
-  logic [11:0] age_wrapped;
-  logic [11:0] age;
-  logic        aged;
+  // The flag is registered for the crossing that is current in the next
+  // cycle. Both candidates are prepared, so the marker beat only picks one.
+  function automatic logic is_aged(input logic [11:0] counter, input logic [11:0] current, input logic [9:0] limit);
+    logic [12:0] difference;
+    logic [11:0] age;
+    difference = {1'b0, counter} - {1'b0, current};
+    age        = difference[12] ? difference[11:0] + ORBIT : difference[11:0];
+    return (age > {2'b00, limit}) && (age < HALF_ORBIT);
+  endfunction
 
-  assign age_difference = {1'b0, crossing} - {1'b0, current_q};
-  assign age_wrapped    = age_difference[11:0] + ORBIT;
-  assign age            = age_difference[12] ? age_wrapped : age_difference[11:0];
-  assign aged           = run_q & (age > {2'b00, age_limit}) & (age < HALF_ORBIT);
+  logic aged_same;
+  logic aged_plus;
+
+  assign aged_same = run_q & is_aged(crossing, current_q, age_limit);
+  assign aged_plus = run_q & is_aged(crossing, current_plus, age_limit);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aged_q <= 1'b0;
+    end else if (run_rise) begin
+      aged_q <= 1'b0;
+    end else if (marker_beat) begin
+      aged_q <= aged_plus;
     end else begin
-      aged_q <= aged;
+      aged_q <= aged_same;
     end
   end
 
@@ -267,7 +276,9 @@ module sdu_merge (
   logic enter_discard;
   logic sent_next;
 
-  assign enter_discard = ~discard_q & aged_q;
+  // An aged crossing whose marker leaves with a credit in this cycle is sent
+  // normally, and the next crossing is judged on its own age.
+  assign enter_discard = ~discard_q & aged_q & ~normal_marker_send;
   assign sent_next     = ~marker_beat & (sent_q | normal_stub_send);
 
   always_ff @(posedge clk) begin

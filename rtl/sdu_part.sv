@@ -215,6 +215,7 @@ module sdu_part #(
   // ==========================================================================
 
   logic [LINKS-1:0]    rd_valid;
+  logic [LINKS-1:0]    rd_held;
   logic [64*LINKS-1:0] rd_entry;
   logic [LINKS-1:0]    rd_pop;
   logic [LINKS-1:0]    rd_flush;
@@ -282,6 +283,7 @@ module sdu_part #(
       .rst_core_n       (rst_core_q),
       .reset_open       (reset_open_q),
       .rd_valid         (rd_valid[k]),
+      .rd_held          (rd_held[k]),
       .rd_entry         (rd_entry[64*k +: 64]),
       .rd_next_valid    (rd_next_valid),
       .rd_next_entry    (rd_next_entry),
@@ -318,6 +320,7 @@ module sdu_part #(
     .timeout              (timeout),
     .queue_stop           (queue_stop),
     .rd_valid             (rd_valid),
+    .rd_held              (rd_held),
     .rd_entry             (rd_entry),
     .rd_pop               (rd_pop),
     .rd_flush             (rd_flush),

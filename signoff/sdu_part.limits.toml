@@ -10,7 +10,9 @@ ir_drop_pct = 0.4
 top_layer        = "M6"
 top_supply_layer = "M6"
 
+# IR drop and power at the slow corner, where the targets hold
 [power]
+corner = "SS"
 macro_mw.fakeregfile_128x64 = 1.6
 macro_mw.fakeregfile_64x64  = 1.0
 

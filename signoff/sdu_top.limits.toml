@@ -10,6 +10,10 @@ ir_drop_pct = 1.6
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# IR drop and power at the slow corner, where the targets hold
+[power]
+corner = "SS"
+
 [[timing.clock]]
 name           = "clk_core"
 modes          = ["func"]
