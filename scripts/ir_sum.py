@@ -10,24 +10,29 @@ import os
 import re
 import sys
 
-SUPPLY_V = 0.7
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from power_corner import limits_corner, supply_volts  # noqa: E402
+
 RAILS = {"VDD": "power", "VSS": "ground"}
 LEVELS = (("sdu_part", "partition"), ("sdu_top", "top"))
 REPORT_TOLERANCE_PCT = 0.01
+SUPPLY_TOLERANCE_V = 1e-4
 
 
-def worst_drop(path, kind):
-    """Worst drop of one rail in volts, and where it is."""
+def worst_drop(path, kind, supply):
+    """Worst drop of one rail in volts, where it is, and the highest node."""
     worst = None
     where = None
+    highest = None
     with open(path, newline="") as handle:
         for row in csv.DictReader(handle):
             volts = float(row["Voltage"])
-            drop = SUPPLY_V - volts if kind == "power" else volts
+            drop = supply - volts if kind == "power" else volts
+            highest = volts if highest is None else max(highest, volts)
             if worst is None or drop > worst:
                 worst = drop
                 where = f"{row['Instance']}/{row['Terminal']} ({row['X location']}, {row['Y location']})"
-    return worst, where
+    return worst, where, highest
 
 
 def reported_drops(report):
@@ -47,7 +52,19 @@ def main():
     parser.add_argument("--part", default="build/signoff/sdu_part", help="sign-off folder of the partition")
     parser.add_argument("--top", default="build/signoff/sdu_top", help="sign-off folder of the top")
     parser.add_argument("--limit-pct", type=float, default=2.0)
+    parser.add_argument("--lib-dir", default="build/kit/lib")
+    parser.add_argument("--limits", nargs=2, default=["signoff/sdu_part.limits.toml", "signoff/sdu_top.limits.toml"],
+                        help="limits files of the partition and the top, whose [power] corner is taken")
     args = parser.parse_args()
+
+    # Supply of the corner that both levels' ir checks use
+    corners = {limits_corner(path) for path in args.limits}
+    if len(corners) != 1:
+        print(f"FAIL ir_sum: the levels name different power corners {sorted(corners)}")
+        return 1
+    corner = corners.pop()
+    supply = supply_volts(args.lib_dir, corner)
+    print(f"ir_sum: corner {corner}, supply {supply} V from the kit's libraries")
 
     failures = 0
     drops = {rail: {} for rail in RAILS}
@@ -74,17 +91,22 @@ def main():
                 print(f"MISS {level} {rail}: {path}")
                 failures += 1
                 continue
-            drop, where = worst_drop(path, kind)
+            drop, where, highest = worst_drop(path, kind, supply)
             if drop is None:
                 print(f"MISS {level} {rail}: {path} holds no node")
                 failures += 1
                 continue
-            percent = 100.0 * drop / SUPPLY_V
+            # A power node above the supply means the run used another corner
+            if kind == "power" and highest > supply + SUPPLY_TOLERANCE_V:
+                print(f"FAIL {level} {rail}: node at {highest} V, above the {corner} supply of {supply} V")
+                failures += 1
+                continue
+            percent = 100.0 * drop / supply
             drops[rail][name] = percent
             agrees = rail not in stated or abs(stated[rail] - percent) <= REPORT_TOLERANCE_PCT
             note = f", report states {stated[rail]:.4f}%" if rail in stated else ", not in the report"
             mark = "ok  " if agrees else "FAIL"
-            print(f"{mark} {level:<9} {rail}: {1000 * drop:6.2f} mV, {percent:.4f}% of {SUPPLY_V} V at {where}{note}")
+            print(f"{mark} {level:<9} {rail}: {1000 * drop:6.2f} mV, {percent:.4f}% of {supply} V at {where}{note}")
             if not agrees:
                 failures += 1
 

@@ -4,7 +4,6 @@
 # ============================================================================
 
 import argparse
-import glob
 import hashlib
 import json
 import os
@@ -15,6 +14,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from scan_flush import kit_library  # noqa: E402
+from power_corner import cell_libraries, limits_corner  # noqa: E402
 
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 TESTS = {"idle": "idle", "workload": "load"}
@@ -381,7 +381,7 @@ def development_top(args):
     with open(script, "w") as handle:
         handle.write(f"""
 read_db {args.top_odb}
-foreach lib [glob {args.lib_dir}/*_TT*.lib] {{ read_liberty $lib }}
+foreach lib {{{' '.join(cell_libraries(args.lib_dir, args.corner))}}} {{ read_liberty $lib }}
 foreach lib {{{' '.join(args.part_libs)}}} {{ read_liberty $lib }}
 read_sdc {args.sdc}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -397,11 +397,11 @@ write_verilog {netlist}
 
 
 # ----------------------------------------------------------------------------
-# Power at the typical corner
+# Power at the corner of the limits
 # ----------------------------------------------------------------------------
 def power_script(args, test, vcd, top_spef, out):
-    libs = sorted(glob.glob(os.path.join(args.lib_dir, "asap7sc7p5t_*_TT_nldm_*.lib")))
-    libs += [os.path.join(args.lib_dir, f"{name}_TT.lib") for name in MACROS]
+    libs = cell_libraries(args.lib_dir, args.corner)
+    libs += [os.path.join(args.lib_dir, f"{name}_{args.corner}.lib") for name in MACROS]
     parts = " ".join(f"u_part_{index}" for index in range(PARTITIONS))
     top_parasitics = f"read_spef {top_spef}" if top_spef else "puts \"power: top without parasitics\""
     return f"""
@@ -511,6 +511,7 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=5400, help="seconds for one gate-level run")
     parser.add_argument("--limit-pct", type=float, default=15.0)
+    parser.add_argument("--limits", default="signoff/sdu_top.limits.toml", help="limits file whose [power] corner is taken")
     parser.add_argument("--min-annotated-pct", type=float, default=95.0)
     parser.add_argument("--activity", help="folder of earlier gate runs (TEST.log, TEST.vcd): no simulation")
     parser.add_argument("--development", action="store_true",
@@ -518,6 +519,7 @@ def main():
     parser.add_argument("--top-odb", help="development: top netlist and placement parasitics from this database")
     parser.add_argument("--part-libs", nargs="*", default=[], help="development: partition views for --top-odb")
     args = parser.parse_args()
+    args.corner = limits_corner(args.limits)
 
     started = time.time()
     args.build = os.path.abspath(args.build)
@@ -575,10 +577,10 @@ def main():
     ratio = 100.0 * figures["idle"] / figures["workload"] if figures["workload"] > 0 else float("inf")
     verdict.check(ratio <= args.limit_pct,
                   f"{label}idle {figures['idle']:.3f} mW, load {figures['workload']:.3f} mW, "
-                  f"ratio {ratio:.1f}% (at most {args.limit_pct:.0f}%), TT, whole chip")
+                  f"ratio {ratio:.1f}% (at most {args.limit_pct:.0f}%), {args.corner}, whole chip")
     with open(os.path.join(args.build, "power_ratio.json"), "w") as handle:
         json.dump({"development": args.development, "idle_mw": figures["idle"], "load_mw": figures["workload"],
-                   "ratio_pct": ratio, "windows": {test: runs[test]["window"] for test in runs},
+                   "ratio_pct": ratio, "corner": args.corner, "windows": {test: runs[test]["window"] for test in runs},
                    "nets": {test: [results[test]["annotated"], results[test]["nets"]] for test in results}},
                   handle, indent=1)
     return finish(verdict, label, started)

@@ -14,7 +14,7 @@ POWER_KIT_LIB       ?= build/kit/lib
 # Development only: the top from its clock tree database, with placement
 # parasitics, before it is routed.
 POWER_DEV_TOP_ODB   ?= build/sdu_top/4_cts.odb
-POWER_DEV_PART_LIB  ?= build/sdu_part/abstract_routed/sdu_part_TT.lib
+POWER_DEV_PART_LIB  ?= build/sdu_part/abstract_routed/sdu_part_SS.lib
 POWER_BAD_RUNS      ?= $(POWER_BUILD)/final/gate
 
 IR_PART_DIR         ?= build/signoff/sdu_part
@@ -35,7 +35,7 @@ POWER_ARGS = --part-netlist $(POWER_PART_NETLIST) --part-spef $(POWER_PART_SPEF)
 .PHONY: check-rules check-rules-part check-rules-top check-rules-bad
 
 # ----------------------------------------------------------------------------
-# Idle power against load power, whole chip, standard cells at TT
+# Idle power against load power, whole chip, standard cells at SS
 # ----------------------------------------------------------------------------
 check-power-ratio: $(FLOW_KIT_DIR)/lib.stamp
 	$(PYTHON) scripts/power_ratio.py $(POWER_ARGS) --top-netlist $(POWER_TOP_NETLIST) \
@@ -67,15 +67,15 @@ check-power-ratio-bad: $(FLOW_KIT_DIR)/lib.stamp
 check-ir-sum:
 	$(PYTHON) scripts/ir_sum.py --part $(IR_PART_DIR) --top $(IR_TOP_DIR)
 
-# The partition's worst VDD node lowered to 0.68 V (2.9%), more than the
-# whole budget alone: the check must fail on VDD.
+# The partition's worst VDD node lowered to 0.61 V (3.2% of the SS supply),
+# more than the whole budget alone: the check must fail on VDD.
 check-ir-sum-bad:
 	rm -rf $(CHECKS_BAD)/power_ir_part
 	mkdir -p $(CHECKS_BAD)/power_ir_part/ir
 	cp $(IR_PART_DIR)/report.json $(CHECKS_BAD)/power_ir_part/
 	cp $(IR_PART_DIR)/ir/VSS.voltage.csv $(CHECKS_BAD)/power_ir_part/ir/
 	awk -F, 'BEGIN { OFS = "," } NR == 1 { print; next } \
-	  !done && $$6 + 0 < 0.7 - 1e-4 { $$6 = "0.680000"; done = 1 } { print }' \
+	  !done && $$6 + 0 < 0.63 - 1e-4 { $$6 = "0.610000"; done = 1 } { print }' \
 	  $(IR_PART_DIR)/ir/VDD.voltage.csv > $(CHECKS_BAD)/power_ir_part/ir/VDD.voltage.csv
 	$(PYTHON) scripts/ir_sum.py --part $(CHECKS_BAD)/power_ir_part --top $(IR_TOP_DIR) \
 	  > $(CHECKS_BAD)/power_ir_part/check.log 2>&1; status=$$?; cat $(CHECKS_BAD)/power_ir_part/check.log; \
