@@ -87,6 +87,20 @@ def fetch_frozen(commit, folder):
     return paths
 
 
+def apply_patch(patch, folder):
+    """Applies a patch of the RTL to the frozen copy in folder."""
+    if not os.path.isfile(patch):
+        raise Failure(f"frozen patch {patch} does not exist")
+    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-i", patch],
+                            cwd=folder, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise Failure(f"frozen patch {patch} does not apply: {(result.stdout + result.stderr).strip()}")
+    changed = re.findall(r"^patching file (\S+)", result.stdout, re.M)
+    if not changed:
+        raise Failure(f"frozen patch {patch} changed no file")
+    return changed
+
+
 def copy_current(design, folder, bad):
     """Copies the working tree's RTL into folder, with the bad change if asked."""
     if os.path.isdir(folder):
@@ -219,6 +233,7 @@ def main():
     parser.add_argument("--bad", action="store_true",
                         help="compare against a copy with one lane bit inverted; passes only if a difference is found")
     parser.add_argument("--jobs", type=int, default=4, help="threads in all")
+    parser.add_argument("--frozen-patch", help="patch applied to the frozen RTL before it is built")
     args = parser.parse_args()
 
     started = time.time()
@@ -242,6 +257,9 @@ def main():
 
         os.makedirs(folder, exist_ok=True)
         frozen_rtl = fetch_frozen(args.frozen, os.path.join(folder, "frozen", "src"))
+        if args.frozen_patch:
+            changed = apply_patch(os.path.join(ROOT, args.frozen_patch), os.path.join(folder, "frozen", "src"))
+            print(f"route_regression: {args.frozen_patch} applied to the frozen RTL ({', '.join(changed)})")
         current_rtl = copy_current(design, os.path.join(folder, side, "src"), args.bad)
         print(f"route_regression: frozen RTL of {args.frozen} ({len(frozen_rtl)} files) against the "
               f"{'bad copy of the ' if args.bad else ''}working tree ({len(current_rtl)} files), "
