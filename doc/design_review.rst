@@ -57,11 +57,13 @@ R4 run written twice   Run fell with partitions 0 and 5 three   medium   Run ris
                        marker sequences stayed offset, so the            restart needs rst_core_n.
                        merge paired crossing c of one with c -
                        3 of the other until a core reset.
-R5 skew tolerance      With the block marker after word 63, a   medium   The marker follows the block's last stub,    bench run skew
-                       link passed a crossing only at the end            and an entry holds two stubs. The tolerance
-                       of its block. At the stated 20 crossings          is 38 crossings at 5 stubs a crossing a link
-                       of skew each on-time link dropped 310 of          (26 at the sustained load) and is stated
-                       1,600 stubs.                                      with that load.
+R5 skew tolerance      With the block marker after word 63, a   medium   The marker follows the block's last stub.    bench run skew
+                       link passed a crossing only at the end            The tolerance counts the entries that a
+                       of its block. At the stated 20 crossings          block takes, two stubs to an entry only
+                       of skew each on-time link dropped 310 of          when both complete in the same word, and
+                       1,600 stubs.                                      is stated for each module type with its
+                                                                         load (24 crossings for PS links at the
+                                                                         sustained load).
 R6 long credit stall   A region held without credit for 1,900   medium   A region whose current crossing falls more   bench run credit
                        crossings found its waiting data more             than AGE_LIMIT behind the local counter
                        than half an orbit old. Every stub was            discards and counts beats (made age-based by

@@ -105,7 +105,20 @@ crossings behind the local counter. AGE_LIMIT is a 10-bit field, at most
 orbit (1,782 crossings), beyond which its number would read as a future
 crossing. AGE_LIMIT should exceed each partition's TIMEOUT by at least 16
 crossings, so that releases by timeout alone, while a link is down, do not
-put a region into discard. The defaults (1,000 and 100) meet this.
+put a region into discard. The defaults (1,000 and 100) keep this margin.
+
+While an enabled link sends nothing, every crossing of its partition waits
+TIMEOUT crossings for its release, and through the merges every partition
+falls behind by as much. The deskew buffer of each live link must then hold
+TIMEOUT crossings of its data. A silent link costs the other links nothing
+only while TIMEOUT is greater than the largest lag of a link's data behind the
+local counter and less than the skew tolerance at the load (Oskaloosa-SDU
+specification, section 6.4), 24 crossings for PS links at the sustained load.
+Otherwise the live links drop their excess stubs, counted in DROPPED, until
+the silent link is disabled. The default TIMEOUT of 100 is too large for
+this. Measured on the design at the sustained load with one of the 24 links
+silent, the eight partitions dropped 34,656 of 61,198 stubs with TIMEOUT 100
+and none with TIMEOUT 22.
 
 4 Register programming order
 ============================
@@ -271,6 +284,8 @@ views:
 * Areas, insertion delays, chain lengths and power are estimates until they
   are measured. The cell counts are those of the first synthesis, before scan
   insertion and repair.
-* The skew tolerance of 38 crossings was measured at 5 stubs a crossing a
-  link. The 26 crossings at the sustained load are derived from it.
+* The skew tolerance at the sustained load, 24 crossings for PS links and 27
+  for 2S links, is derived with the aligner freeing deskew entries at the
+  sustained rate. The largest lags measured without loss at that load were 24
+  and 28 crossings.
 * The drop at the top assumes the bump grid of section 6.

@@ -149,18 +149,20 @@ count fits in its block.
 4.3 Lock and header check
 -------------------------
 
-After a link reset or while its enable is 0 the link is unlocked and hunts
-for the block boundary. A word whose bits 31:28 are 0 and whose crossing
-field is below 3564 is a candidate. When the word that arrives 64 valid words
-after a candidate is also a candidate and its crossing is the first
-candidate's plus 8 (mod 3564), the link locks and that word is processed as
-the header of a block. Otherwise hunting resumes with the word after the
-checked word. No stub is extracted while hunting. Because zero padding words
-are candidates too, finding lock can take up to 64 tries of 65 words, about
-13 us.
+While a link's enable is 0, its lock and framing are held clear and it does
+not hunt. When the enable rises, and after a link reset while it is 1, the
+link is unlocked and hunts for the block boundary. A word whose bits 31:28 are
+0 and whose crossing field is below 3564 is a candidate. When the word that
+arrives 64 valid words after a candidate is also a candidate and its crossing
+is the first candidate's plus 8 (mod 3564), the link locks and that word is
+processed as the header of a block. Otherwise hunting resumes with the word
+after the checked word. No stub is extracted while hunting. Because zero
+padding words are candidates too, finding lock can take up to 64 tries of 65
+words, about 13 us.
 
 While locked, each header is checked against the expected crossing, which is
-the last accepted header's plus 8. A header that passes is accepted. A header
+the last accepted header's plus 8. A header passes only when its bits 31:28
+are 0 and its crossing is the expected one, and it is then accepted. A header
 that fails is counted as a header error, its stubs are not extracted and its
 count field is added to the dropped-stub count. Its block marker is written
 with the expected crossing plus 7, the last crossing the block should have
@@ -187,15 +189,11 @@ dropped. A dropped stub is counted in the link's DROPPED counter. The buffer
 is never written when full.
 
 The skew that a link can show against the other links of its partition
-without losing a stub depends on the load. At 5 stubs a crossing a link, one
-crossing takes 2.5 entries plus 1/8 of a marker entry. The 126 entries that a
-stub may use then hold 48 crossings, and the block of eight crossings in
-progress leaves 40 for the lag. Entries of a crossing are freed only after the
-aligner has taken them, and the writer sees the read pointer through a
-synchronizer, so two more crossings are lost in practice. The tolerance is
-therefore 38 crossings at that load, as measured by the testbench's skew run.
-At the sustained load of 20 stubs a crossing a partition (6.7 a link) the same
-reckoning gives 26 crossings.
+without losing a stub depends on the module type and the load. At the
+sustained load of 20 stubs a crossing a partition (6.7 a link) it is 24
+crossings for PS links and 27 for 2S links, and at 5 stubs a crossing a link
+it is 31 and 37. The derivation is given in the Oskaloosa-SDU specification,
+section 6.4.
 
 5 Ordering and release
 ======================
@@ -220,10 +218,16 @@ discarded. A stub or marker exactly 1782 crossings from *n* counts as
 earlier.
 
 Crossing *n* is released when every enabled link has passed it, or when the
-local crossing counter *c* shows (*c* - *n*) mod 3564 greater than TIMEOUT and
-less than 1782. It is never released while *n* is later than *c*. A release by
-timeout increments TIMEOUT_COUNT. At the release an end-of-crossing marker of
-crossing *n* is queued for all four regions and *n* advances by one.
+timeout is due and every enabled link that has not passed *n* holds nothing in
+its deskew buffer. The timeout is due when the local crossing counter *c*
+shows (*c* - *n*) mod 3564 greater than TIMEOUT and less than 1782. A timeout
+never passes a link that holds anything, a stub of *n* or an older item still
+to be dropped, so a queue stop or credit stall does not make data late once it
+has reached the core side of the buffer. A stub that reaches the core side
+after its crossing was released by timeout is late. Crossing *n* is never
+released while it is later than *c*. A release by timeout increments
+TIMEOUT_COUNT. At the release an end-of-crossing marker of crossing *n* is
+queued for all four regions and *n* advances by one.
 
 All stubs of crossing *n* of a partition are queued before its marker for
 *n*. Within a crossing the order of stubs is free. Stubs of different links of
@@ -274,9 +278,12 @@ route_eoc[r]   route_valid  Beat
 
 The value 10 of ``route_valid`` never occurs, and an end-of-crossing beat
 never carries a stub. A stub lane carries the 48-bit coordinate of section 6.
-The marker word has the crossing number in bits 11:0 and the truncated flag
-in bit 12. All other bits of a marker word and every lane without a valid are
-0.
+The marker word has the crossing number in bits 11:0 and the truncated flag in
+bit 12. All other bits of a marker word are 0, and so is every lane without a
+valid, except in the first cycles of a core reset. A beat that is in a merge's
+lane or output register when the core reset arrives leaves its data on the
+lane for one cycle with ``route_valid`` at 0, about five cycles after the
+assertion.
 
 For each region the beats deliver crossing after crossing. A crossing is a
 run of stub beats followed by its end-of-crossing beat, which carries its
@@ -300,12 +307,13 @@ flight.
 -------------------------
 
 Each region tracks its current crossing, which starts at the run crossing and
-advances at each end-of-crossing beat. When the local crossing counter is
-more than AGE_LIMIT crossings past the current crossing, the region enters
-discard. This happens after a long credit stall and also when credits return
-too slowly for the data. In discard, beats are taken from the partitions
-without credit and not sent, and each stub taken counts in DISCARDED[*r*].
-Credit returns are still counted.
+advances at each end-of-crossing beat. When the local crossing counter is more
+than AGE_LIMIT crossings past the current crossing, the region enters discard,
+unless the crossing's end-of-crossing is taken with a credit no later than one
+cycle after the counter first shows that age. This happens after a long credit
+stall and also when credits return too slowly for the data. In discard, beats
+are taken from the partitions without credit and not sent, and each stub taken
+counts in DISCARDED[*r*]. Credit returns are still counted.
 
 Discard ends only at a crossing boundary. When an end-of-crossing is taken in
 discard while a credit is available and the age is within AGE_LIMIT, that
@@ -336,9 +344,12 @@ The register port uses a four-phase handshake on ``clk_reg``.
 read 0 and ignore writes. Unmapped addresses read 0 and ignore writes, and so
 do the unused bits of every register. For a write ``reg_rdata`` is 0 while
 ``reg_ack`` is 1. Between accesses ``reg_rdata`` keeps its last value, and it
-is not reset. An access takes five or six ``clk_reg`` cycles. Register
-accesses and the traffic they observe are not ordered: a counter read while
-traffic flows returns some value it held during the access.
+is not reset. At the clock frequencies of section 2, an access takes five
+``clk_reg`` cycles from the edge that first samples ``reg_req`` at 1 to the
+edge that raises ``reg_ack`` for the top, for blocks 9 to 15 and for
+partitions 0, 1, 4 and 5, and six cycles for partitions 2, 3, 6 and 7.
+Register accesses and the traffic they observe are not ordered: a counter read
+while traffic flows returns some value it held during the access.
 
 8.2 Partition registers
 -----------------------
@@ -375,6 +386,12 @@ dropped stubs, 15 header errors and 255 format errors, and a held marker that
 a newer one replaces passes its counts on, saturating at those values. LATE
 is counted when the aligner drops the stub.
 
+A link's lock, or its loss, is registered at the ``clk_link`` edge after the
+one that samples the confirming header, or the second failing header, at the
+port, and then passes a two-stage synchronizer into ``clk_core``. STATUS
+[2:0] therefore shows it one ``clk_link`` cycle and one to two ``clk_core``
+cycles after that header is sampled (4.0 to 4.9 ns).
+
 Writes to PHI_LO, PHI_HI and the link constants take effect for stubs
 converted after the write. A write while stubs are in flight converts each
 stub with either the old or the new value.
@@ -382,7 +399,8 @@ stub with either the old or the new value.
 8.3 Top registers
 -----------------
 
-The top registers (block 8) are listed below.
+The top registers (block 8) are listed below. RUN_IGNORED, DISCARDED,
+TRUNCATED and MISMATCH are 16 bits and saturate at 65,535.
 
 ============== ============== ===== ====== ======================================================
 Address        Name           Type  Reset  Bits
@@ -403,10 +421,10 @@ Address        Name           Type  Reset  Bits
 Writing 1 to CONTROL bit 0 while run is 0 sets run. Once run is set, every
 later write to CONTROL is ignored and counted in RUN_IGNORED. A write of 0
 while run is 0 changes nothing and is not counted. Run is cleared only by
-``rst_core_n``, so a new run needs a core reset. A CREDIT_LIMIT write after
-run takes effect at the next run. MISMATCH also counts end-of-crossing beats
-taken in discard. The bound of 1,023 on AGE_LIMIT keeps every current
-crossing within half an orbit of the local counter.
+``rst_core_n``, so a new run needs a core reset. That reset restores
+CREDIT_LIMIT to 16, so a CREDIT_LIMIT write after run is lost. MISMATCH also
+counts end-of-crossing beats taken in discard. The bound of 1,023 on AGE_LIMIT
+keeps every current crossing within half an orbit of the local counter.
 
 9 Resets
 ========
@@ -488,7 +506,9 @@ the status outputs move up by one entry, both at the end of that cycle. A
 pop while ``head_valid[r]`` is 0 is ignored. ``head_eoc[r]`` and
 ``head_next_eoc[r]`` are 0 while the matching valid is 0. The partition
 accepts a pop in every cycle. A ``cfg_`` write takes effect at the end of the
-cycle after ``cfg_valid``.
+cycle after ``cfg_valid``. A further ``cfg_valid`` may follow in the next
+cycle, and every request is answered by its own ``cfg_done`` two cycles after
+its ``cfg_valid``, in order.
 
 ``head_pick`` is given in the same cycle as the pop whose entry it selects.
 In the next cycle, and only then, each lane of region *r* on ``lane_out`` is

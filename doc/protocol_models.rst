@@ -142,7 +142,8 @@ The sizes of the message model are listed below against the design.
      - registers (AGE_LIMIT default 1000)
    * - Link lead, link lag beyond its block (crossings)
      - 1, 1
-     - no lead planned, lag up to the skew tolerance (about 40)
+     - no lead planned, lag up to the skew tolerance (Oskaloosa-SDU
+       specification, section 6.4)
 
 1.3 Checks
 ----------

@@ -255,6 +255,9 @@ Signal               Dir  Function
 ==================== ==== ========================================================
 rd_valid             out  head entry present (registered)
 rd_entry[63:0]       out  head entry (registered)
+rd_held              out  an entry is held in the head register, the SRAM output
+                          register or the SRAM, as seen through the synchronized
+                          write pointer
 rd_pop               in   pop the head, at most one a cycle
 rd_flush             in   while high, the read pointer steps one entry a cycle
                           without reading the macro, and the prefetch is cleared
@@ -300,14 +303,15 @@ condition, the late rule and the release rule are those of the Oskaloosa-SDU
 interface datasheet, section 5. A disabled link has always passed, and an
 enabled link whose FIFO is empty has not.
 
-The release flags (all links passed, timeout due, *n* not ahead of the
-counter) are registered. A release is therefore blocked in the cycle after
-any change of *n*, which allows at most one release every second cycle. The
-timeout is due when (local crossing counter - *n*) mod 3564 is greater than
-TIMEOUT and less than 1782. A release waits while the stop of any route queue
-is set, and it counts in TIMEOUT_COUNT only when not all links had passed.
-Stubs of *n* that are still in a FIFO at a timeout release become late when
-they reach the head.
+The release flags (all links passed, every link passed or empty at a due
+timeout, *n* not ahead of the counter) are registered. A release is therefore
+blocked in the cycle after any change of *n*, which allows at most one release
+every second cycle. The timeout is due when (local crossing counter - *n*) mod
+3564 is greater than TIMEOUT and less than 1782. A release waits while the
+stop of any route queue is set, and it counts in TIMEOUT_COUNT only when not
+all links had passed. A link is empty for a timeout while its ``rd_held`` is
+0. A stub whose write the core side has not yet seen through the synchronized
+write pointer at a timeout release becomes late when it reaches the head.
 
 In each cycle the aligner issues at most one item to the converter. In a
 release cycle the item is the end-of-crossing marker of *n*. Otherwise it is
@@ -605,27 +609,35 @@ checked as well.
 
 The credit counter is loaded with CREDIT_LIMIT in the first cycle in which the
 merge's run input is high, and returns count from the next cycle. Returns
-before run are ignored, and a CREDIT_LIMIT write after run takes effect only
-at the next run, after a core reset. The counter is decremented when a beat is
-selected in cycle *t*, and the beat leaves in cycle *t* + 4.
-``credit_return`` is registered once before the counter, so a credit returned
-in cycle *u* can first allow a beat selected in cycle *u* + 2. The block's
-share of the credit loop is therefore 6 cycles.
+before run are ignored. A CREDIT_LIMIT write after run is lost, because the
+core reset that a new run needs restores CREDIT_LIMIT to 16. The counter is
+decremented when a beat is selected in cycle *t*, and the beat leaves in cycle
+*t* + 4. ``credit_return`` is registered once before the counter, so a credit
+returned in cycle *u* can first allow a beat selected in cycle *u* + 2. The
+block's share of the credit loop is therefore 6 cycles.
 
 The merge tracks its current crossing, loaded with the top's crossing counter
 when its run input rises and advanced by each marker beat. When (local
 crossing counter - current crossing) mod 3564 exceeds AGE_LIMIT and is below
-1782, the region enters discard. The age is taken from registered values one
-cycle old. In discard the select pops without credit and counts each stub
-taken in DISCARDED. Credit returns are still counted. Discard ends only at a
-marker. When a marker is taken in discard while a credit is available and the
-age is within AGE_LIMIT, that marker is discarded too, and normal output
+1782, the current crossing is aged. In each cycle the merge registers the aged
+flag of the crossing that will be current in the next cycle, the current
+crossing plus one after a marker beat and the current crossing otherwise, so
+the flag in use judges the current crossing against the counter value of the
+cycle before. A region whose current crossing is aged enters discard, unless
+that crossing's marker is taken with a credit in the same cycle, in which case
+it is sent normally. A crossing is therefore sent normally if its marker can
+be taken with a credit no later than one cycle after the counter first shows
+it more than AGE_LIMIT old, and discard is entered only for a crossing that is
+too old and cannot be sent. In discard the select pops without credit and
+counts each stub taken in DISCARDED. Credit returns are still counted. Discard
+ends only at a marker, the first one taken with a credit while its crossing's
+age is within AGE_LIMIT. That marker is discarded too, and normal output
 resumes with the next crossing. If stubs of a crossing had been sent before
 discard began, the first marker taken in discard is that crossing's own. Its
 number is kept, and the marker beat with that number and the truncated flag
 (lane 0 bit 12) is selected in the cycle of the marker pop that ends discard,
-using that cycle's credit. The visible behaviour is given in the
-Oskaloosa-SDU interface datasheet, section 7.
+using that cycle's credit. The visible behaviour is given in the Oskaloosa-SDU
+interface datasheet, section 7.
 
 The four regions share the aligners through the queue stop rule. A region
 that stalls for want of credit therefore stops every partition's aligner
@@ -650,8 +662,9 @@ for its ``cfg_done`` and selects the read data of that block into a register.
 A write answers 0. The core side then raises an answer level, which is
 synchronized into ``clk_reg``. ``reg_rdata`` is loaded one ``clk_reg`` cycle
 before ``reg_ack`` rises and holds its value between accesses. It is not
-reset. An access takes five or six ``clk_reg`` cycles, six for the northern
-rows of partitions.
+reset. An access takes six ``clk_reg`` cycles for the partitions of the two
+northern rows and five for the other blocks (Oskaloosa-SDU interface
+datasheet, section 8.1).
 
 The bus reaches the partitions through one ``sdu_cfg_row`` a row of
 partitions, which registers ``cfg_valid``, ``cfg_write``, ``cfg_addr`` and
@@ -1411,8 +1424,9 @@ latency                9 cycles at the most           7 cycles                  
 region output          50 stubs a crossing            53 stubs a crossing        6%
 deskew write           2 stubs a link word            1 entry of 2 stubs a word  none
                                                                                  needed
-skew between links     not set                        38 crossings at 5 stubs a  not set
-                                                      crossing a link, 26 at 6.7
+skew between links     not set                        24 crossings (PS) and 27   not set
+                                                      (2S) at 6.7 stubs a
+                                                      crossing a link
 ====================== ============================== ========================== ==========
 
 6.1 Throughput
@@ -1462,20 +1476,46 @@ block's 6 cycles (3.1) plus the receiver's.
 ----------------------
 
 A link may lag the latest link of its partition by the tolerance below
-without losing a stub. The reckoning allows 126 of the 128 entries of a FIFO
-for stubs, because a stub entry needs two free entries (2.3), and a crossing
-takes *s* / 2 entries plus 1/8 of a marker entry for *s* stubs
-a crossing a link. The block of eight crossings in progress is lost to the
-lag. Entries are freed only after the aligner has taken them, and the writer
-sees the read pointer through a synchronizer, which costs two crossings more.
-The tolerance is therefore
+without losing a stub. Two stubs share an entry only when both complete in
+the same link word (2.1), so a block of *m* stubs takes one entry for every
+word that completes a stub, ceil(21 *m* / 32) for PS and ceil(18 *m* / 32)
+for 2S, and one marker entry, *B* entries in all. While one link lags by *L*
+crossings, every other link of its partition holds the entries of the
+crossings not yet released. The *B* entries of a block are written one a link
+word, within *B* / 8 crossings. In the worst case, a lag in every partition,
+the released crossings come in bursts that the region outputs drain at about
+the sustained rate (6.3), so the aligner frees *B* / 8 entries a crossing. A
+link then holds at most
 
-   floor(126 / (*s* / 2 + 1/8)) - 8 - 2 crossings,
+   *L* x *B* / 8 + *B* x (1 - *B* / 64) entries,
 
-38 crossings at 5 stubs a crossing a link and 26 at the sustained 6.7. The
-plain reckoning without the last two crossings gave 40 at 5 stubs. The first
-skew run of the testbench lost stubs at that lag and passed at 38, which is
-how the figure was corrected (Oskaloosa-SDU interface datasheet, section 4.5).
+the lag at the mean rate and the part of a block that is written faster than
+it is freed. A stub entry is written only while two entries are free (2.3), so
+a link can hold 127 entries without dropping a stub. The three entries of the
+read side's prefetch, which the writer counts as free, are left as margin for
+the synchronized read pointer. The tolerance is therefore
+
+   *L* = floor(8 x 127 / *B* + *B* / 8 - 8) crossings.
+
+The tolerance at each accepted link count is given below. At the sustained
+load the blocks carry 53 or 54 stubs, and the larger block is taken.
+
+======================= ============= ========== ============== ========== ==============
+Stubs a crossing a link Stubs a block *B* for PS Tolerance (PS) *B* for 2S Tolerance (2S)
+======================= ============= ========== ============== ========== ==============
+6.7 (LINKS = 3)         54            37         24             32         27
+5 (LINKS = 4)           40            28         31             24         37
+4 (LINKS = 5)           32            22         40             19         47
+======================= ============= ========== ============== ========== ==============
+
+Measured on the design, with every partition at the sustained load and one
+link of each partition lagging, the largest lags without loss, in steps of two
+crossings, were 24 crossings for PS and 28 for 2S at LINKS = 3, and 42 for PS
+and 48 for 2S at LINKS = 5 (4 stubs a crossing a link). At a lag of 26
+crossings the PS links at LINKS = 3 dropped about 200 stubs in 400 crossings.
+At LINKS = 5 the PS links dropped from a lag of 44, and the 2S links dropped
+at 49 in some runs. Every tolerance of the table lies at or below the largest
+lag measured without loss.
 
 7 Timing budgets
 ================
@@ -1587,17 +1627,17 @@ following and the partition's throughput of 20 stubs a crossing unchanged
 (Oskaloosa-SDU requirements, section 2). The figures that move are listed
 below.
 
-============================ ========== ========== ==========
-Figure                       LINKS = 3  LINKS = 4  LINKS = 5
-============================ ========== ========== ==========
-links of the chip            24         32         40
-128x64 macros a partition    3          4          5
-SRAMs of the chip            56         64         72
-stubs a crossing a link      6.7        5          4
-skew tolerance (crossings)   26         38         49
-cells at first synthesis     20,188     24,198     28,225
-area with macros (um2)       4,335      5,103      5,881
-============================ ========== ========== ==========
+================================ ========== ========== ==========
+Figure                           LINKS = 3  LINKS = 4  LINKS = 5
+================================ ========== ========== ==========
+links of the chip                24         32         40
+128x64 macros a partition        3          4          5
+SRAMs of the chip                56         64         72
+stubs a crossing a link          6.7        5          4
+skew tolerance, PS (crossings)   24         31         40
+cells at first synthesis         20,188     24,198     28,225
+area with macros (um2)           4,335      5,103      5,881
+================================ ========== ========== ==========
 
 At 5 links the fifth 128x64 macro needs a third stack, which widens the
 partition. The register map has room for five links.
