@@ -70,7 +70,9 @@
    "+test=reset_each",
    "+test=reset_all +verilator+rand+reset+2",
    "+test=fault",
-   "+test=registers"
+   "+test=registers",
+   "+test=age",
+   "+test=stall"
   ],
   "instance": "dut.u_part_0",
   "timescale": "1ns/1ps"

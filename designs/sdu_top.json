@@ -81,7 +81,9 @@
    "+test=reset_each",
    "+test=reset_all +verilator+rand+reset+2",
    "+test=fault",
-   "+test=registers"
+   "+test=registers",
+   "+test=age",
+   "+test=stall"
   ],
   "timescale": "1ns/1ps"
  },

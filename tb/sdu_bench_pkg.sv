@@ -55,7 +55,10 @@ package sdu_bench_pkg;
     PLAN_UNIFORM,
     PLAN_DENSE,
     PLAN_MERGE,
-    PLAN_FAULT
+    PLAN_FAULT,
+    PLAN_SPARSE,
+    PLAN_BURST,
+    PLAN_AGE
   } plan_mode_e;
 
   class crossing_plan;
@@ -78,7 +81,7 @@ package sdu_bench_pkg;
 
   // links with a part in the tests
   localparam int SKEW_LINK      = 6;
-  localparam int SKEW_TOLERANCE = 38;
+  localparam int SKEW_TOLERANCE = 37;
   localparam int OFF_LINK       = 7 * LINKS_PER_PART + 2;
   localparam int FLIP_LINK      = 3;
   localparam int RELOCK_LINK    = 9;
@@ -92,6 +95,22 @@ package sdu_bench_pkg;
   localparam int MARKER_PAUSE   = 5;
   localparam int SILENT_PART    = 3;
   localparam int FAULT_TIMEOUT  = 24;
+
+  // age and stall runs
+  localparam int AGE_REGION     = 2;
+  localparam int AGE_CREDITS    = 4;
+  localparam int AGE_TIMEOUT    = 20;
+  localparam int AGE_OFFSET_LO  = -2;
+  localparam int AGE_OFFSET_HI  = 4;
+  localparam int AGE_STUB_PHASE = 2;
+  localparam int LONG_STALL     = 70;
+  localparam int STALL_REGION   = 1;
+  localparam int STALL_TIMEOUT  = 32;
+  localparam int STALL_HOLD     = 80;
+  localparam int BURST_TIMEOUT  = 22;
+  localparam int BURST_STUBS    = 30;
+  localparam int BURST_OFFSET   = 3;
+  localparam int BURST_SPAN     = 48;
 
   // release checks of the idle run
   localparam int RELEASE_LATENCY   = 14;
@@ -168,6 +187,8 @@ package sdu_bench_pkg;
     bit     wrap_by_strobe;
     int     counter_lag;
     real    strobe_time [int];
+    longint strobe_cycle [int];
+    longint next_strobe_cycle;
 
     // The counter is held counter_lag crossings behind the link timeline.
     // Raising the lag holds the strobes until the timeline has moved on by
@@ -189,7 +210,8 @@ package sdu_bench_pkg;
       else                                         vif.fc_xing_strobe <= 1'b1;
       dut_lcc       = xing_add(dut_lcc, 1);
       fc_last_pulse = core_cycle;
-      strobe_time[dut_lcc] = $realtime;
+      strobe_time[dut_lcc]  = $realtime;
+      strobe_cycle[dut_lcc] = core_cycle;
     endtask
 
     task fc_process();
@@ -202,8 +224,9 @@ package sdu_bench_pkg;
           vif.fc_xing_strobe <= 1'($urandom);
           vif.fc_orbit_reset <= 1'($urandom_range(0, 15) == 0);
         end else if (strobe_countdown == 0) begin
-          strobe_countdown = strobe_long ? 27 : 26;
-          strobe_long      = !strobe_long;
+          strobe_countdown  = strobe_long ? 27 : 26;
+          strobe_long       = !strobe_long;
+          next_strobe_cycle = core_cycle + strobe_countdown + 1;
           if (!fc_hold && dut_lcc == fc_target()) pulse_counter();
           real_xing = xing_add(real_xing, 1);
           xing_count++;
@@ -234,6 +257,7 @@ package sdu_bench_pkg;
     bit [LINKS-1:0] uniform_links;
     int           merge_phase_start [4];
     int           u_table [LINK_SLOTS][16][$];
+    int           burst_quiet;
 
     bit stub_all;
 
@@ -357,6 +381,38 @@ package sdu_bench_pkg;
       end
     endfunction
 
+    // Four stubs in five crossings on every link
+    function void plan_sparse(crossing_plan cp, int c);
+      for (int l = 0; l < LINKS; l++)
+        if ((l + c) % 5 != 0) cp.masks[l].push_back(4'(1 << ((l + c) % REGIONS)));
+    endfunction
+
+    // The sustained load, except in SILENT_PART. There the links other than
+    // burst_quiet send 3 stubs a crossing and BURST_STUBS in one crossing of
+    // every block, which is more than the aligner can issue in one crossing.
+    function void plan_burst(crossing_plan cp, int c);
+      plan_workload(cp, c);
+      for (int k = 0; k < LINKS_PER_PART; k++) begin
+        int l;
+        int count;
+        l = SILENT_PART * LINKS_PER_PART + k;
+        cp.masks[l].delete();
+        if (l == burst_quiet) continue;
+        count = (xing_distance(c, stub_from) % BLOCK_CROSSINGS == BURST_OFFSET) ? BURST_STUBS : 3;
+        for (int i = 0; i < count; i++) cp.masks[l].push_back(4'(1 << ((l + i) % REGIONS)));
+      end
+    endfunction
+
+    // One stub of AGE_REGION from every partition in one crossing of eight
+    function bit age_stub(int c);
+      return stub_crossing(c) && xing_distance(c, stub_from) % BLOCK_CROSSINGS == AGE_STUB_PHASE;
+    endfunction
+
+    function void plan_age(crossing_plan cp, int c);
+      if (age_stub(c))
+        for (int p = 0; p < PARTITIONS; p++) cp.masks[p * LINKS_PER_PART].push_back(4'(1 << AGE_REGION));
+    endfunction
+
     function crossing_plan plan_for(int c);
       crossing_plan cp;
       if (plans.exists(c) && plans[c].fetched < LINKS) return plans[c];
@@ -367,6 +423,9 @@ package sdu_bench_pkg;
         PLAN_UNIFORM:  plan_uniform(cp, c);
         PLAN_MERGE:    plan_merge(cp, c);
         PLAN_FAULT:    plan_fault(cp, c);
+        PLAN_SPARSE:   plan_sparse(cp, c);
+        PLAN_BURST:    plan_burst(cp, c);
+        PLAN_AGE:      plan_age(cp, c);
         default:       ;
       endcase
       plans[c] = cp;
@@ -630,6 +689,49 @@ package sdu_bench_pkg;
                        r, crossing, cycles, RELEASE_LATENCY));
     endfunction
 
+    // Discard episodes
+    // A region that leaves discard has discarded at least the crossing whose
+    // end closed the discard, so every episode leaves a gap in the sequence.
+    longint hold_release [REGIONS];
+    real    hold_release_time [REGIONS];
+    int     resume_expect [REGIONS];
+    int     gap_count [REGIONS];
+    int     truncated_crossing [REGIONS];
+    bit     hold_armed [REGIONS];
+    int     hold_open [REGIONS];
+
+    function void note_episode(int r, int crossing, bit is_truncated);
+      if (region_check[r].started && crossing != xing_add(region_check[r].last_crossing, 1))
+        gap_count[r]++;
+      if (is_truncated) truncated_crossing[r] = crossing;
+    endfunction
+
+    // Stop the receiver at the end-of-crossing beat after which the credits
+    // still out leave an empty crossing k open, with k + 1 empty and stubs in
+    // k + 2. Those credits then go to end-of-crossing beats alone.
+    function void hold_at_gap(int r, int crossing);
+      int left;
+      int open;
+      left = credit_limit[r] + returns_total[r] - beats_total[r];
+      open = xing_add(crossing, left + 1);
+      for (int c = xing_add(crossing, 1); c != xing_add(open, 2); c = xing_add(c, 1))
+        if (age_stub(c)) return;
+      if (!age_stub(xing_add(open, 2))) return;
+      drain_mode[r] = DRAIN_HOLD;
+      hold_armed[r] = 1'b0;
+      hold_open[r]  = open;
+    endfunction
+
+    // The first end-of-crossing after a stall closes the only place where
+    // a gap was allowed.
+    function void check_resume(int r, int crossing);
+      if (crossing != resume_expect[r])
+        fail($sformatf("region %0d: first end-of-crossing after the stall is %0d, expected %0d", r,
+                       crossing, resume_expect[r]));
+      resume_expect[r]           = -1;
+      region_check[r].allow_gaps = 1'b0;
+    endfunction
+
     // Route trace
     // With +route_trace, a region prints one ROUTE line in every core cycle
     // in which its route_valid or route_eoc is set or its lanes are not 0, so
@@ -694,7 +796,10 @@ package sdu_bench_pkg;
                 if (e) begin
                   note_marker(r, int'(lane0[11:0]));
                   if (latency_watch) note_release_latency(r, int'(lane0[11:0]));
+                  note_episode(r, int'(lane0[11:0]), lane0[12]);
                   region_check[r].marker(int'(lane0[11:0]), lane0[12]);
+                  if (resume_expect[r] >= 0) check_resume(r, int'(lane0[11:0]));
+                  if (hold_armed[r]) hold_at_gap(r, int'(lane0[11:0]));
                 end else begin
                   stub_beats[r]++;
                   region_check[r].stub(lane0);
@@ -705,6 +810,13 @@ package sdu_bench_pkg;
                 end
               end
             end
+          end
+
+          // holds that end in a set cycle, route_trace_cycle counting the edges as core_cycle does
+          if (hold_release[r] >= 0 && route_trace_cycle >= hold_release[r]) begin
+            drain_mode[r]        = DRAIN_FULL;
+            hold_release[r]      = -1;
+            hold_release_time[r] = $realtime;
           end
 
           ret = 1'b0;
@@ -2328,6 +2440,242 @@ package sdu_bench_pkg;
       check_counters(1'b0);
     endtask
 
+    // Wait until the block has spent every credit of a held receiver.
+    task wait_credits_spent(int r);
+      longint guard;
+      guard = xing_count;
+      while (beats_total[r] < credit_limit[r] + returns_total[r] && xing_count - guard < 20)
+        @(posedge vif.clk_core);
+      repeat (10) @(posedge vif.clk_core);
+      if (beats_total[r] != credit_limit[r] + returns_total[r])
+        fail($sformatf("region %0d: credits not used up after its receiver stopped returning them", r));
+    endtask
+
+    task hold_region(int r);
+      drain_mode[r] = DRAIN_HOLD;
+      wait_credits_spent(r);
+    endtask
+
+    function int stubs_of(int r, int crossing);
+      int count;
+      count = 0;
+      foreach (model.records[i])
+        if (model.records[i].crossing == crossing && model.records[i].regions[r]) count++;
+      return count;
+    endfunction
+
+    // Region AGE_REGION holds until its open crossing k is one past
+    // AGE_LIMIT, and its credits return in a cycle set by offset. The merge
+    // sees the counter at k + 41 three cycles after the strobe at the pin
+    // and judges the age one cycle later, so k may still leave one cycle
+    // after it became too old (offset 1). A credit returned in cycle u is
+    // first usable in cycle u + 2, and offset 0 makes it usable in the
+    // cycle in which the merge first sees k + 41. From offset 2 on, k is
+    // discarded, and the end of k + 1, taken in the next cycle, closes the
+    // discard if a credit is there by then. With offset 4 it is not, so the
+    // stubs of k + 2 are discarded too and its end closes the discard.
+    task age_trial(int offset);
+      int     open;
+      int     too_old;
+      int     expected;
+      int     expected_discards;
+      int     discarded_before;
+      int     discarded;
+      int     cycles;
+      longint strobe_due;
+      longint guard;
+      hold_armed[AGE_REGION] = 1'b1;
+      guard = xing_count;
+      while (hold_armed[AGE_REGION] && xing_count - guard < 40) @(posedge vif.clk_core);
+      if (hold_armed[AGE_REGION]) begin
+        fail($sformatf("bench: region %0d never reached a crossing to hold at", AGE_REGION));
+        hold_armed[AGE_REGION] = 1'b0;
+        return;
+      end
+      wait_credits_spent(AGE_REGION);
+      open    = hold_open[AGE_REGION];
+      too_old = xing_add(open, HOLD_AGE_LIMIT + 1);
+      if (xing_add(region_check[AGE_REGION].last_crossing, 1) != open)
+        fail($sformatf("bench: crossing %0d open after the hold, planned %0d",
+                       xing_add(region_check[AGE_REGION].last_crossing, 1), open));
+      reg_rd(top_address(T_DISCARDED + AGE_REGION), discarded_before);
+
+      // credits scheduled from the strobe that makes the open crossing too old
+      strobe_cycle.delete(xing_add(too_old, -1));
+      strobe_cycle.delete(too_old);
+      while (!strobe_cycle.exists(xing_add(too_old, -1))) @(posedge vif.clk_core);
+      @(posedge vif.clk_core);
+      strobe_due = next_strobe_cycle;
+      cycles = int'(strobe_due - strobe_cycle[xing_add(too_old, -1)]);
+      if (cycles < 27 || cycles > 28) fail("bench: strobe before the age limit was not a regular one");
+      expected_discards = 0;
+      if (offset <= 1) begin
+        expected = open;
+      end else if (offset <= 3) begin
+        expected = xing_add(open, 2);
+      end else begin
+        expected          = xing_add(open, 3);
+        expected_discards = stubs_of(AGE_REGION, xing_add(open, 2));
+      end
+      region_check[AGE_REGION].allow_gaps = 1'b1;
+      resume_expect[AGE_REGION]           = expected;
+      hold_release[AGE_REGION]            = strobe_due + 1 + offset;
+
+      guard = xing_count;
+      while (resume_expect[AGE_REGION] >= 0 && xing_count - guard < 80) @(posedge vif.clk_core);
+      if (resume_expect[AGE_REGION] >= 0) begin
+        fail($sformatf("region %0d: no end-of-crossing after the stall", AGE_REGION));
+        resume_expect[AGE_REGION]           = -1;
+        region_check[AGE_REGION].allow_gaps = 1'b0;
+      end
+      if (!strobe_cycle.exists(too_old) || strobe_cycle[too_old] != strobe_due)
+        fail($sformatf("bench: strobe to crossing %0d not in the cycle foreseen", too_old));
+      cycles = $rtoi($floor((hold_release_time[AGE_REGION] - strobe_time[too_old]) / period_core_ns + 0.5));
+      if (cycles != 1 + offset)
+        fail($sformatf("bench: credits returned %0d cycles after the strobe, planned %0d", cycles, 1 + offset));
+
+      wait_crossings(4);
+      reg_rd(top_address(T_DISCARDED + AGE_REGION), discarded);
+      discarded -= discarded_before;
+      if (discarded != expected_discards)
+        fail($sformatf("region %0d: DISCARDED rose by %0d with credits back %0d cycles after the strobe to %0d, expected %0d",
+                       AGE_REGION, discarded, cycles, too_old, expected_discards));
+      $display("[%0.3f ns] region %0d: crossing %0d open, credits back %0d cycles after the strobe to %0d, next end-of-crossing %0d, %0d discarded",
+               $realtime, AGE_REGION, open, cycles, too_old, expected, discarded);
+    endtask
+
+    // A long stall with stubs. The discard must come as one episode, and
+    // only the crossing open at the stall may end truncated, because no
+    // other crossing was ever past AGE_LIMIT.
+    task long_stall_phase();
+      int open;
+      int value;
+      int discarded_before;
+      int age;
+      int gaps;
+      int truncated;
+      plan_mode        = PLAN_UNIFORM;
+      uniform_per_link = 1;
+      uniform_links    = all_links;
+      stubs_for(2, LONG_STALL + 40);
+      wait_crossings(24);
+      gaps      = gap_count[AGE_REGION];
+      truncated = region_check[AGE_REGION].truncated;
+      truncated_crossing[AGE_REGION]      = -1;
+      region_check[AGE_REGION].allow_gaps = 1'b1;
+      hold_region(AGE_REGION);
+      open = xing_add(region_check[AGE_REGION].last_crossing, 1);
+      reg_rd(top_address(T_DISCARDED + AGE_REGION), discarded_before);
+
+      // nothing discarded within AGE_LIMIT
+      while (xing_distance(dut_lcc, open) < HOLD_AGE_LIMIT - 4) @(posedge vif.clk_core);
+      reg_rd(top_address(T_DISCARDED + AGE_REGION), value);
+      age = xing_distance(dut_lcc, open);
+      if (age > HOLD_AGE_LIMIT) fail($sformatf("bench: read within AGE_LIMIT ended at age %0d", age));
+      if (value != discarded_before)
+        fail($sformatf("region %0d: DISCARDED rose by %0d by age %0d, within AGE_LIMIT %0d", AGE_REGION,
+                       value - discarded_before, age, HOLD_AGE_LIMIT));
+
+      while (xing_distance(dut_lcc, open) < LONG_STALL) @(posedge vif.clk_core);
+      drain_mode[AGE_REGION] = DRAIN_FULL;
+      wait_crossing(xing_add(stub_until, 4), 300);
+      region_check[AGE_REGION].allow_gaps = 1'b0;
+      gaps      = gap_count[AGE_REGION] - gaps;
+      truncated = region_check[AGE_REGION].truncated - truncated;
+      if (gaps != 1)
+        fail($sformatf("region %0d: %0d discard episodes in a stall of %0d crossings, expected 1", AGE_REGION,
+                       gaps, LONG_STALL));
+      if (truncated > 1 || (truncated == 1 && truncated_crossing[AGE_REGION] != open))
+        fail($sformatf("region %0d: %0d truncated end-of-crossing beats, the last for %0d, but only %0d was past AGE_LIMIT",
+                       AGE_REGION, truncated, truncated_crossing[AGE_REGION], open));
+      reg_rd(top_address(T_DISCARDED + AGE_REGION), value);
+      value -= discarded_before;
+      if (value == 0) fail($sformatf("region %0d: no discard in a stall of %0d crossings", AGE_REGION, LONG_STALL));
+      $display("[%0.3f ns] region %0d: stall from crossing %0d, %0d episode, %0d truncated, %0d discarded",
+               $realtime, AGE_REGION, open, gaps, truncated, value);
+    endtask
+
+    // Credits back around the strobe that makes a crossing too old.
+    task test_age();
+      configure_all(1'b0, 1'b0);
+      plan_mode = PLAN_AGE;
+      set_timeouts(AGE_TIMEOUT);
+      reg_wr(top_address(T_AGE_LIMIT), HOLD_AGE_LIMIT);
+      reg_wr(top_address(T_CREDIT_LIM + AGE_REGION), AGE_CREDITS);
+      credit_limit[AGE_REGION] = AGE_CREDITS;
+      bring_up(all_links, no_lag);
+      stubs_for(2, 600);
+      wait_crossings(20);
+      for (int offset = AGE_OFFSET_LO; offset <= AGE_OFFSET_HI; offset++) begin
+        age_trial(offset);
+        wait_crossings(4);
+      end
+      stub_until = xing_add(real_xing, 2);
+      wait_crossing(xing_add(stub_until, 4), 100);
+      long_stall_phase();
+      check_counters(1'b1);
+    endtask
+
+    // Credits of STALL_REGION held until its queues have stopped every
+    // aligner for longer than TIMEOUT, with every link alive. Then bursts
+    // behind a silent link. No stub may be late in either.
+    task test_stall();
+      int value;
+      int lcc_start;
+      int last_passed;
+      configure_all(1'b1, 1'b0);
+      plan_mode = PLAN_SPARSE;
+      bring_up(all_links, no_lag);
+      set_timeouts(STALL_TIMEOUT);
+      stubs_for(2, STALL_HOLD + 60);
+      wait_crossings(20);
+
+      // held past TIMEOUT
+      drain_mode[STALL_REGION] = DRAIN_HOLD;
+      watch_markers();
+      wait_crossings(STALL_HOLD);
+      drain_mode[STALL_REGION] = DRAIN_FULL;
+      wait_crossing(xing_add(stub_until, 4), 300);
+      for (int r = 0; r < REGIONS; r++)
+        if (r != STALL_REGION && marker_longest_wait[r] <= STALL_TIMEOUT)
+          fail($sformatf("region %0d: end-of-crossing beats paused only %0d crossings while region %0d held, TIMEOUT %0d",
+                         r, marker_longest_wait[r], STALL_REGION, STALL_TIMEOUT));
+      for (int l = 0; l < LINKS; l++)
+        reg_expect(part_address(l / LINKS_PER_PART, P_LATE + 4 * (l % LINKS_PER_PART)), 'hFFFF, 0,
+                   "LATE after a stall with every link alive");
+      for (int p = 0; p < PARTITIONS; p++)
+        reg_expect(part_address(p, P_TO_COUNT), 'hFFFF, 0, "TIMEOUT_COUNT after a stall with every link alive");
+      $display("[%0.3f ns] region %0d held %0d crossings: the others paused up to %0d %0d %0d crossings",
+               $realtime, STALL_REGION, STALL_HOLD, marker_longest_wait[0], marker_longest_wait[2],
+               marker_longest_wait[3]);
+
+      // bursts behind a silent link
+      set_timeouts(BURST_TIMEOUT);
+      burst_quiet = dead_link(SILENT_PART);
+      source_on[burst_quiet] = 1'b0;
+      while (link_queue[burst_quiet].size() > 0) @(posedge vif.clk_link);
+      last_passed = xing_add(last_block_header[burst_quiet], BLOCK_CROSSINGS - 1);
+      plan_mode = PLAN_BURST;
+      stubs_for(2, BURST_SPAN);
+      wait_crossing(xing_add(stub_until, 4), 400);
+
+      // Crossing n is released by timeout once the counter is TIMEOUT + 1 past
+      // it. The strobes pause around the read, so that the count is exact.
+      fc_hold = 1'b1;
+      repeat (200) @(posedge vif.clk_core);
+      lcc_start = dut_lcc;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        int expected;
+        expected = (p == SILENT_PART) ? xing_distance(xing_add(lcc_start, -BURST_TIMEOUT - 1), last_passed) : 0;
+        reg_rd(part_address(p, P_TO_COUNT), value);
+        if (value != expected)
+          fail($sformatf("partition %0d: TIMEOUT_COUNT %0d, expected %0d (link %0d last crossing %0d, counter %0d)",
+                         p, value, expected, burst_quiet, last_passed, lcc_start));
+      end
+      fc_hold = 1'b0;
+      check_counters(1'b0);
+    endtask
+
     // Reset values, read-back, read-only and unmapped addresses.
     task test_registers();
       int value;
@@ -2504,6 +2852,13 @@ package sdu_bench_pkg;
         marker_resume_lcc[r]   = -1;
         latency_count[r]       = 0;
         latency_max[r]         = 0;
+        hold_release[r]        = -1;
+        hold_release_time[r]   = 0.0;
+        resume_expect[r]       = -1;
+        gap_count[r]           = 0;
+        truncated_crossing[r]  = -1;
+        hold_armed[r]          = 1'b0;
+        hold_open[r]           = -1;
       end
       for (int l = 0; l < LINKS; l++) begin
         source_on[l]         = 1'b0;
@@ -2545,6 +2900,8 @@ package sdu_bench_pkg;
       fc_random          = 1'b0;
       wrap_by_strobe     = 1'b0;
       counter_lag        = 0;
+      next_strobe_cycle  = 0;
+      burst_quiet        = -1;
       latency_watch      = 1'b0;
       plan_mode          = PLAN_NONE;
       stubs_on           = 1'b0;
@@ -2634,6 +2991,8 @@ package sdu_bench_pkg;
         "reset_all":  test_reset_all();
         "fault":      test_fault();
         "registers":  test_registers();
+        "age":        test_age();
+        "stall":      test_stall();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();
