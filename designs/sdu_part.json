@@ -70,9 +70,7 @@
    "+test=reset_each",
    "+test=reset_all +verilator+rand+reset+2",
    "+test=fault",
-   "+test=registers",
-   "+test=age",
-   "+test=stall"
+   "+test=registers"
   ],
   "instance": "dut.u_part_0",
   "timescale": "1ns/1ps"

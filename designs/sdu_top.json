@@ -81,9 +81,7 @@
    "+test=reset_each",
    "+test=reset_all +verilator+rand+reset+2",
    "+test=fault",
-   "+test=registers",
-   "+test=age",
-   "+test=stall"
+   "+test=registers"
   ],
   "timescale": "1ns/1ps"
  },

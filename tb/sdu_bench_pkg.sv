@@ -2958,9 +2958,9 @@ package sdu_bench_pkg;
         "registers": watchdog_us = 200.0;
         "reset_each": watchdog_us = 160.0;
         "errors":    watchdog_us = 160.0;
-        "credit":    watchdog_us = 160.0;
+        "credit":    watchdog_us = 240.0;
         "skew":      watchdog_us = 160.0;
-        "fault":     watchdog_us = 160.0;
+        "fault":     watchdog_us = 240.0;
         default:     watchdog_us = 80.0;
       endcase
       fork
@@ -2986,13 +2986,19 @@ package sdu_bench_pkg;
         "errors":     test_errors();
         "run":        test_run();
         "skew":       test_skew();
-        "credit":     test_credit();
+        "credit":     begin
+                        test_credit();
+                        core_reset(CORE_RESET_CYCLES);
+                        test_age();
+                      end
         "reset_each": test_reset_each();
         "reset_all":  test_reset_all();
-        "fault":      test_fault();
+        "fault":      begin
+                        test_fault();
+                        core_reset(CORE_RESET_CYCLES);
+                        test_stall();
+                      end
         "registers":  test_registers();
-        "age":        test_age();
-        "stall":      test_stall();
         default:      fail($sformatf("unknown test %s", test_name));
       endcase
       finish_bench();
