@@ -102,6 +102,8 @@ package sdu_bench_pkg;
   localparam int AGE_TIMEOUT    = 20;
   localparam int AGE_OFFSET_LO  = -2;
   localparam int AGE_OFFSET_HI  = 4;
+  localparam int AGE_EDGE_LO    = 0;
+  localparam int AGE_EDGE_HI    = 2;
   localparam int AGE_STUB_PHASE = 2;
   localparam int LONG_STALL     = 70;
   localparam int STALL_REGION   = 1;
@@ -403,14 +405,15 @@ package sdu_bench_pkg;
       end
     endfunction
 
-    // One stub of AGE_REGION from every partition in one crossing of eight
+    // One stub of every region from every partition in one crossing of eight
     function bit age_stub(int c);
       return stub_crossing(c) && xing_distance(c, stub_from) % BLOCK_CROSSINGS == AGE_STUB_PHASE;
     endfunction
 
     function void plan_age(crossing_plan cp, int c);
       if (age_stub(c))
-        for (int p = 0; p < PARTITIONS; p++) cp.masks[p * LINKS_PER_PART].push_back(4'(1 << AGE_REGION));
+        for (int p = 0; p < PARTITIONS; p++)
+          for (int r = 0; r < REGIONS; r++) cp.masks[p * LINKS_PER_PART].push_back(4'(1 << r));
     endfunction
 
     function crossing_plan plan_for(int c);
@@ -2464,17 +2467,17 @@ package sdu_bench_pkg;
       return count;
     endfunction
 
-    // Region AGE_REGION holds until its open crossing k is one past
-    // AGE_LIMIT, and its credits return in a cycle set by offset. The merge
-    // sees the counter at k + 41 three cycles after the strobe at the pin
-    // and judges the age one cycle later, so k may still leave one cycle
-    // after it became too old (offset 1). A credit returned in cycle u is
-    // first usable in cycle u + 2, and offset 0 makes it usable in the
-    // cycle in which the merge first sees k + 41. From offset 2 on, k is
-    // discarded, and the end of k + 1, taken in the next cycle, closes the
-    // discard if a credit is there by then. With offset 4 it is not, so the
-    // stubs of k + 2 are discarded too and its end closes the discard.
-    task age_trial(int offset);
+    // Region r holds until its open crossing k is one past AGE_LIMIT, and its
+    // credits return in a cycle set by offset. The merge sees the counter at
+    // k + 41 three cycles after the strobe at the pin and judges the age one
+    // cycle later, so k may still leave one cycle after it became too old
+    // (offset 1). A credit returned in cycle u is first usable in cycle u +
+    // 2, and offset 0 makes it usable in the cycle in which the merge first
+    // sees k + 41. From offset 2 on, k is discarded, and the end of k + 1,
+    // taken in the next cycle, closes the discard if a credit is there by
+    // then. With offset 4 it is not, so the stubs of k + 2 are discarded too
+    // and its end closes the discard.
+    task age_trial(int r, int offset);
       int     open;
       int     too_old;
       int     expected;
@@ -2484,21 +2487,21 @@ package sdu_bench_pkg;
       int     cycles;
       longint strobe_due;
       longint guard;
-      hold_armed[AGE_REGION] = 1'b1;
+      hold_armed[r] = 1'b1;
       guard = xing_count;
-      while (hold_armed[AGE_REGION] && xing_count - guard < 40) @(posedge vif.clk_core);
-      if (hold_armed[AGE_REGION]) begin
-        fail($sformatf("bench: region %0d never reached a crossing to hold at", AGE_REGION));
-        hold_armed[AGE_REGION] = 1'b0;
+      while (hold_armed[r] && xing_count - guard < 40) @(posedge vif.clk_core);
+      if (hold_armed[r]) begin
+        fail($sformatf("bench: region %0d never reached a crossing to hold at", r));
+        hold_armed[r] = 1'b0;
         return;
       end
-      wait_credits_spent(AGE_REGION);
-      open    = hold_open[AGE_REGION];
+      wait_credits_spent(r);
+      open    = hold_open[r];
       too_old = xing_add(open, HOLD_AGE_LIMIT + 1);
-      if (xing_add(region_check[AGE_REGION].last_crossing, 1) != open)
+      if (xing_add(region_check[r].last_crossing, 1) != open)
         fail($sformatf("bench: crossing %0d open after the hold, planned %0d",
-                       xing_add(region_check[AGE_REGION].last_crossing, 1), open));
-      reg_rd(top_address(T_DISCARDED + AGE_REGION), discarded_before);
+                       xing_add(region_check[r].last_crossing, 1), open));
+      reg_rd(top_address(T_DISCARDED + r), discarded_before);
 
       // credits scheduled from the strobe that makes the open crossing too old
       strobe_cycle.delete(xing_add(too_old, -1));
@@ -2515,33 +2518,33 @@ package sdu_bench_pkg;
         expected = xing_add(open, 2);
       end else begin
         expected          = xing_add(open, 3);
-        expected_discards = stubs_of(AGE_REGION, xing_add(open, 2));
+        expected_discards = stubs_of(r, xing_add(open, 2));
       end
-      region_check[AGE_REGION].allow_gaps = 1'b1;
-      resume_expect[AGE_REGION]           = expected;
-      hold_release[AGE_REGION]            = strobe_due + 1 + offset;
+      region_check[r].allow_gaps = 1'b1;
+      resume_expect[r]           = expected;
+      hold_release[r]            = strobe_due + 1 + offset;
 
       guard = xing_count;
-      while (resume_expect[AGE_REGION] >= 0 && xing_count - guard < 80) @(posedge vif.clk_core);
-      if (resume_expect[AGE_REGION] >= 0) begin
-        fail($sformatf("region %0d: no end-of-crossing after the stall", AGE_REGION));
-        resume_expect[AGE_REGION]           = -1;
-        region_check[AGE_REGION].allow_gaps = 1'b0;
+      while (resume_expect[r] >= 0 && xing_count - guard < 80) @(posedge vif.clk_core);
+      if (resume_expect[r] >= 0) begin
+        fail($sformatf("region %0d: no end-of-crossing after the stall", r));
+        resume_expect[r]           = -1;
+        region_check[r].allow_gaps = 1'b0;
       end
       if (!strobe_cycle.exists(too_old) || strobe_cycle[too_old] != strobe_due)
         fail($sformatf("bench: strobe to crossing %0d not in the cycle foreseen", too_old));
-      cycles = $rtoi($floor((hold_release_time[AGE_REGION] - strobe_time[too_old]) / period_core_ns + 0.5));
+      cycles = $rtoi($floor((hold_release_time[r] - strobe_time[too_old]) / period_core_ns + 0.5));
       if (cycles != 1 + offset)
         fail($sformatf("bench: credits returned %0d cycles after the strobe, planned %0d", cycles, 1 + offset));
 
       wait_crossings(4);
-      reg_rd(top_address(T_DISCARDED + AGE_REGION), discarded);
+      reg_rd(top_address(T_DISCARDED + r), discarded);
       discarded -= discarded_before;
       if (discarded != expected_discards)
         fail($sformatf("region %0d: DISCARDED rose by %0d with credits back %0d cycles after the strobe to %0d, expected %0d",
-                       AGE_REGION, discarded, cycles, too_old, expected_discards));
+                       r, discarded, cycles, too_old, expected_discards));
       $display("[%0.3f ns] region %0d: crossing %0d open, credits back %0d cycles after the strobe to %0d, next end-of-crossing %0d, %0d discarded",
-               $realtime, AGE_REGION, open, cycles, too_old, expected, discarded);
+               $realtime, r, open, cycles, too_old, expected, discarded);
     endtask
 
     // A long stall with stubs. The discard must come as one episode, and
@@ -2601,15 +2604,25 @@ package sdu_bench_pkg;
       plan_mode = PLAN_AGE;
       set_timeouts(AGE_TIMEOUT);
       reg_wr(top_address(T_AGE_LIMIT), HOLD_AGE_LIMIT);
-      reg_wr(top_address(T_CREDIT_LIM + AGE_REGION), AGE_CREDITS);
-      credit_limit[AGE_REGION] = AGE_CREDITS;
+      for (int r = 0; r < REGIONS; r++) begin
+        reg_wr(top_address(T_CREDIT_LIM + r), AGE_CREDITS);
+        credit_limit[r] = AGE_CREDITS;
+      end
       bring_up(all_links, no_lag);
-      stubs_for(2, 600);
+      stubs_for(2, 1200);
       wait_crossings(20);
+
+      // full sweep in one region, the first aged cycles in the others
       for (int offset = AGE_OFFSET_LO; offset <= AGE_OFFSET_HI; offset++) begin
-        age_trial(offset);
+        age_trial(AGE_REGION, offset);
         wait_crossings(4);
       end
+      for (int r = 0; r < REGIONS; r++)
+        if (r != AGE_REGION)
+          for (int offset = AGE_EDGE_LO; offset <= AGE_EDGE_HI; offset++) begin
+            age_trial(r, offset);
+            wait_crossings(4);
+          end
       stub_until = xing_add(real_xing, 2);
       wait_crossing(xing_add(stub_until, 4), 100);
       long_stall_phase();
