@@ -33,6 +33,18 @@ if {[llength [info procs guard_partition_edges]]} {
   guard_partition_edges
 }
 
+# Clock port stubs
+# A clock port's net runs only from its pin to the port buffer beside it.
+# The tree's double spacing cannot be met there with signal pins on the
+# next tracks (four M4 spacing markers that the detailed router never
+# cleared, run part-29), so these nets take the default rule.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+  $net setNonDefaultRule NULL
+  puts "route: [$net getName] routed with the default rule from its pin"
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
