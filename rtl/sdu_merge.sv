@@ -242,20 +242,16 @@ module sdu_merge (
   // The age counts only while the local counter is later than the current
   // crossing, because the current crossing may lead the counter by one.
   // The flag is registered for the crossing that is current in the next
-  // cycle. Both candidates are prepared, so the marker beat only picks one.
-  function automatic logic is_aged(input logic [11:0] counter, input logic [11:0] current, input logic [9:0] limit);
-    logic [12:0] difference;
-    logic [11:0] age;
-    difference = {1'b0, counter} - {1'b0, current};
-    age        = difference[12] ? difference[11:0] + ORBIT : difference[11:0];
-    return (age > {2'b00, limit}) && (age < HALF_ORBIT);
-  endfunction
+  // cycle, which after a marker beat is one crossing younger.
+  logic [12:0] age_difference;
+  logic [11:0] age;
+  logic        aged_same;
+  logic        aged_plus;
 
-  logic aged_same;
-  logic aged_plus;
-
-  assign aged_same = run_q & is_aged(crossing, current_q, age_limit);
-  assign aged_plus = run_q & is_aged(crossing, current_plus, age_limit);
+  assign age_difference = {1'b0, crossing} - {1'b0, current_q};
+  assign age            = age_difference[12] ? age_difference[11:0] + ORBIT : age_difference[11:0];
+  assign aged_same      = run_q & (age > {2'b00, age_limit}) & (age < HALF_ORBIT);
+  assign aged_plus      = run_q & (age > {2'b00, age_limit} + 12'd1) & (age <= HALF_ORBIT);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
