@@ -5,19 +5,19 @@ sdu_part,bench_idle_to_ns,14622.6
 sdu_part,bench_load_from_ns,11755.6
 sdu_part,bench_load_to_ns,16732.4
 sdu_part,bench_stubs_per_crossing,20
-sdu_part,cell_area_um2,3385.04
-sdu_part,core_area_um2,9405.85
-sdu_part,die_area_um2,9856.08
+sdu_part,cell_area_um2,3386.5
+sdu_part,core_area_um2,9361.76
+sdu_part,die_area_um2,9810.59
 sdu_part,excepted_endpoints,201
 sdu_part,exceptions,8
-sdu_part,hold_slack_ns,0.009071
+sdu_part,hold_slack_ns,-0.00403
 sdu_part,max_delays_ns,2.727
 sdu_part,period_ns,0.909
-sdu_part,power_mw,46.6412
-sdu_part,setup_slack_ns,-0.056616
-sdu_part,synth_cells,21028
+sdu_part,power_mw,45.7734
+sdu_part,setup_slack_ns,-0.03171
+sdu_part,synth_cells,20810
 sdu_part,timed_endpoints,15124
-sdu_part,wire_length_um,173305
+sdu_part,wire_length_um,173128
 sdu_top,bench_dropped_stubs,0
 sdu_top,bench_idle_from_ns,10873
 sdu_top,bench_idle_to_ns,14622.6
