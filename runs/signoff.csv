@@ -24,16 +24,16 @@ sdu_top,bench_idle_to_ns,14622.6
 sdu_top,bench_load_from_ns,11755.6
 sdu_top,bench_load_to_ns,16732.4
 sdu_top,bench_stubs_per_crossing,20
-sdu_top,cell_area_um2,2134.02
-sdu_top,core_area_um2,97842.2
-sdu_top,die_area_um2,98006.8
+sdu_top,cell_area_um2,2196.64
+sdu_top,core_area_um2,97044.8
+sdu_top,die_area_um2,97219.6
 sdu_top,excepted_endpoints,566
 sdu_top,exceptions,17
-sdu_top,hold_slack_ns,-0.005024
+sdu_top,hold_slack_ns,0.00766
 sdu_top,max_delays_ns,14.034
 sdu_top,period_ns,0.909
-sdu_top,power_mw,379.69
-sdu_top,setup_slack_ns,0.040636
-sdu_top,synth_cells,10461
+sdu_top,power_mw,371.817
+sdu_top,setup_slack_ns,0.104943
+sdu_top,synth_cells,10709
 sdu_top,timed_endpoints,13824
-sdu_top,wire_length_um,236205
+sdu_top,wire_length_um,237475
