@@ -164,9 +164,11 @@ cells and eight partition chains of 408 to 410 cells.
 
 The block has one VDD and one VSS rail. Its grid assumes bumps on a 50 um
 grid for each rail over the whole die, with the VDD and VSS grids offset by
-half a pitch, each pad of 16 um over three M9 straps of its rail, and with
-a column of VDD bumps at x = 144.85 um and one of VSS bumps at x =
-157.35 um, on the two edges of the merge spine. M8 and M9 are fully taken by
+half a pitch in both directions, each pad of 16 um over three M9 straps of
+its rail and wholly on the die: VSS columns at x = 52.35 to 252.35 um, one
+of them over the merge spine, with rows at y = 35.785 to 285.785 um, and
+VDD columns at x = 24.85 to 274.85 um with rows at y = 10.785 to
+310.785 um, 42 VDD and 30 VSS bumps. M8 and M9 are fully taken by
 the block's mesh of 1.5 um straps at 5 um a rail. The chip's bump grid must be at least as
 dense over the block. The static drop of 2% a rail is shared as 0.4% in the
 partition and 1.6% at the top (Oskaloosa-SDU specification, section 5.7). The

@@ -1314,13 +1314,30 @@ pitches of 10.8 to 16.3 um. The innermost stripe keeps at least 28 um from
 the spine, clear of the partitions' 23 um corridors.
 
 Power comes from bumps on a 50 um grid for each rail, with the VDD grid
-offset from the VSS grid by half a pitch. M9 and M8 carry no signals, so
-each is a mesh of 1.5 um straps at 5 um a rail, which keeps the 1 um
-spacing that the deck asks between wide straps. A bump's 16 um pad covers
-three M9 straps of its rail. The M9 straps are placed so that a column of
-VDD bumps lies on the spine's west edge (x = 144.85 um) and a column of VSS
-bumps on its east edge (x = 157.35 um), since the spine's rows draw the most
-current for their area. With straps of 1.6 um at 25 um a rail, sign-off
+offset from the VSS grid by half a pitch in both directions. M9 and M8
+carry no signals, so each is a mesh of 1.5 um straps at 5 um a rail, which
+keeps the 1 um spacing that the deck asks between wide straps. A bump's
+16 um pad covers three M9 straps of its rail and lies wholly on the die. A
+column of VSS bumps runs on the VSS strap nearest the spine's centre line
+(x = 152.35 um), and a row of VDD bumps through the die's centre height
+(y = 160.785 um). The VDD columns stand on the VDD strap nearest half a
+pitch west of the VSS columns and not east of that point (x = 24.85 to
+274.85 um), and the VSS rows half a pitch north of the VDD rows, 42 VDD
+and 30 VSS bumps in all. The spine's VSS rails meet one M7 strap, on the
+spine's centre line (see below), so a cell at the spine's edge draws its
+ground current along up to 6 um of rail: in a trial analysis of run
+top-36's routed database, the VSS drop rose by 5.6 mV along the 5.7 um of
+rail from that strap to the register clock's buffer at (145.8, 141.2 um). A VSS
+bump over the spine, 8.5 um from that buffer, keeps the buffer within the
+top's share (trials of the top-37 record). The earlier grid put its VSS
+columns 12 um east of the VDD columns rather than half a pitch, with
+columns of VDD bumps on the spine's west edge and of VSS bumps on its east
+edge, and left the die's north-west corner 45 um from a VDD bump and its
+south-east corner as far from a VSS bump: sign-off read 1.52% (VDD, at a
+clock buffer in the north band) and 1.77% (VSS, at ``u_part_4`` in the
+south-east) on run top-36.
+
+With straps of 1.6 um at 25 um a rail, sign-off
 read a top drop of 4.80% (VDD) and 8.00% (VSS) with the partitions' current
 (run top-10), most of it in M8 and M9. M7 straps of 0.544 um, one VDD and one VSS every 10.8 um, cross each M6
 strap of the partitions below, so every partition M6 strap is fed every
@@ -1377,8 +1394,9 @@ trials).
 
 The static drop may reach 2% of the supply on each rail through the hierarchy
 (Oskaloosa-SDU requirements, section 4). The drops of the two levels add, so
-the limit is shared out as 0.4% in the partition and 1.6% at the top, 2.8 mV
-and 11.2 mV at the 0.7 V of the typical corner. The top is fed at the bumps,
+the limit is shared out as 0.4% in the partition and 1.6% at the top, 2.52 mV
+and 10.08 mV at the 0.63 V of the slow corner, where the drop is judged with
+the slow corner's cell power. The top is fed at the bumps,
 each bump as three points along every M9 strap of its rail under its 16 um
 pad. The
 partition is fed at the via points where the top's M7 straps cross its M6

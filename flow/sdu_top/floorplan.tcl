@@ -538,9 +538,10 @@ foreach {net centre} $midpoint_straps {
 # 5 um a rail, which keeps the 1 um spacing of wide straps. With straps at
 # 1.6 um every 25 um, sign-off's drop reached 4.80% and 8.00% with the
 # partitions' current (run top-10), and a trial analysis of this mesh on
-# the same clock tree database read 1.88% and 1.75%. The M9 straps put a
-# column of each rail's bumps at the two edges of the spine, whose rows
-# draw the most current a unit area.
+# the same clock tree database read 1.88% and 1.75%. At 5 um a rail, the
+# M9 straps put a strap of its rail under every bump of the grids that
+# scripts/feed_points.py lays out, among them a VSS strap 1.2 um from the
+# spine's centre line for the column of VSS bumps over the spine.
 add_pdn_stripe -grid top_grid -layer M8 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
   -pitch $mesh_upper_pitch -offset $mesh_m8_offset
 add_pdn_stripe -grid top_grid -layer M9 -width $mesh_upper_width -spacing [expr {$mesh_upper_pitch / 2 - $mesh_upper_width}] \
