@@ -113,7 +113,7 @@ falls behind by as much. The deskew buffer of each live link must then hold
 TIMEOUT crossings of its data. A silent link costs the other links nothing
 only while TIMEOUT is greater than the largest lag of a link's data behind the
 local counter and less than the skew tolerance at the load (Oskaloosa-SDU
-specification, section 6.4), 24 crossings for PS links at the sustained load.
+specification, section 6.4), 23 crossings for PS links at the sustained load.
 Otherwise the live links drop their excess stubs, counted in DROPPED, until
 the silent link is disabled. The default TIMEOUT of 100 is too large for
 this. Measured on the design at the sustained load with one of the 24 links
@@ -286,8 +286,7 @@ views:
 * Areas, insertion delays, chain lengths and power are estimates until they
   are measured. The cell counts are those of the first synthesis, before scan
   insertion and repair.
-* The skew tolerance at the sustained load, 24 crossings for PS links and 27
-  for 2S links, is derived with the aligner freeing deskew entries at the
-  sustained rate. The largest lags measured without loss at that load were 24
-  and 28 crossings.
+* The skew tolerance at the sustained load, 23 crossings for PS links and 26
+  for 2S links, is derived and measured in the Oskaloosa-SDU specification,
+  section 6.4.
 * The drop at the top assumes the bump grid of section 6.

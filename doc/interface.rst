@@ -190,10 +190,10 @@ is never written when full.
 
 The skew that a link can show against the other links of its partition
 without losing a stub depends on the module type and the load. At the
-sustained load of 20 stubs a crossing a partition (6.7 a link) it is 24
-crossings for PS links and 27 for 2S links, and at 5 stubs a crossing a link
-it is 31 and 37. The derivation is given in the Oskaloosa-SDU specification,
-section 6.4.
+sustained load of 20 stubs a crossing a partition (6.7 a link) it is 23
+crossings for PS links and 26 for 2S links, and at 5 stubs a crossing a link
+it is 30 and 36. The derivation and its measurement are given in the
+Oskaloosa-SDU specification, section 6.4.
 
 5 Ordering and release
 ======================

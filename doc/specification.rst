@@ -1442,7 +1442,7 @@ latency                9 cycles at the most           7 cycles                  
 region output          50 stubs a crossing            53 stubs a crossing        6%
 deskew write           2 stubs a link word            1 entry of 2 stubs a word  none
                                                                                  needed
-skew between links     not set                        24 crossings (PS) and 27   not set
+skew between links     not set                        23 crossings (PS) and 26   not set
                                                       (2S) at 6.7 stubs a
                                                       crossing a link
 ====================== ============================== ========================== ==========
@@ -1511,9 +1511,10 @@ the lag at the mean rate and the part of a block that is written faster than
 it is freed. A stub entry is written only while two entries are free (2.3), so
 a link can hold 127 entries without dropping a stub. The three entries of the
 read side's prefetch, which the writer counts as free, are left as margin for
-the synchronized read pointer. The tolerance is therefore
+the synchronized read pointer. The release does not free entries at exactly
+the mean rate, so the tolerance keeps one crossing in reserve:
 
-   *L* = floor(8 x 127 / *B* + *B* / 8 - 8) crossings.
+   *L* = floor(8 x 127 / *B* + *B* / 8 - 8) - 1 crossings.
 
 The tolerance at each accepted link count is given below. At the sustained
 load the blocks carry 53 or 54 stubs, and the larger block is taken.
@@ -1521,19 +1522,17 @@ load the blocks carry 53 or 54 stubs, and the larger block is taken.
 ======================= ============= ========== ============== ========== ==============
 Stubs a crossing a link Stubs a block *B* for PS Tolerance (PS) *B* for 2S Tolerance (2S)
 ======================= ============= ========== ============== ========== ==============
-6.7 (LINKS = 3)         54            37         24             32         27
-5 (LINKS = 4)           40            28         31             24         37
-4 (LINKS = 5)           32            22         40             19         47
+6.7 (LINKS = 3)         54            37         23             32         26
+5 (LINKS = 4)           40            28         30             24         36
+4 (LINKS = 5)           32            22         39             19         46
 ======================= ============= ========== ============== ========== ==============
 
 Measured on the design, with every partition at the sustained load and one
-link of each partition lagging, the largest lags without loss, in steps of two
-crossings, were 24 crossings for PS and 28 for 2S at LINKS = 3, and 42 for PS
-and 48 for 2S at LINKS = 5 (4 stubs a crossing a link). At a lag of 26
-crossings the PS links at LINKS = 3 dropped about 200 stubs in 400 crossings.
-At LINKS = 5 the PS links dropped from a lag of 44, and the 2S links dropped
-at 49 in some runs. Every tolerance of the table lies at or below the largest
-lag measured without loss.
+link of each partition sending its blocks behind the others for 400
+crossings, no stub was lost at a lag of 23 crossings for PS links at
+LINKS = 3 in 100 runs that differ in their random stubs and clock phases,
+nor at 27 crossings for 2S links, nor at 40 (PS) and 47 (2S) at LINKS = 5,
+in 100 runs each. Every tolerance of the table lies at or below these lags.
 
 7 Timing budgets
 ================
@@ -1652,7 +1651,7 @@ links of the chip                24         32         40
 128x64 macros a partition        3          4          5
 SRAMs of the chip                56         64         72
 stubs a crossing a link          6.7        5          4
-skew tolerance, PS (crossings)   24         31         40
+skew tolerance, PS (crossings)   23         30         39
 cells at first synthesis         20,188     24,198     28,225
 area with macros (um2)           4,335      5,103      5,881
 ================================ ========== ========== ==========
