@@ -10,10 +10,10 @@ sdu_part,core_area_um2,9361.76
 sdu_part,die_area_um2,9810.59
 sdu_part,excepted_endpoints,201
 sdu_part,exceptions,8
-sdu_part,hold_slack_ns,-0.00403
+sdu_part,hold_slack_ns,0.002172
 sdu_part,max_delays_ns,2.727
 sdu_part,period_ns,0.909
-sdu_part,power_mw,45.7734
+sdu_part,power_mw,45.7726
 sdu_part,setup_slack_ns,-0.03171
 sdu_part,synth_cells,20810
 sdu_part,timed_endpoints,15124

@@ -104,6 +104,80 @@ for {set pass 0} {$pass < 20} {incr pass} {
   if {!$count} break
 }
 
+# ----------------------------------------------------------------------------
+# Hold
+# ----------------------------------------------------------------------------
+# The ECO repairs hold before its full route, and that route can leave
+# short paths a few ps under at FF (seven scan inputs at -4.0 ps in run
+# part-30). A hold buffer would need a route again, and an incremental
+# route of 26 nets around 13 hold buffers stopped on a broken lane net
+# (part-31 trial), so hold is repaired here, after the last route, with
+# slower flavours of the same footprint: on each path under the margin,
+# the first cell from the launching register on whose output the setup
+# slack is at least 25 ps goes one flavour slower (SLVT to LVT, LVT to
+# RVT). A swap drops the parasitics of the cell's nets in this session, so
+# the routed parasitics are read again after each pass, and every figure
+# below is on the extracted wires.
+set swap_hold_margin      3.0
+set swap_hold_setup_floor 25.0
+set slowed {}
+
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return [[ord::get_db] findMaster $slower]
+  }
+  return NULL
+}
+
+proc read_routed_parasitics {} {
+  global flow_corners build_dir swap_input
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/$swap_input.spef
+  }
+}
+
+read_routed_parasitics
+for {set pass 0} {$pass < 4} {incr pass} {
+  set plans {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+                  -slack_max $swap_hold_margin -sort_by_slack] {
+    set names {}
+    foreach point [get_property $path points] {
+      lappend names [get_full_name [get_property $point pin]]
+    }
+    lappend plans $names
+  }
+  if {![llength $plans]} break
+  set planned {}
+  foreach names $plans {
+    foreach name $names {
+      set pin [sta::find_pin $name]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [dict exists $swapped [$inst getName]]} continue
+      if {[dict exists $planned [$inst getName]]} break
+      set slack [get_property $pin slack_max]
+      if {[slower_master $inst] eq "NULL" || $slack eq "" || $slack < $swap_hold_setup_floor} continue
+      dict set planned [$inst getName] $inst
+      break
+    }
+  }
+  dict for {name inst} $planned {
+    if {![dict exists $slowed $name]} {
+      dict set slowed $name [[$inst getMaster] getName]
+    }
+    $inst swapMaster [slower_master $inst]
+  }
+  read_routed_parasitics
+  set worst [lindex [find_timing_paths -path_delay min -group_path_count 1 -sort_by_slack] 0]
+  puts [format "swap: hold pass %d, %d paths under %.1f ps, %d cells slowed, worst hold now %.1f ps at %s" \
+    $pass [llength $plans] $swap_hold_margin [dict size $planned] [get_property $worst slack] \
+    [get_full_name [get_property $worst endpoint]]]
+  if {![dict size $planned]} break
+}
+puts "swap hold: [dict size $slowed] cells slowed"
+
 report_slack_summary "swap final" $report_dir/swap_timing.txt
 puts "swap final: [sta::max_slew_violation_count] max slew, [sta::max_capacitance_violation_count] max capacitance violations"
 set handle [open $report_dir/swap_cells.txt w]
@@ -112,5 +186,10 @@ dict for {name master} $swapped {
 }
 close $handle
 puts "swap: [dict size $swapped] cells to SLVT"
+set handle [open $report_dir/swap_hold_cells.txt w]
+dict for {name master} $slowed {
+  puts $handle "$name $master [[[$block findInst $name] getMaster] getName]"
+}
+close $handle
 
 write_db $build_dir/5_swap.odb

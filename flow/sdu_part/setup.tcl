@@ -106,6 +106,7 @@ set route_eco_shift          1
 set route_eco_setup_margin   8
 set route_eco_hold_margin    12
 set route_eco_slew_margin    20
-# What the full route leaves is mended by Vt swaps alone (5_swap.odb).
+# What the full route leaves is mended by Vt swaps alone (5_swap.odb):
+# faster flavours on setup paths and slower ones on hold paths.
 set route_eco_swap           1
 set route_eco_drc_iterations 10
