@@ -226,8 +226,10 @@ ROUTE_INPUTS      = $(FLOW_LIB) flow/lib/route.tcl flow/$(1)/setup.tcl flow/$(1)
 FINAL_INPUTS      = $(FLOW_LIB) flow/lib/final.tcl flow/lib/clock_tree.tcl flow/lib/gds.py flow/$(1)/setup.tcl \
                     flow/$(1)/clock.tcl constraints/$(1).sdc
 # The final stage reads the ECO's database when the block's setup sets
-# route_eco, and that of its second round with route_eco_rounds 2.
-routed_db         = $(FLOW_BUILD_ROOT)/$(1)/$(if $(shell grep -Eqs '^set +(::)?route_eco +1' flow/$(1)/setup.tcl && echo eco),$(if $(shell grep -Eqs '^set +(::)?route_eco_swap +1' flow/$(1)/setup.tcl && echo swap),5_swap,$(if $(shell grep -Eqs '^set +(::)?route_eco_rounds +2' flow/$(1)/setup.tcl && echo 2),5_eco2,5_eco)),5_route).odb
+# route_eco, that of its second round with route_eco_rounds 2, and the Vt
+# swap stage's with route_eco_swap.
+has_route_eco     = $(shell grep -Eqs '^set +(::)?route_eco +1' flow/$(1)/setup.tcl && echo eco)
+routed_db         = $(FLOW_BUILD_ROOT)/$(1)/$(if $(shell grep -Eqs '^set +(::)?route_eco_swap +1' flow/$(1)/setup.tcl && echo swap),5_swap,$(if $(call has_route_eco,$(1)),$(if $(shell grep -Eqs '^set +(::)?route_eco_rounds +2' flow/$(1)/setup.tcl && echo 2),5_eco2,5_eco),5_route)).odb
 
 $(eval $(call stage_hash,sdu_part,cts,$(call CTS_INPUTS,sdu_part)))
 $(eval $(call stage_hash,sdu_part,route,$(call ROUTE_INPUTS,sdu_part)))
@@ -355,6 +357,7 @@ $(PART)/5_eco.odb: $(PART)/5_route.odb $(PART)/hash/eco.sha256
 # ECO's last round precedes it.
 $(eval $(call stage_hash,sdu_part,swap,$(FLOW_LIB) flow/lib/eco_swap.tcl flow/sdu_part/setup.tcl flow/sdu_part/clock.tcl constraints/sdu_part.sdc))
 eco_last_round    = $(FLOW_BUILD_ROOT)/$(1)/$(if $(shell grep -Eqs '^set +(::)?route_eco_rounds +2' flow/$(1)/setup.tcl && echo 2),5_eco2,5_eco).odb
+swap_input_db     = $(if $(call has_route_eco,$(1)),$(call eco_last_round,$(1)),$(FLOW_BUILD_ROOT)/$(1)/5_route.odb)
 
 $(PART)/5_swap.odb: $(call eco_last_round,sdu_part) $(PART)/hash/swap.sha256
 	@echo "swap sdu_part"
@@ -378,6 +381,18 @@ $(TOP)/5_eco.odb: $(TOP)/5_route.odb $(TOP)/hash/eco.sha256
 	@$(call run_stage,sdu_top,5_eco,$(top_views) $(OPENROAD) flow/lib/eco_route.tcl)
 	@grep -h "^eco" $(TOP)/logs/5_eco.log
 	@$(call keep_date_after,$@,$(TOP)/hash/eco.sha256)
+
+# The top's Vt swaps, for a top that sets route_eco_swap: on the route
+# stage's database, extracted in a session of its own, unless the top sets
+# route_eco too.
+$(eval $(call stage_hash,sdu_top,swap,$(FLOW_LIB) flow/lib/eco_swap.tcl flow/lib/eco_route.tcl flow/sdu_top/setup.tcl flow/sdu_top/clock.tcl constraints/sdu_top.sdc))
+$(TOP)/5_swap.odb: $(call swap_input_db,sdu_top) $(TOP)/hash/swap.sha256
+	@echo "swap sdu_top"
+	@$(call keep_date_before,$@)
+	$(if $(call has_route_eco,sdu_top),,@$(call run_stage,sdu_top,5_swap_extract,$(top_views) FLOW_ECO_EXTRACT=1 $(OPENROAD) flow/lib/eco_route.tcl))
+	@$(call run_stage,sdu_top,5_swap,$(top_views) $(OPENROAD) flow/lib/eco_swap.tcl)
+	@grep -h "^swap" $(TOP)/logs/5_swap.log
+	@$(call keep_date_after,$@,$(TOP)/hash/swap.sha256)
 
 $(TOP)/6_final.gds: $(call routed_db,sdu_top) $(PART)/6_final.gds $(TOP)/hash/final.sha256
 	@echo "final sdu_top"

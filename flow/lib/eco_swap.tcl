@@ -9,9 +9,14 @@ source $::env(FLOW_DIR)/lib/open.tcl
 # same footprint and pins, so a swap to SLVT needs no placement or wire
 # change and the ECO's extracted parasitics stay valid. A flop whose QN is
 # over the slew limit needs a larger cell, which this stage cannot place.
+# A block without a route ECO swaps on the route stage's database, whose
+# parasitics the ECO's extraction session writes (FLOW_ECO_EXTRACT=1).
 set swap_input 5_eco
 if {[info exists ::route_eco_rounds] && $::route_eco_rounds > 1} {
   set swap_input 5_eco2
+}
+if {![info exists ::route_eco] || !$::route_eco} {
+  set swap_input 5_route
 }
 read_db $build_dir/$swap_input.odb
 set ::clock_tree_built 1

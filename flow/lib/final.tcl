@@ -6,16 +6,17 @@ source $::env(FLOW_DIR)/lib/open.tcl
 source $::env(FLOW_DIR)/lib/clock_tree.tcl
 
 # A block that repairs its routed database (route_eco) finishes the ECO's
-# database instead of the route stage's.
+# database instead of the route stage's, and one with Vt swaps after its
+# last route (route_eco_swap) the swap stage's.
 set routed_db $build_dir/5_route.odb
 if {[info exists ::route_eco] && $::route_eco} {
   set routed_db $build_dir/5_eco.odb
   if {[info exists ::route_eco_rounds] && $::route_eco_rounds > 1} {
     set routed_db $build_dir/5_eco2.odb
   }
-  if {[info exists ::route_eco_swap] && $::route_eco_swap} {
-    set routed_db $build_dir/5_swap.odb
-  }
+}
+if {[info exists ::route_eco_swap] && $::route_eco_swap} {
+  set routed_db $build_dir/5_swap.odb
 }
 puts "final: from [file tail $routed_db]"
 read_db $routed_db

@@ -75,6 +75,16 @@ set max_repair_util       85
 # 55 minutes without a move (run top-07), so the top is routed again in
 # full after each round of repairs, which takes about two minutes.
 set route_incremental     0
+
+# Vt swaps after the route (5_swap.odb), on the route stage's extracted
+# wires: drivers of pins over the slew limit and cells of setup misses go
+# faster, and launching cells of hold paths under 3 ps at FF slower, with
+# no wire changed. A route ECO (route_eco) that repaired the 36 pins over
+# Liberty's 0.32 ns transition of run top-36 on the extracted wires and
+# routed the top again in full was tried (top-37): its route left one scan
+# input 17.1 ps short of hold at FF, an M6 short to u_part_2's VDD strap
+# and a clock pin at 65.3 ps of slew at TT, so the top keeps its route.
+set route_eco_swap        1
 # M7 holds no pins at the top, only the long wires of the spine, so the
 # router keeps a smaller share of its tracks in reserve.
 set top_layer_adjust      0.05
