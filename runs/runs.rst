@@ -84,6 +84,13 @@ part-27   global route, stopped --         -31.6    -531.0   +20.1       248    
 top-33    route, trial          --         +11.4    0.0      +6.9        --       296    --         part_26_28.rst
 part-28   ECO, sign-off FAIL    24,660     -56.6    -519.5   +9.1 FF     248      0      3,385      part_26_28.rst
 top-34    route, sign-off FAIL  15,588     +40.6    0.0      -5.0 FF     126      0      --         part_26_28.rst
+part-29   route, stopped        --         --       --       --          --       4      --         part_29_31_top_35_38.rst
+top-35    placement             --         -383.7   -440.7   +17.4       --       --     --         part_29_31_top_35_38.rst
+part-30   ECO, sign-off OPEN    24,659     -31.7    -777.2   -4.0 FF     --       0      3,386      part_29_31_top_35_38.rst
+top-36    route, sign-off OPEN  16,409     +104.9   0.0      +7.7 FF     362      0      --         part_29_31_top_35_38.rst
+part-31   swap, sign-off OPEN   24,659     -31.7    -777.9   +2.2 FF     --       0      3,386      part_29_31_top_35_38.rst
+top-37    ECO, trial FAIL       --         +83.2    0.0      -3.8 FF     --       0      --         part_29_31_top_35_38.rst
+top-38    swap, sign-off OPEN   16,409     +104.9   0.0      +7.7 FF     362      0      --         part_29_31_top_35_38.rst
 ========= ===================== ========== ======== ======== =========== ======== ====== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

@@ -32,7 +32,7 @@ sdu_top,exceptions,17
 sdu_top,hold_slack_ns,0.00766
 sdu_top,max_delays_ns,14.034
 sdu_top,period_ns,0.909
-sdu_top,power_mw,371.817
+sdu_top,power_mw,371.813
 sdu_top,setup_slack_ns,0.104943
 sdu_top,synth_cells,10709
 sdu_top,timed_endpoints,13824
