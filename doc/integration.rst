@@ -185,11 +185,19 @@ Item                       Figure                             Source
 128x64 SRAM                1.6 mW each, 24 in all, 38.4 mW    requirements, full load
 64x64 SRAM                 1.0 mW each, 32 in all, 32.0 mW    requirements, full load
 all SRAMs                  70.4 mW                            sum
-standard cells, sustained  70.1 mW at TT                      workload run of the testbench,
-                                                              runs part-25 and top-32
-standard cells, idle       10.7 mW at TT, 15.3% of the        idle run of the testbench,
-                           sustained figure (at most 15%)     runs part-25 and top-32
+standard cells, sustained  61.3 mW at SS                      workload run of the testbench,
+                                                              runs part-31 and top-38
+standard cells, idle       13.7 mW at SS, 22.3% of the        idle run of the testbench,
+                           sustained figure (at most 15%),    runs part-31 and top-38
+                           5.7 mW of it leakage
+static IR drop, VDD        1.543% of 0.63 V at SS (0.395%     sign-off's ir check at each
+                           partition, 1.149% top)             level, runs part-31 and top-38
+static IR drop, VSS        1.844% of 0.63 V at SS (0.325%     sign-off's ir check at each
+                           partition, 1.520% top)             level, runs part-31 and top-38
 ========================== ================================== ==============================
+
+The idle figure misses the 15% of the requirements. Leakage at SS is 41%
+of it, and most of that leakage is in the partitions' SLVT cells.
 
 7 Hand-off views
 ================

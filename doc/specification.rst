@@ -1410,7 +1410,10 @@ is taken at 1.6 mW per 128x64 and 1.0 mW per 64x64 at full load. Sign-off
 adds these figures to the SRAM models' own Liberty power, about 3.6 mW and
 5.7 mW in the workload window (run part-05), so the drop is judged at about
 five times the SRAM load of the requirements. A project script adds the two
-drops of each rail.
+drops of each rail, with the supply read from the slow corner's libraries.
+On the final layouts of runs part-31 and top-38 the drops at SS are 0.395%
+(partition) and 1.149% (top) on VDD, 1.543% in all, and 0.325% and 1.520%
+on VSS, 1.844% in all.
 
 5.8 Manufacturability rules
 ---------------------------
