@@ -62,8 +62,10 @@ R5 skew tolerance      With the block marker after word 63, a   medium   The mar
                        of its block. At the stated 20 crossings          block takes, two stubs to an entry only
                        of skew each on-time link dropped 310 of          when both complete in the same word, and
                        1,600 stubs.                                      is stated for each module type with its
-                                                                         load (23 crossings for PS links at the
-                                                                         sustained load).
+                                                                         load and for the worst placement of a
+                                                                         block's stubs on its crossings
+                                                                         (Oskaloosa-SDU specification, section
+                                                                         6.4).
 R6 long credit stall   A region held without credit for 1,900   medium   A region whose current crossing falls more   bench run credit
                        crossings found its waiting data more             than AGE_LIMIT behind the local counter
                        than half an orbit old. Every stub was            discards and counts beats (made age-based by

@@ -110,15 +110,19 @@ put a region into discard. The defaults (1,000 and 100) keep this margin.
 While an enabled link sends nothing, every crossing of its partition waits
 TIMEOUT crossings for its release, and through the merges every partition
 falls behind by as much. The deskew buffer of each live link must then hold
-TIMEOUT crossings of its data. A silent link costs the other links nothing
-only while TIMEOUT is greater than the largest lag of a link's data behind the
-local counter and less than the skew tolerance at the load (Oskaloosa-SDU
-specification, section 6.4), 23 crossings for PS links at the sustained load.
-Otherwise the live links drop their excess stubs, counted in DROPPED, until
-the silent link is disabled. The default TIMEOUT of 100 is too large for
-this. Measured on the design at the sustained load with one of the 24 links
-silent, the eight partitions dropped 34,656 of 61,198 stubs with TIMEOUT 100
-and none with TIMEOUT 22.
+TIMEOUT crossings of its data. A release by timeout frees each crossing no
+later than a link lagging by TIMEOUT crossings would, so a silent link costs
+the other links nothing while TIMEOUT is greater than the largest lag of a
+link's data behind the local counter and at most the skew tolerance at the
+load (Oskaloosa-SDU specification, section 6.4), 20 crossings for PS links at
+the sustained load. A larger TIMEOUT can make the live links drop their
+excess stubs, counted in DROPPED, until the silent link is disabled. The
+default TIMEOUT of 100 is too large for this. Measured on the design with
+the bench's sustained load, which deals the 20 stubs of each crossing of a
+partition to its links in turn, and one of the 24 links silent, the eight
+partitions dropped 34,656 of 61,198 stubs with TIMEOUT 100 and none with
+TIMEOUT 22. The tolerance is derived for every placement of the stubs that
+the load allows, and that placement is one of them.
 
 4 Register programming order
 ============================
@@ -294,7 +298,7 @@ views:
 * Areas, insertion delays, chain lengths and power are estimates until they
   are measured. The cell counts are those of the first synthesis, before scan
   insertion and repair.
-* The skew tolerance at the sustained load, 23 crossings for PS links and 26
-  for 2S links, is derived and measured in the Oskaloosa-SDU specification,
-  section 6.4.
+* The skew tolerance at the sustained load, 20 crossings for PS links and 26
+  for 2S links for the worst placement of a block's stubs on its crossings,
+  is derived and measured in the Oskaloosa-SDU specification, section 6.4.
 * The drop at the top assumes the bump grid of section 6.

@@ -189,11 +189,12 @@ dropped. A dropped stub is counted in the link's DROPPED counter. The buffer
 is never written when full.
 
 The skew that a link can show against the other links of its partition
-without losing a stub depends on the module type and the load. At the
-sustained load of 20 stubs a crossing a partition (6.7 a link) it is 23
-crossings for PS links and 26 for 2S links, and at 5 stubs a crossing a link
-it is 30 and 36. The derivation and its measurement are given in the
-Oskaloosa-SDU specification, section 6.4.
+without losing a stub depends on the module type, the load and how the
+stubs of a block fall on its crossings. For the worst placement that the
+sustained load of 20 stubs a crossing a partition (6.7 a link) allows, it is
+20 crossings for PS links and 26 for 2S links, and at 5 stubs a crossing a
+link it is 26 and 33. The tolerance, its derivation and its measurement are
+given in the Oskaloosa-SDU specification, section 6.4.
 
 5 Ordering and release
 ======================

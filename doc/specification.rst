@@ -1445,9 +1445,9 @@ latency                9 cycles at the most           7 cycles                  
 region output          50 stubs a crossing            53 stubs a crossing        6%
 deskew write           2 stubs a link word            1 entry of 2 stubs a word  none
                                                                                  needed
-skew between links     not set                        23 crossings (PS) and 26   not set
+skew between links     not set                        20 crossings (PS) and 26   not set
                                                       (2S) at 6.7 stubs a
-                                                      crossing a link
+                                                      crossing a link (6.4)
 ====================== ============================== ========================== ==========
 
 6.1 Throughput
@@ -1497,45 +1497,91 @@ block's 6 cycles (3.1) plus the receiver's.
 ----------------------
 
 A link may lag the latest link of its partition by the tolerance below
-without losing a stub. Two stubs share an entry only when both complete in
-the same link word (2.1), so a block of *m* stubs takes one entry for every
-word that completes a stub, ceil(21 *m* / 32) for PS and ceil(18 *m* / 32)
-for 2S, and one marker entry, *B* entries in all. While one link lags by *L*
-crossings, every other link of its partition holds the entries of the
-crossings not yet released. The *B* entries of a block are written one a link
-word, within *B* / 8 crossings. In the worst case, a lag in every partition,
-the released crossings come in bursts that the region outputs drain at about
-the sustained rate (6.3), so the aligner frees *B* / 8 entries a crossing. A
-link then holds at most
+without losing a stub, however the stubs of each block fall on its eight
+crossings within the sustained load. The load allows at most 20 stubs of a
+partition in one crossing (Oskaloosa-SDU requirements, section 1), so one
+link may carry up to 20 stubs of a crossing when the other links of its
+partition carry none there.
 
-   *L* x *B* / 8 + *B* x (1 - *B* / 64) entries,
+Two stubs share an entry only when both complete in the same link word (2.1),
+so a block of *m* stubs takes *S* = ceil(21 *m* / 32) stub entries for PS and
+ceil(18 *m* / 32) for 2S. They are written one a word from word 1 of the
+block, and the marker entry follows one word after the last, *B* = *S* + 1
+entries in the first *B* + 1 of the block's 64 words. A released crossing
+frees only the entries of its own stubs, and the marker goes when the
+block's last crossing is released. In the worst case, a lag in every
+partition, the released crossings come in bursts that the region outputs
+drain at about the sustained rate (6.3), one crossing a crossing. While one
+link lags by *L* crossings, the entries of crossing *k* (0 to 7) of another
+link's block are therefore freed no earlier than *L* + *k* crossings after
+the block's first word.
 
-the lag at the mean rate and the part of a block that is written faster than
-it is freed. A stub entry is written only while two entries are free (2.3), so
-a link can hold 127 entries without dropping a stub. The three entries of the
-read side's prefetch, which the writer counts as free, are left as margin for
-the synchronized read pointer. The release does not free entries at exactly
+A leading link holds its entries longest when the stubs of each of its
+blocks lie in the block's last crossings, 20 to a crossing. None of them is
+then freed before crossing *k*\ :sub:`0` = 8 - ceil(*m* / 20) of the block
+is released, and until then the link holds every entry that it has written
+since the block's first word. Every other placement frees at least as many
+entries by each crossing of the block. A stub entry is written only while
+two entries are free (2.3), so a stub is lost when it arrives with 127
+entries held. Counted from the block's first word, block *i* starts at word
+64 *i*, and the stub of its entry *j* (word 64 *i* + *j*) finds *iB* + *j* -
+1 entries held. The first stub that can be lost is that of word
+
+   *w* = 64 *i* + max(1, 128 - *iB*), with *i* the least number for which *iB* + *S* - 1 >= 127.
+
+No stub is lost while the first freeing comes before word *w*, that is
+while 8 (*L* + *k*\ :sub:`0`) < *w*. The three entries of the read side's
+prefetch, which the writer counts as free, are left as margin for the
+synchronized read pointer. The release does not free entries at exactly
 the mean rate, so the tolerance keeps one crossing in reserve:
 
-   *L* = floor(8 x 127 / *B* + *B* / 8 - 8) - 1 crossings.
+   *L* = ceil(*w* / 8) - *k*\ :sub:`0` - 2 crossings.
 
 The tolerance at each accepted link count is given below. At the sustained
 load the blocks carry 53 or 54 stubs, and the larger block is taken.
 
-======================= ============= ========== ============== ========== ==============
-Stubs a crossing a link Stubs a block *B* for PS Tolerance (PS) *B* for 2S Tolerance (2S)
-======================= ============= ========== ============== ========== ==============
-6.7 (LINKS = 3)         54            37         23             32         26
-5 (LINKS = 4)           40            28         30             24         36
-4 (LINKS = 5)           32            22         39             19         46
-======================= ============= ========== ============== ========== ==============
+======================= ============= ================== ========== ========== ============== ========== ========== ==============
+Stubs a crossing a link Stubs a block *k*\ :sub:`0`      *B* for PS *w* for PS Tolerance (PS) *B* for 2S *w* for 2S Tolerance (2S)
+======================= ============= ================== ========== ========== ============== ========== ========== ==============
+6.7 (LINKS = 3)         54            5                  37         209        20             32         257        26
+5 (LINKS = 4)           40            6                  28         272        26             24         328        33
+4 (LINKS = 5)           32            6                  22         338        35             19         398        42
+======================= ============= ================== ========== ========== ============== ========== ========== ==============
 
-Measured on the design, with every partition at the sustained load and one
-link of each partition sending its blocks behind the others for 400
-crossings, no stub was lost at a lag of 23 crossings for PS links at
-LINKS = 3 in 100 runs that differ in their random stubs and clock phases,
-nor at 27 crossings for 2S links, nor at 40 (PS) and 47 (2S) at LINKS = 5,
-in 100 runs each. Every tolerance of the table lies at or below these lags.
+The tolerances were measured on the design with three placements of the
+stubs, every link at the sustained load (53 or 54 stubs a block) and one
+link of each partition sending its blocks the given number of crossings
+after the other links of its partition. The top ran 400 crossings at
+LINKS = 3, and one partition ran 300 at LINKS = 5. Runs differ in their
+random stub fields and clock phases.
+
+* The bench's sustained load, which deals the 20 stubs of each crossing of
+  a partition to its links in turn. No stub was lost at a lag of 23
+  crossings for PS links at LINKS = 3 in 100 runs, nor at 27 for 2S links,
+  nor at 40 (PS) and 47 (2S) at LINKS = 5, in 100 runs each.
+* Stubs placed at random on the crossings of each block. At a lag of 23
+  (PS, LINKS = 3), 1 of 600 runs lost 2 stubs, counted in DROPPED: one
+  block of a leading link carried 19 of its 54 stubs in its last crossing
+  and 11 and 9 in the two before it.
+* In each partition one leading link puts the stubs of each block into the
+  block's last crossings, 20 to a crossing (20, 20 and 13 or 14 at LINKS =
+  3, 20 and 12 at LINKS = 5). The other leading links spread theirs evenly
+  over the first five crossings of a block (six at LINKS = 5), and the
+  lagging link fills the room that they leave, so that no crossing of a
+  partition carries more than 20 stubs. PS links at LINKS = 3 lost about
+  520 of 63,900 stubs in every run at a lag of 22 and about 1,350 at 23,
+  and none at 21 in 40 runs. 2S links at LINKS = 3 lost none at 26 or 27.
+  At LINKS = 5, PS links lost stubs at 38 and 39 and none at 37 in 50 runs,
+  and 2S links lost stubs at 45 and 46 and none at 44 in 50 runs.
+
+Without its reserve the derivation allows 21 and 27 crossings (PS and 2S)
+at LINKS = 3 and 36 and 43 at LINKS = 5. With the third placement the
+first loss came at 22 (PS, LINKS = 3), and no stub was lost at 27, 37 and
+44, so the derivation was not optimistic where it was measured. Every
+tolerance of the table lies below each lag at which a stub was lost. These
+are single placements, and they bound nothing. A link that lags by more
+than the tolerance, or a placement beyond the sustained load, loses the
+excess, which is dropped and counted in DROPPED (interface 4.5).
 
 7 Timing budgets
 ================
@@ -1654,7 +1700,7 @@ links of the chip                24         32         40
 128x64 macros a partition        3          4          5
 SRAMs of the chip                56         64         72
 stubs a crossing a link          6.7        5          4
-skew tolerance, PS (crossings)   23         30         39
+skew tolerance, PS (crossings)   20         26         35
 cells at first synthesis         20,188     24,198     28,225
 area with macros (um2)           4,335      5,103      5,881
 ================================ ========== ========== ==========

@@ -126,9 +126,10 @@ on the SRAMs' typical-only models and are estimates.
   The long stall of the credit run's age sweep did not show the double
   discard episode of the RTL before the repair, so only the sweep's
   boundary trials fail on that RTL. The bench's skew run lags one link by
-  37 crossings at 5 stubs a crossing a link, one more than the stated
-  tolerance of 2S links at that load; its comment still calls 37 the
-  stated tolerance.
+  37 crossings at 5 stubs in every crossing of every link, above the
+  tolerance that specification 6.4 derives for the worst placement at that
+  load (33 crossings for 2S links); with its even placement no stub is
+  lost, and its comment still calls 37 the stated tolerance.
 * Neither level was built by one `make signoff` from a clean checkout, so
   the hand-off and the clean rebuild comparison are not done. The top's
   setup and the partition's setup now differ from those that built
