@@ -376,6 +376,26 @@ The partitions' SLVT cells, 17.9% of their cells, carry 4.0 mW. With every
 cell at RVT the estimate is 0.52 mW, and the ratio would be about 15.2%, so
 no choice of flavours alone meets 15%.
 
+A probe session on part-31's swap database (not kept) swapped every SLVT
+cell whose output had at least a given setup slack at SS to LVT, read the
+ECO's parasitics again and wrote the netlist for the same estimate:
+
+.. code-block:: text
+
+   probe before SS  setup WNS    -31.7 ps  TNS     -777.9 ps  hold WNS     17.6 ps
+   probe: 4407 SLVT cells
+   probe: SLVT with setup slack >= 40 ps: 2713
+   probe: swapped 2713 at T=40
+   probe after T=40 SS  setup WNS    -56.7 ps  TNS    -1130.1 ps  hold WNS     17.4 ps
+   probe: swapped 2077 at T=80
+   probe after T=80 SS  setup WNS    -31.7 ps  TNS     -780.6 ps  hold WNS     17.5 ps
+   leakage_by_vt: /var/cache/oskaloosa/probe/part_T80.v x8, 24659 cells each: RVT 0.230, LVT 1.298, SLVT 2.689 mW
+
+At 80 ps of slack the swap keeps the worst slack (TNS -780.6 against
+-777.9 ps) and takes the partitions' leakage from 5.34 to 4.22 mW, about 1.1 mW, which would move the ratio
+from 22.3% to about 21%. The cells left in SLVT sit on paths within 80 ps
+of their limit. No layout was made with the swap.
+
 12 Feed points in CI
 ====================
 
