@@ -38,6 +38,14 @@ proc faster_master {inst} {
   return [[ord::get_db] findMaster $faster]
 }
 
+proc slower_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
+    return [[ord::get_db] findMaster $slower]
+  }
+  return NULL
+}
+
 proc swap_instance {inst} {
   global swapped
   if {[$inst isDoNotTouch] || [dict exists $swapped [$inst getName]]} {
@@ -89,25 +97,141 @@ puts "swap slew: [sta::max_slew_violation_count] max slew violations left"
 # ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
-# Every cell on a missing path goes to SLVT, worst path first, until the
-# path meets the margin or has no cell left to swap.
-set swap_setup_margin 3.0
-for {set pass 0} {$pass < 20} {incr pass} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  if {$path eq "" || [get_property $path slack] >= $swap_setup_margin} break
-  set count 0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst ne "NULL" && ![[$inst getMaster] isSequential]} {
-      incr count [swap_instance $inst]
+# A swap drops the parasitics of the cell's nets in this session, so the
+# routed parasitics are read again after each pass, and every figure below
+# is on the extracted wires.
+proc read_routed_parasitics {} {
+  global flow_corners build_dir swap_input
+  foreach corner $flow_corners {
+    read_spef -corner $corner $build_dir/$swap_input.spef
+  }
+}
+
+proc path_instances {paths} {
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst ne "NULL"} {
+        lappend names [$inst getName]
+      }
     }
   }
-  puts [format "swap: setup pass %d, %.1f ps at %s, %d swapped" $pass \
-    [get_property $path slack] [get_full_name [get_property $path endpoint]] $count]
-  if {!$count} break
+  return [lsort -unique $names]
 }
+
+# Every logic cell on every path under the margin goes to SLVT, all such
+# paths in each pass, until no path under the margin has a cell left to
+# swap. A path whose cells are all SLVT already (the partition's lane
+# feedthroughs) is left as it is and does not stop the others.
+set swap_setup_margin 3.0
+read_routed_parasitics
+for {set pass 0} {$pass < 10} {incr pass} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+               -slack_max $swap_setup_margin -sort_by_slack]
+  if {![llength $paths]} break
+  set count [llength $paths]
+  set names [path_instances $paths]
+  set swaps 0
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {![[$inst getMaster] isSequential]} {
+      incr swaps [swap_instance $inst]
+    }
+  }
+  read_routed_parasitics
+  set worst [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+  puts [format "swap: setup pass %d, %d paths under %.1f ps, %d swapped, worst setup now %.1f ps at %s" \
+    $pass $count $swap_setup_margin $swaps [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+  if {!$swaps} break
+}
+
+# ----------------------------------------------------------------------------
+# Leakage
+# ----------------------------------------------------------------------------
+# At SS the standard cells' leakage is about 40% of the block's idle power,
+# and most of it is in SLVT cells. Every logic cell whose outputs keep at
+# least the leakage margin of setup slack goes one flavour slower (SLVT to
+# LVT, LVT to RVT). Registers, clock gates and clock buffers keep their
+# flavour, so the tree is unchanged, and so do the cells that this stage
+# has just made faster and cells without a timed path. A cell of a path
+# that then falls under the setup margin goes back, and so does the driver
+# of a pin over the slew limit.
+set swap_leakage_margin 80.0
+set recovered {}
+
+proc on_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc output_setup_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} continue
+  if {[dict exists $swapped [$inst getName]] || [on_clock_net $inst]} continue
+  if {[slower_master $inst] eq "NULL"} continue
+  set slack [output_setup_slack $inst]
+  if {$slack ne "" && $slack >= $swap_leakage_margin} {
+    lappend candidates $inst
+  }
+}
+foreach inst $candidates {
+  dict set recovered [$inst getName] [[$inst getMaster] getName]
+  $inst swapMaster [slower_master $inst]
+}
+read_routed_parasitics
+for {set pass 0} {$pass < 6} {incr pass} {
+  set back {}
+  foreach name [path_instances [find_timing_paths -path_delay max -group_path_count 1000 \
+                                  -endpoint_path_count 1 -slack_max $swap_setup_margin -sort_by_slack]] {
+    if {[dict exists $recovered $name]} {
+      lappend back $name
+    }
+  }
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  foreach {line pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $text] {
+    set inst [driver_instance $pin]
+    if {$inst ne "NULL" && [dict exists $recovered [$inst getName]]} {
+      lappend back [$inst getName]
+    }
+  }
+  set back [lsort -unique $back]
+  foreach name $back {
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster [dict get $recovered $name]]
+    dict unset recovered $name
+  }
+  read_routed_parasitics
+  puts [format "swap: leakage pass %d, %d cells one flavour slower, %d put back" \
+    $pass [dict size $recovered] [llength $back]]
+  if {![llength $back]} break
+}
+puts "swap leakage: [dict size $recovered] cells one flavour slower, margin $swap_leakage_margin ps"
 
 # ----------------------------------------------------------------------------
 # Hold
@@ -120,29 +244,11 @@ for {set pass 0} {$pass < 20} {incr pass} {
 # slower flavours of the same footprint: on each path under the margin,
 # the first cell from the launching register on whose output the setup
 # slack is at least 25 ps goes one flavour slower (SLVT to LVT, LVT to
-# RVT). A swap drops the parasitics of the cell's nets in this session, so
-# the routed parasitics are read again after each pass, and every figure
-# below is on the extracted wires.
+# RVT). The routed parasitics are read again after each pass.
 set swap_hold_margin      3.0
 set swap_hold_setup_floor 25.0
 set slowed {}
 
-proc slower_master {inst} {
-  set name [[$inst getMaster] getName]
-  if {[regsub {_ASAP7_75t_SL$} $name {_ASAP7_75t_L} slower] || [regsub {_ASAP7_75t_L$} $name {_ASAP7_75t_R} slower]} {
-    return [[ord::get_db] findMaster $slower]
-  }
-  return NULL
-}
-
-proc read_routed_parasitics {} {
-  global flow_corners build_dir swap_input
-  foreach corner $flow_corners {
-    read_spef -corner $corner $build_dir/$swap_input.spef
-  }
-}
-
-read_routed_parasitics
 for {set pass 0} {$pass < 4} {incr pass} {
   set plans {}
   foreach path [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
@@ -193,6 +299,12 @@ close $handle
 puts "swap: [dict size $swapped] cells to SLVT"
 set handle [open $report_dir/swap_hold_cells.txt w]
 dict for {name master} $slowed {
+  puts $handle "$name $master [[[$block findInst $name] getMaster] getName]"
+}
+close $handle
+
+set handle [open $report_dir/swap_leakage_cells.txt w]
+dict for {name master} $recovered {
   puts $handle "$name $master [[[$block findInst $name] getMaster] getName]"
 }
 close $handle
