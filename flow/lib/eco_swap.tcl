@@ -156,10 +156,14 @@ for {set pass 0} {$pass < 10} {incr pass} {
 # least the leakage margin of setup slack goes one flavour slower (SLVT to
 # LVT, LVT to RVT). Registers, clock gates and clock buffers keep their
 # flavour, so the tree is unchanged, and so do the cells that this stage
-# has just made faster and cells without a timed path. A cell of a path
-# that then falls under the setup margin goes back, and so does the driver
-# of a pin over the slew limit.
+# has just made faster and cells without a timed path. So do the cells of
+# any path from or to a port: its slack is taken against the port's budget,
+# and the level above may use the rest (the lane chain through the
+# partitions is timed flat, where it misses). A cell of a path that then
+# falls under the leakage floor goes back, and so does the driver of a pin
+# over the slew limit, so that sign-off's extraction keeps some margin.
 set swap_leakage_margin 80.0
+set swap_leakage_floor  25.0
 set recovered {}
 
 proc on_clock_net {inst} {
@@ -172,12 +176,21 @@ proc on_clock_net {inst} {
   return 0
 }
 
-proc output_setup_slack {inst} {
-  set worst ""
+proc output_pins {inst} {
+  set pins {}
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
     set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL"} continue
+    if {$pin ne "NULL"} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc output_setup_slack {inst} {
+  set worst ""
+  foreach pin [output_pins $inst] {
     set slack [get_property $pin slack_max]
     if {$slack eq "" || $slack eq "INF"} continue
     if {$worst eq "" || $slack < $worst} {
@@ -187,6 +200,75 @@ proc output_setup_slack {inst} {
   return $worst
 }
 
+# The cells of port paths, traced through the netlist: forward from every
+# input port that is not a clock and backward from every output port,
+# through logic cells only, so that registers, clock gates and macros end
+# the trace.
+proc logic_cell {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getType] eq "CORE" && ![$master isSequential]}]
+}
+
+proc port_path_cells {} {
+  set block [ord::get_db_block]
+  set seen {}
+  set forward {}
+  set backward {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend backward $net
+    }
+  }
+  set visited {}
+  while {[llength $forward]} {
+    set net [lindex $forward end]
+    set forward [lrange $forward 0 end-1]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![logic_cell $inst] || [dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      foreach out [$inst getITerms] {
+        set next [$out getNet]
+        if {[$out isOutputSignal] && $next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
+          lappend forward $next
+        }
+      }
+    }
+  }
+  set visited {}
+  set traced {}
+  while {[llength $backward]} {
+    set net [lindex $backward end]
+    set backward [lrange $backward 0 end-1]
+    if {[dict exists $visited [$net getName]]} continue
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![logic_cell $inst] || [dict exists $traced [$inst getName]]} continue
+      dict set traced [$inst getName] 1
+      dict set seen [$inst getName] 1
+      foreach in [$inst getITerms] {
+        set next [$in getNet]
+        if {[$in isInputSignal] && $next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
+          lappend backward $next
+        }
+      }
+    }
+  }
+  return $seen
+}
+
+set port_cells [port_path_cells]
+puts "swap leakage: [dict size $port_cells] logic cells on port paths keep their flavour"
+
 set candidates {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -194,7 +276,7 @@ foreach inst [$block getInsts] {
   if {[dict exists $swapped [$inst getName]] || [on_clock_net $inst]} continue
   if {[slower_master $inst] eq "NULL"} continue
   set slack [output_setup_slack $inst]
-  if {$slack ne "" && $slack >= $swap_leakage_margin} {
+  if {$slack ne "" && $slack >= $swap_leakage_margin && ![dict exists $port_cells [$inst getName]]} {
     lappend candidates $inst
   }
 }
@@ -206,7 +288,7 @@ read_routed_parasitics
 for {set pass 0} {$pass < 6} {incr pass} {
   set back {}
   foreach name [path_instances [find_timing_paths -path_delay max -group_path_count 1000 \
-                                  -endpoint_path_count 1 -slack_max $swap_setup_margin -sort_by_slack]] {
+                                  -endpoint_path_count 1 -slack_max $swap_leakage_floor -sort_by_slack]] {
     if {[dict exists $recovered $name]} {
       lappend back $name
     }
@@ -231,7 +313,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
     $pass [dict size $recovered] [llength $back]]
   if {![llength $back]} break
 }
-puts "swap leakage: [dict size $recovered] cells one flavour slower, margin $swap_leakage_margin ps"
+puts "swap leakage: [dict size $recovered] cells one flavour slower, margin $swap_leakage_margin ps, floor $swap_leakage_floor ps"
 
 # ----------------------------------------------------------------------------
 # Hold
