@@ -345,7 +345,7 @@ so that make did not build them again after the setup files changed.
 Check               Verdict  Figures
 =================== ======== =====================================================================
 scan, partition     pass     8 chains, 408 to 410 shift cycles, 0 wrong bits
-scan, top           pass     8 chains through all eight partitions, 3,582 to 3,589 shift cycles
+scan, top           pass     8 chains through all eight partitions, 3,582 to 3,598 shift cycles
 reset, both levels  pass     every control output known in the 400 cycles after reset
 SLVT share          pass     partition 17.9% of 24,659 cells, top 8.6% of 16,409
 floorplan, both     pass     top chain lengths 316 to 318 of its own cells

@@ -91,6 +91,10 @@ top-36    route, sign-off OPEN  16,409     +104.9   0.0      +7.7 FF     362    
 part-31   swap, sign-off OPEN   24,659     -31.7    -777.9   +2.2 FF     --       0      3,386      part_29_31_top_35_38.rst
 top-37    ECO, trial FAIL       --         +83.2    0.0      -3.8 FF     --       0      --         part_29_31_top_35_38.rst
 top-38    swap, sign-off OPEN   16,409     +104.9   0.0      +7.7 FF     362      0      --         part_29_31_top_35_38.rst
+part-32   swap, trial FAIL      --         -31.7    -735.7   +2.2 FF     --       0      --         part_32_33_top_39_40.rst
+top-39    swap, trial FAIL      --         +3.6     0.0      +7.7 FF     362      0      --         part_32_33_top_39_40.rst
+part-33   swap, sign-off OPEN   24,659     -31.7    -621.8   +2.2 FF     --       0      3,386      part_32_33_top_39_40.rst
+top-40    swap, sign-off FAIL   16,409     +25.1    0.0      +7.7 FF     362      0      --         part_32_33_top_39_40.rst
 ========= ===================== ========== ======== ======== =========== ======== ====== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

@@ -28,7 +28,8 @@ signoff` in one build folder, not from a clean checkout; the Vt swap stage
 that now repairs hold after the last route, the partition's final stage
 and routed views, the top's swap and final stages, both sign-offs (with
 `--record`) and every own check were then run by make and by hand on that
-folder (record `runs/part_29_31_top_35_38.rst`).
+folder (record `runs/part_29_31_top_35_38.rst`). Their flow is that of
+commit bb5bfd9, which `make` runs at this commit too.
 
 The partition routes clean and passes every sign-off check but slack
 (SIGNOFF OPEN, 27 checks passed). Hold now meets at every corner in both
@@ -88,7 +89,7 @@ on the SRAMs' typical-only models and are estimates.
 | Partition utilization | 50% at RTL freeze | outline 139.752 x 70.2 um sized for 50% of the frozen RTL's netlist, 56% routed (sign-off's cell and macro figure) | part-31 |
 | Top channels | <= 12 um | spine 11.976 um, channels 1.08 um (no rows) and 9.72 um (select band) | top-38 |
 | SLVT share | <= 28% at each level | 17.9% of 24,659 cells (partition), 8.6% of 16,409 (top) | part-31, top-38 |
-| Scan | 8 chains a partition, 8 at the top | every chain flushed: partition 408 to 410 shift cycles, top 3,582 to 3,589 through all eight partitions, 0 wrong bits | part-31, top-38 |
+| Scan | 8 chains a partition, 8 at the top | every chain flushed: partition 408 to 410 shift cycles, top 3,582 to 3,598 through all eight partitions, 0 wrong bits | part-31, top-38 |
 | Coverage and mutants | 90% lines and branches; mutant bars of sign-off | pass at both levels; the surviving mutants are listed with their reasons in `tb/README.rst` | sign-off's function checks, RTL of 618fc1e |
 | Known state after reset | no control output unknown | every control output known in the 400 core cycles after reset, both levels | part-31, top-38 |
 | Port budgets | link 1.25 ns, route 450 ps, credit 410 ps, fc 500 ps, reg 5 ns | in the SDC; sign-off's sdc, constrained and clocks checks pass at both levels | part-31, top-38 |
@@ -130,6 +131,14 @@ on the SRAMs' typical-only models and are estimates.
   tolerance that specification 6.4 derives for the worst placement at that
   load (33 crossings for 2S links); with its even placement no stub is
   lost, and its comment still calls 37 the stated tolerance.
+* A Vt swap stage that also swaps every failing path and slows cells with
+  80 ps of setup slack to cut leakage is kept outside the build and CI as
+  `flow/trials/eco_swap_leakage.tcl`. It runs as `flow/lib/eco_swap.tcl`
+  at commit d670bf5. On the databases of part-31 and top-36 it gave
+  part-33 (sign-off OPEN, setup -31.7 ps at SS on 64 lane outputs only)
+  and top-40 (setup +25.1 ps at SS in the flow, idle-to-load ratio
+  21.2%), whose top sign-off did not complete (record
+  `runs/part_32_33_top_39_40.rst`).
 * Neither level was built by one `make signoff` from a clean checkout, so
   the hand-off and the clean rebuild comparison are not done. The top's
   setup and the partition's setup now differ from those that built
