@@ -59,7 +59,7 @@ R4 run written twice   Run fell with partitions 0 and 5 three   medium   Run ris
                        3 of the other until a core reset.
 R5 skew tolerance      With the block marker after word 63, a   medium   The marker follows the block's last stub.    bench run skew
                        link passed a crossing only at the end            The tolerance counts the entries that a
-                       of its block. At the stated 20 crossings          block takes, two stubs to an entry only
+                       of its block. At the plan's 20 crossings          block takes, two stubs to an entry only
                        of skew each on-time link dropped 310 of          when both complete in the same word, and
                        1,600 stubs.                                      is stated for each module type with its
                                                                          load and for the worst placement of a

@@ -114,9 +114,9 @@ TIMEOUT crossings of its data. A release by timeout frees each crossing no
 later than a link lagging by TIMEOUT crossings would, so a silent link costs
 the other links nothing while TIMEOUT is greater than the largest lag of a
 link's data behind the local counter and at most the skew tolerance at the
-load (Oskaloosa-SDU specification, section 6.4), 20 crossings for PS links at
-the sustained load. A larger TIMEOUT can make the live links drop their
-excess stubs, counted in DROPPED, until the silent link is disabled. The
+load for PS links (Oskaloosa-SDU specification, section 6.4). A larger
+TIMEOUT can make the live links drop their excess stubs, counted in
+DROPPED, until the silent link is disabled. The
 default TIMEOUT of 100 is too large for this. Measured on the design with
 the bench's sustained load, which deals the 20 stubs of each crossing of a
 partition to its links in turn, and one of the 24 links silent, the eight
@@ -298,7 +298,7 @@ views:
 * Areas, insertion delays, chain lengths and power are estimates until they
   are measured. The cell counts are those of the first synthesis, before scan
   insertion and repair.
-* The skew tolerance at the sustained load, 20 crossings for PS links and 26
-  for 2S links for the worst placement of a block's stubs on its crossings,
-  is derived and measured in the Oskaloosa-SDU specification, section 6.4.
+* The skew tolerance at the sustained load, for the worst placement of the
+  stubs on the crossings of a block, is derived and measured in the
+  Oskaloosa-SDU specification, section 6.4.
 * The drop at the top assumes the bump grid of section 6.

@@ -190,11 +190,10 @@ is never written when full.
 
 The skew that a link can show against the other links of its partition
 without losing a stub depends on the module type, the load and how the
-stubs of a block fall on its crossings. For the worst placement that the
-sustained load of 20 stubs a crossing a partition (6.7 a link) allows, it is
-20 crossings for PS links and 26 for 2S links, and at 5 stubs a crossing a
-link it is 26 and 33. The tolerance, its derivation and its measurement are
-given in the Oskaloosa-SDU specification, section 6.4.
+stubs of a block fall on its crossings. The tolerance for the worst
+placement that the sustained load of 20 stubs a crossing a partition
+allows, its derivation and its measurement are given in the Oskaloosa-SDU
+specification, section 6.4.
 
 5 Ordering and release
 ======================

@@ -1445,9 +1445,7 @@ latency                9 cycles at the most           7 cycles                  
 region output          50 stubs a crossing            53 stubs a crossing        6%
 deskew write           2 stubs a link word            1 entry of 2 stubs a word  none
                                                                                  needed
-skew between links     not set                        20 crossings (PS) and 26   not set
-                                                      (2S) at 6.7 stubs a
-                                                      crossing a link (6.4)
+skew between links     not set                        tolerance of 6.4           not set
 ====================== ============================== ========================== ==========
 
 6.1 Throughput
@@ -1506,49 +1504,77 @@ partition carry none there.
 Two stubs share an entry only when both complete in the same link word (2.1),
 so a block of *m* stubs takes *S* = ceil(21 *m* / 32) stub entries for PS and
 ceil(18 *m* / 32) for 2S. They are written one a word from word 1 of the
-block, and the marker entry follows one word after the last, *B* = *S* + 1
-entries in the first *B* + 1 of the block's 64 words. A released crossing
-frees only the entries of its own stubs, and the marker goes when the
-block's last crossing is released. In the worst case, a lag in every
-partition, the released crossings come in bursts that the region outputs
-drain at about the sustained rate (6.3), one crossing a crossing. While one
-link lags by *L* crossings, the entries of crossing *k* (0 to 7) of another
-link's block are therefore freed no earlier than *L* + *k* crossings after
-the block's first word.
+block, and the marker entry follows in word *B* = *S* + 1, so a block takes
+*B* entries. A released crossing frees only the entries of its own stubs,
+and the marker goes when the block's last crossing is released.
 
 A leading link holds its entries longest when the stubs of each of its
-blocks lie in the block's last crossings, 20 to a crossing. None of them is
-then freed before crossing *k*\ :sub:`0` = 8 - ceil(*m* / 20) of the block
-is released, and until then the link holds every entry that it has written
-since the block's first word. Every other placement frees at least as many
-entries by each crossing of the block. A stub entry is written only while
-two entries are free (2.3), so a stub is lost when it arrives with 127
-entries held. Counted from the block's first word, block *i* starts at word
-64 *i*, and the stub of its entry *j* (word 64 *i* + *j*) finds *iB* + *j* -
-1 entries held. The first stub that can be lost is that of word
+blocks lie in the block's last *c* = ceil(*m* / 20) crossings, 20 to a
+crossing. None of them is then freed before the aligner reaches crossing
+*k*\ :sub:`0` = 8 - *c* of the block, and until then the link holds every
+entry that it has written since the block's first word. A stub entry is
+written only while two entries are free (2.3), so a stub is lost when it
+arrives with 127 entries held. Counted from the block's first word, block
+*i* starts at word 64 *i*, and the stub of its entry *j* (word 64 *i* +
+*j*) finds *iB* + *j* - 1 entries held. The first stub that can be lost is
+that of word
 
    *w* = 64 *i* + max(1, 128 - *iB*), with *i* the least number for which *iB* + *S* - 1 >= 127.
 
-No stub is lost while the first freeing comes before word *w*, that is
-while 8 (*L* + *k*\ :sub:`0`) < *w*. The three entries of the read side's
-prefetch, which the writer counts as free, are left as margin for the
-synchronized read pointer. The release does not free entries at exactly
-the mean rate, so the tolerance keeps one crossing in reserve:
+The stubs are safe while the leading link's first entry of the block is
+freed before word *w*. That entry is freed latest when the lagging link's
+stubs lie in the block's first *c* crossings. The lagging link, *L*
+crossings late, then passes the crossings that follow its last stub only
+with its marker (interface 5), which it writes 8 *L* + *B* words after the
+block's first word on the leading links. The *G* = 8 - 2 *c* crossings
+between the two links' stubs carry up to 20 stubs each of the other
+leading links, which are already held, and the other leading links have
+enough stubs to fill them at every accepted link count. From the marker's
+word the aligner needs
 
-   *L* = ceil(*w* / 8) - *k*\ :sub:`0` - 2 crossings.
+* five core cycles for the write pointer's synchronizer and the prefetch
+  (2.3), and two for the release of the lagging link's last crossing,
+* for each of the *G* crossings, 20 stubs and its release, 22 cycles,
+* up to 2 (LINKS - 1) stubs of crossing *k*\ :sub:`0`, since the round
+  robin may take a stub of every other link before each of the two stubs
+  of the leading link's first entry, and one cycle for the pop,
+
+*N* = 8 + 22 *G* + 2 (LINKS - 1) core cycles in all, which are *N* /
+3.4375 link words. The three entries of the read side's prefetch, which
+the writer counts as free, cover the synchronized read pointer on the way
+back. After that entry the aligner frees the link's entries faster than
+the link writes them, so no stub is lost while
+
+   8 *L* + *B* + *N* / 3.4375 < *w*.
+
+The derivation takes the aligner at one item a core cycle. That holds
+while no route queue reaches its stop (2.4). A partition's crossing adds
+about six entries to each of its four queues when its stubs spread over the
+regions, against a stop at 60, and the region outputs take 53 stubs a
+crossing against the 50 of the sustained load (6.3). A region that stalls
+delays the release by the length of its stall and shortens the tolerance
+by as much. The tolerance keeps one crossing, 27.5 core cycles, in reserve
+for the synchronizers' phases and short queue stops:
+
+   *L* = ceil((*w* - *B* - *N* / 3.4375) / 8) - 2 crossings.
 
 The tolerance at each accepted link count is given below. At the sustained
-load the blocks carry 53 or 54 stubs, and the larger block is taken.
+load the blocks carry 53 or 54 stubs at LINKS = 3, and the larger block is
+taken.
 
-======================= ============= ================== ========== ========== ============== ========== ========== ==============
-Stubs a crossing a link Stubs a block *k*\ :sub:`0`      *B* for PS *w* for PS Tolerance (PS) *B* for 2S *w* for 2S Tolerance (2S)
-======================= ============= ================== ========== ========== ============== ========== ========== ==============
-6.7 (LINKS = 3)         54            5                  37         209        20             32         257        26
-5 (LINKS = 4)           40            6                  28         272        26             24         328        33
-4 (LINKS = 5)           32            6                  22         338        35             19         398        42
-======================= ============= ================== ========== ========== ============== ========== ========== ==============
+======================= ======== ===== ===== ========== ========== ============== ========== ========== ==============
+Stubs a crossing a link Stubs    *c*   *G*   *B* for PS *w* for PS Tolerance (PS) *B* for 2S *w* for 2S Tolerance (2S)
+                        a block
+======================= ======== ===== ===== ========== ========== ============== ========== ========== ==============
+6.7 (LINKS = 3)         54       3     2     37         209        18             32         257        25
+5 (LINKS = 4)           40       2     4     28         272        25             24         328        33
+4 (LINKS = 5)           32       2     4     22         338        34             19         398        42
+======================= ======== ===== ===== ========== ========== ============== ========== ========== ==============
 
-The tolerances were measured on the design with three placements of the
+*N* is 56 core cycles (16.3 words) at LINKS = 3, 102 (29.7) at LINKS = 4
+and 104 (30.3) at LINKS = 5.
+
+The tolerances were measured on the design with four placements of the
 stubs, every link at the sustained load (53 or 54 stubs a block) and one
 link of each partition sending its blocks the given number of crossings
 after the other links of its partition. The top ran 400 crossings at
@@ -1573,15 +1599,25 @@ random stub fields and clock phases.
   and none at 21 in 40 runs. 2S links at LINKS = 3 lost none at 26 or 27.
   At LINKS = 5, PS links lost stubs at 38 and 39 and none at 37 in 50 runs,
   and 2S links lost stubs at 45 and 46 and none at 44 in 50 runs.
+* The placement of the derivation at LINKS = 3, from a stimulus plan that
+  is not kept in the bench. In each partition the lagging link puts 20,
+  20 and 14 stubs in the first three crossings of each block, leading link
+  A 14, 20 and 20 in the last three, and leading link B 6, 20, 20 and 6 in
+  crossings 2 to 5, so that every crossing of a partition carries 20
+  stubs. The lagging link's blocks are held back by 8 *L* words, so that
+  all links keep one block phase. In 4 runs at each lag, PS links lost no
+  stub at 18 or 19, 384 of 64,000 at 20 and 1,536 at 21, and 2S links none
+  at 25 or 26 and 1,040 at 27, in every run. Every lost stub was one of
+  link A's and was counted in DROPPED.
 
-Without its reserve the derivation allows 21 and 27 crossings (PS and 2S)
-at LINKS = 3 and 36 and 43 at LINKS = 5. With the third placement the
-first loss came at 22 (PS, LINKS = 3), and no stub was lost at 27, 37 and
-44, so the derivation was not optimistic where it was measured. Every
-tolerance of the table lies below each lag at which a stub was lost. These
-are single placements, and they bound nothing. A link that lags by more
-than the tolerance, or a placement beyond the sustained load, loses the
-excess, which is dropped and counted in DROPPED (interface 4.5).
+Without its reserve the derivation allows 19 and 26 crossings (PS and 2S)
+at LINKS = 3, 26 and 34 at LINKS = 4, and 35 and 43 at LINKS = 5. With its
+own placement the first loss came one crossing above that, at 20 and 27.
+Every tolerance of the table lies below each lag at which a stub was lost.
+The measured cases are single placements, and they bound nothing. A link
+that lags by more than the tolerance, or a placement beyond the sustained
+load, loses the excess, which is dropped and counted in DROPPED (interface
+4.5).
 
 7 Timing budgets
 ================
@@ -1700,13 +1736,13 @@ links of the chip                24         32         40
 128x64 macros a partition        3          4          5
 SRAMs of the chip                56         64         72
 stubs a crossing a link          6.7        5          4
-skew tolerance, PS (crossings)   20         26         35
 cells at first synthesis         20,188     24,198     28,225
 area with macros (um2)           4,335      5,103      5,881
 ================================ ========== ========== ==========
 
-At 5 links the fifth 128x64 macro needs a third stack, which widens the
-partition. The register map has room for five links.
+The skew tolerance between the links of a partition moves with the link
+count too (6.4). At 5 links the fifth 128x64 macro needs a third stack,
+which widens the partition. The register map has room for five links.
 
 8.2 Cell counts at first synthesis
 ----------------------------------

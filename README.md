@@ -128,9 +128,9 @@ on the SRAMs' typical-only models and are estimates.
   discard episode of the RTL before the repair, so only the sweep's
   boundary trials fail on that RTL. The bench's skew run lags one link by
   37 crossings at 5 stubs in every crossing of every link, above the
-  tolerance that specification 6.4 derives for the worst placement at that
-  load (33 crossings for 2S links); with its even placement no stub is
-  lost, and its comment still calls 37 the stated tolerance.
+  tolerance that specification 6.4 derives for the worst placement of the
+  sustained load. With its even placement no stub is lost, and its comment
+  still calls 37 the stated tolerance.
 * A Vt swap stage that also swaps every failing path and slows cells with
   80 ps of setup slack to cut leakage is kept outside the build and CI as
   `flow/trials/eco_swap_leakage.tcl`. It runs as `flow/lib/eco_swap.tcl`
