@@ -95,6 +95,8 @@ part-32   swap, trial FAIL      --         -31.7    -735.7   +2.2 FF     --     
 top-39    swap, trial FAIL      --         +3.6     0.0      +7.7 FF     362      0      --         part_32_33_top_39_40.rst
 part-33   swap, sign-off OPEN   24,659     -31.7    -621.8   +2.2 FF     --       0      3,386      part_32_33_top_39_40.rst
 top-40    swap, sign-off FAIL   16,409     +25.1    0.0      +7.7 FF     362      0      --         part_32_33_top_39_40.rst
+part-34   make, sign-off OPEN   24,659     -31.7    -777.9   +2.2 FF     --       0      3,386      part_34_top_41_rebuild.rst
+top-41    route, stopped        --         +73.4    0.0      +13.0 FF    403      --     --         part_34_top_41_rebuild.rst
 ========= ===================== ========== ======== ======== =========== ======== ====== ========== ========================
 
 The hold column gives the worst hold slack at SS before repair. The FF

@@ -11,13 +11,14 @@ SRAMs and is hardened once and placed eight times. The top `sdu_top` holds the
 per-region merge, the register port and the clock, reset and fast-control
 distribution.
 
-![Routed top level, run top-38](doc/images/sdu_top_routed.png)
+![Routed top level, run top-36](doc/images/sdu_top_routed.png)
 
-*The routed top level (run top-38): two columns of four partitions, the
-east column mirrored, the merge spine between them, the select band across
-the middle, the output stage in the north band and the register port in the
-south band, and the link strips at the west and east edges. The routed
-partition of run part-31 is in `doc/images/sdu_part_routed.png`.*
+*The routed top level (run top-36, whose wires top-38 keeps): two columns
+of four partitions, the east column mirrored, the merge spine between
+them, the select band across the middle, the output stage in the north
+band and the register port in the south band, and the link strips at the
+west and east edges. The routed partition of run part-30, whose wires
+part-31 keeps, is in `doc/images/sdu_part_routed.png`.*
 
 ## Status
 
@@ -29,7 +30,10 @@ that now repairs hold after the last route, the partition's final stage
 and routed views, the top's swap and final stages, both sign-offs (with
 `--record`) and every own check were then run by make and by hand on that
 folder (record `runs/part_29_31_top_35_38.rst`). Their flow is that of
-commit bb5bfd9, which `make` runs at this commit too.
+commit bb5bfd9, which `make` runs at this commit too. A clean clone's
+`make signoff` rebuilt the partition with part-31's stage figures,
+recorded sign-off figures and own checks (run part-34, record
+`runs/part_34_top_41_rebuild.rst`).
 
 The partition routes clean and passes every sign-off check but slack
 (SIGNOFF OPEN, 27 checks passed). Hold now meets at every corner in both
@@ -139,12 +143,12 @@ on the SRAMs' typical-only models and are estimates.
   and top-40 (setup +25.1 ps at SS in the flow, idle-to-load ratio
   21.2%), whose top sign-off did not complete (record
   `runs/part_32_33_top_39_40.rst`).
-* Neither level was built by one `make signoff` from a clean checkout, so
-  the hand-off and the clean rebuild comparison are not done. The top's
-  setup and the partition's setup now differ from those that built
-  their databases' earlier stages only in the route ECO and swap settings,
-  so `make` in this build folder would run both levels again from
-  synthesis.
+* A clean checkout does not rebuild top-38. Top-36 was routed on
+  part-30's views and top-38 is its route with part-31's views, while make
+  builds the top on part-31's. The clean clone's top (run top-41) left a
+  global route overflow of 403, against 362 on top-36, and was stopped in
+  its detailed route, so neither its sign-off, the hand-off nor the clean
+  rebuild comparison is done.
 
 ## Building and testing
 
